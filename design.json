@@ -1,0 +1,47 @@
+{
+  "top": "gorzowa_cli",
+  "files": [
+    "rtl/cli_pkg.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_stagger.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_64x256.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/cli_regs.sv",
+    "rtl/cli_mbist.sv",
+    "rtl/cli_gold.sv",
+    "rtl/cli_ingest.sv",
+    "rtl/cli_estimate.sv",
+    "rtl/cli_lane.sv",
+    "rtl/cli_mask.sv",
+    "rtl/cli_accum.sv",
+    "rtl/cli_combiner.sv",
+    "rtl/cli_filter.sv",
+    "rtl/gorzowa_cli.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.8888, "target_ns": 0.8888},
+    {"port": "reg_clk", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "gorzowa_cli_tb",
+    "files": ["model/cli_model_pkg.sv", "tb/gorzowa_cli_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/cli_model_pkg.sv",
+  "macros": ["fakeram_256x64", "fakeram7_64x256", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_symbol_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
