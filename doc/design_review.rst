@@ -1,0 +1,213 @@
+Gorzowa-CLI design review
+=========================
+
+The plan was reviewed before any design work, independently of its writing
+and from the requirements and the plan alone. Concrete cases were worked
+through it step by step: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans and the
+design's own hazards. Its budgets were recomputed, and a fault was recorded
+only with a case that shows it. The plan was then fixed. A second reading of
+the fixed plan found six more cases (a to f), which were settled the same way.
+
+Every fix below is in the plan or in ``interface.rst``. The last column names
+the test or run planned to cover each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - ``rst_n`` falls 0.3 ns after an edge in mid-symbol. The synchronously
+       reset ``tone_tready`` is still 1 at the next edge, so the FFT hands
+       over a tone that stage 1 drops as it resets. ``est_ready``,
+       ``rpt_valid`` and ``reg_ack`` fail alike, and keep their value while
+       the clock is stopped.
+     - High
+     - Each handshake output is ANDed with its domain's asynchronously
+       asserted reset.
+     - Bench runs ``test=reset_core`` and ``test=reset_reg``. Four-state
+       simulation with ``clk`` stopped during reset.
+   * - 2
+     - The core acknowledges a read at 2.7 ns and resets at 4.5 ns. At 8 ns
+       the register side still sees the acknowledge and returns the reset
+       value without error. A request raised during a core reset is never
+       answered.
+     - High
+     - The core reset is synchronized into ``reg_clk``. Requests during it
+       get ``reg_err`` at once, an acknowledge in flight is discarded, and a
+       new request is taken only after request and acknowledge were both low.
+     - Bench runs ``test=reset_core`` and ``test=reset_reg``.
+   * - 3
+     - A mode change with ``clk`` high moves the G2 and G3 select from a low
+       to a high input, a rising edge while ``scan_en`` settles. With ``clk``
+       low but within 2.5 ns plus d of its last edge, G3's edge is cut in its
+       delay line. At d = 1.8 ns at SS, G3 leads the next G0 edge by only
+       0.57 ns.
+     - High
+     - ``scan_en`` and ``test_mode`` change only with ``clk`` stopped low for
+       at least 5 ns, a rule for the chip. d is 0.65 to 0.8 ns at FF and at
+       most 1.65 ns at SS, judged on rising edges at the registers.
+     - Scan shift simulation through every chain with mode changes both
+       ways. Stagger check at SS and FF.
+   * - 4
+     - At ``N_ACC`` = 8, resources R0 to R7 on symbols 0 to 3 and R8 to R15
+       on symbols 7 to 10 never exceed eight a symbol. With one mask per set
+       per slot, R8 to R15 are summed over the PRBs of R0 to R7. A resource on
+       symbol 13 straddles into the next slot and needs the outgoing page.
+     - High
+     - 24 masks a page in groups, a per-symbol table that maps sets to masks,
+       and the outgoing page kept readable for one symbol past the boundary.
+     - Bench run ``test=masks``.
+   * - 5
+     - The kit's models of fakeram_256x64 and fakeram_256x128 OR the write
+       data into the old word and drive X on a cycle without a read. March C-
+       fails its first read of zeros on 13 macros, and the second write of an
+       estimate page or an IIR state is corrupted.
+     - High
+     - Own model of each macro type with a plain overwrite, and read data
+       held in the wrapper.
+     - Bench runs ``test=mbist`` and ``test=mbist_stuck``. BIST simulation
+       on the netlist.
+   * - 6
+     - OpenSTA passes no edge through an integrated clock gate whose enable
+       or test enable is held at 1. With ``scan_en`` = 1 the flow sees G2,
+       G3 and every gated register unclocked in shift and repairs none of
+       their hold.
+     - High
+     - G2's gate is built from plain cells, not an integrated clock gate.
+       The flow's constraints leave
+       ``scan_en`` and ``test_mode`` free, and the sign-off mode files hold
+       them by case analysis.
+     - OpenSTA arrival check before the clock tree, at both corners.
+       Sign-off shift slack.
+   * - 7
+     - Engine fetches, register writes in any cycle and BIST share the mask
+       RAM's single port, and a 32-bit register write would overwrite all 256
+       bits of a word.
+     - Medium
+     - 256-bit write staging committed by one write at a free cycle, engine
+       priority with fetches issued ahead, and BIST only while the engine is
+       idle.
+     - Bench run ``test=masks``, with mask writes during a burst and a
+       refused BIST start.
+   * - 8
+     - An FFT that delivers tones in bin order (1638 to 3275, then 0 to
+       1637), a short symbol or a missing ``tone_tlast`` defeat the
+       read-ahead, the Gold position and the single snapshot.
+     - Medium
+     - The legal stream is tones 0 to 3275 in ascending order with
+       ``tone_tlast`` on 3275. Anything else is a counted stream error, the
+       symbol is discarded and the engine restarts at the next tone 0.
+     - Bench run ``test=stream``.
+   * - 9
+     - The plan took power at SS in one place and at TT, with a separate shift
+       script, in another. At TT leakage is a seventh of SS and macro current
+       1.23 times lower, so the drop is understated.
+     - Medium
+     - Both IR figures come from the sign-off command at SS. The shift figure
+       is a variant of the same configuration.
+     - Sign-off IR runs of both workloads on one database.
+   * - 10
+     - Under a 1.6 um M8 strap a via stack from M6 covers 25 M7 tracks, 8 of
+       them reserved for the chip.
+     - Medium
+     - Stacks are placed by script on unreserved tracks only, and their count
+       is checked against the rail current of about 100 mA.
+     - M7 reservation check of the floorplan check script. The IR figure.
+   * - 11
+     - Macro pin channels of 12 um hold rows that get no taps, and the hold
+       buffers for the SRAM pins are placed there.
+     - Medium
+     - Channels at least 14 um wide, or hard blockages with no rows and no
+       cells.
+     - Tap rule of ``signoff --early``. The floorplan check.
+   * - 12
+     - Two 50 um bump lattices offset by (25, 25) put VDD 35 um from VSS. If
+       50 um is the array pitch, each rail has half the bumps and the drop
+       roughly doubles to about 2.5%.
+     - Medium
+     - One 50 um checkerboard with bump (i, j) at x = 25 + 50 i um and
+       y = 25 + 50 j um from the die origin, VDD where i + j is even, 16 um
+       pads, sources on the M9 straps under each pad.
+     - Sign-off IR runs of both workloads.
+   * - 13
+     - A 44-bit add with its resource select maps to about 1.2 ns in RVT and
+       0.89 ns in LVT at SS, against a period of 888.8 ps.
+     - Medium
+     - The add is split at bit 22 with the carry registered. Every set still
+       updates once a cycle, and the latency is 9 of 12 cycles.
+     - Placed timing at SS. The latency figure of the workload run.
+   * - 14
+     - The upper half of PRB 272 read odd-bank word 136, which is never
+       written, and the lower half of PRB 0 needs PRB -1. The fields of
+       antennas 1 and 2 straddle two slices.
+     - Low
+     - The edge PRB's estimate is held. Lanes 1 and 2 read two slices.
+     - Bench run ``test=stream``, compared with the model on tones 0 to 5
+       and 3270 to 3275 of every symbol. Four-state simulation.
+   * - a
+     - A capture pulses only ``reg_clk``. The shift gate's enable is still
+       set, so the G2 and G3 legs rest high after shift. When ``scan_en``
+       rises for unload, the select returns to a high leg and G2 and G3 see
+       an extra rising edge.
+     - High
+     - The gate's enable is cleared asynchronously while shift is 0 and can
+       be set only while ``clk`` is high, so the legs rest low.
+     - Scan shift simulation with shift, a capture on ``reg_clk`` alone, and
+       shift.
+   * - b
+     - Registers behind a functional clock gate are not timed in shift
+       sign-off, because an integrated clock gate with its test enable held
+       at 1 passes no edge in OpenSTA.
+     - High
+     - ``clock_gate`` is built from a latch and an AND cell.
+     - Sign-off shift slack. The check that every scan flop has a clock
+       arrival in shift.
+   * - c
+     - ``reg_clk`` scan flops belong to no group, and nothing protects a
+       chain where it crosses between ``clk`` and ``reg_clk``.
+     - High
+     - ``reg_clk`` flops sit in contiguous segments of G0 chains, with a
+       lockup latch on the launching clock at each crossing. The integration
+       notes state the allowed skew between the ``clk`` and ``reg_clk`` pins
+       in shift.
+     - Scan shift simulation through every chain. Shift timing.
+   * - d
+     - Estimates of 12 bits in tone units rebuild at most a quarter of the
+       tone range, so a strong serving signal is not cancelled.
+     - Medium
+     - ``EST_SHIFT`` (0 to 4) shifts the rebuilt RS left per page and is
+       captured with the page's ``est_last``. The rebuilt value is sized for
+       the full 16-bit tone range, and the residual is saturated to 17 bits.
+     - Bench run ``test=regs`` for the effect of ``EST_SHIFT``. The workload
+       with large estimates.
+   * - e
+     - A discarded symbol lowers the occasion's average and corrupts the
+       filter state.
+     - Medium
+     - An occasion that uses a discarded or missing window closes at its
+       scheduled end without updating the filter, and its report words carry
+       the invalid flag. A symbol that is not the successor of the previous
+       one closes every open occasion as invalid.
+     - Bench run ``test=stream``.
+   * - f
+     - After a register-domain reset, an acknowledge left over from the old
+       access completes a new request.
+     - High
+     - A core-idle signal is synchronized into ``reg_clk``. After the reset
+       no request is accepted until the core side is idle, and the core
+       finishes the abandoned access without acknowledging it.
+     - Bench run ``test=reset_reg``, with the reset during a waiting mask
+       commit and a request in the first cycle after release.
+
+The review also recomputed these and found them sound: the core of about
+36,000 um2 (225 x 161 um), the pin counts per edge, the data and energy
+widths, the word counts of the estimate banks and the filter RAM, the
+throughput of 3,276 cycles a symbol, the combiner and filter rates, the
+fakeram clock-to-output (218 ps) and setup (50 ps), the shift hold pairs (only
+G0 to G1 and G2 to G3) and the IR scaling of 3% at 1.25 times power to 2.4%.

@@ -1,0 +1,780 @@
+Gorzowa-CLI plan
+================
+
+Gorzowa-CLI is the cross-link interference (CLI-RSSI) measurement engine of a
+5G NR handset modem. It serves one 100 MHz TDD carrier at 30 kHz subcarrier
+spacing (273 PRBs, 3,276 tones) with four receive antennas. It takes one tone
+per core cycle from the FFT, removes the serving cell's rebuilt TRS/CSI-RS,
+sums total and residual energy per resource and antenna, weights each symbol
+over the two FFT windows that an aggressor's uplink symbol straddles, and
+filters the result into 64-bit reports.
+
+The block is one flat level in ASAP7 with about 50,000 cells (estimate) and 14
+SRAM macros. The core clock ``clk`` runs at 1.125 GHz and the register port
+clock ``reg_clk`` at 250 MHz. Behaviour at the ports and registers is
+specified in ``interface.rst``, which is authoritative wherever the two
+documents meet.
+
+Data flow
+---------
+
+Tones enter on the west edge and move east through the block:
+
+* ``cli_ingest`` accepts the AXI4-Stream, decodes ``tone_tuser`` and tracks
+  the PRB and tone position. It frames symbols and detects stream errors.
+* ``cli_estimate`` reads the page in use two PRBs at a time, ahead of the
+  tones, and hands each lane the estimate pair for its tone.
+* ``cli_gold`` runs two Gold bits per RS tone ahead of the tones. It is shared
+  by the lanes, because the serving RS is the same on every antenna.
+* Four ``cli_lane`` instances, one per antenna, interpolate the estimates,
+  rebuild the serving RS, subtract it and square the tone and the residual.
+* ``cli_mask`` fetches the PRB mask words that select which PRBs each set
+  sums.
+* ``N_ACC`` ``cli_accum`` sets (planned 8, 4 to 12 accepted) sum the eight
+  energies of their resource and snapshot them at the end of the symbol.
+* ``cli_combiner`` weights each window's snapshot by its overlap with the
+  aggressor symbol and adds it into the occasion's partial sums.
+* ``cli_filter`` averages a closed occasion, runs the first-order IIR and
+  queues eight report words for the east edge.
+
+The register port (``cli_regs``) sits on the east edge in ``reg_clk`` and
+crosses into ``clk`` by a four-phase handshake. The register file itself is in
+``clk``. ``cli_mbist`` runs March C- on all 14 macros through the wrappers,
+started and read through the register port.
+
+Units
+~~~~~
+
+Every macro and special cell sits behind a wrapper: ``sram_256x64``,
+``sram_64x256`` and ``sram_256x128`` (BIST multiplexer, idling in test mode,
+and a register that holds read data from the cycle after a read),
+``clock_gate``, ``sync_2ff``, ``reset_sync`` and ``clock_stagger``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Function
+     - Main cost
+   * - ``cli_lane``
+     - 4
+     - Interpolation of two ports' per-PRB estimates, RS rebuild and
+       subtraction, tone and residual squares
+     - Four small multipliers, squarers of 16 and 17 bits
+   * - ``cli_gold``
+     - 1
+     - Gold sequence of 3GPP TS 38.211, section 5.2.1, from the c_init of
+       section 7.4.1.5.2, advanced over Nc = 1600 by a constant matrix
+     - Two 31-bit registers and the jump matrix
+   * - ``cli_ingest``
+     - 1
+     - Stream slave, ``tone_tuser`` decode, symbol framing, stream errors
+     -
+   * - ``cli_estimate``
+     - 1
+     - Estimate write port, page control, 12 estimate RAMs, read-ahead of
+       PRB p and p+1
+     -
+   * - ``cli_mask``
+     - 1
+     - Mask RAM, per-symbol mask selection, mask fetch ahead of the tones,
+       256-bit write staging, arbitration of the single port
+     -
+   * - ``cli_accum``
+     - ``N_ACC``
+     - Resource select, 4 antennas by {total, residual} at 44 bits, one
+       update per cycle, snapshot at symbol end
+     - The sizing parameter
+   * - ``cli_combiner``
+     - 1
+     - Overlap weighting of each window, one shared multiplier
+     - ``N_ACC`` x 8 partial sums of 56 bits
+   * - ``cli_filter``
+     - 1
+     - Occasion average, IIR with shift coefficient, state RAM, report queue
+     -
+   * - ``cli_regs``
+     - 1
+     - Register port in ``reg_clk``, handshake into ``clk``, register file
+     -
+   * - ``cli_mbist``
+     - 1
+     - March C- on the 14 macros
+     -
+
+The two serving ports share their RS resource elements with FD-CDM2 cover
+codes (3GPP TS 38.211, section 7.4.1.5.3), so a rebuilt RS tone is the sum or
+the difference of the two port estimates times the Gold symbol. The Gold
+symbol is plus or minus one on each component, so the rebuild needs sign
+changes and adders and no multiplier.
+
+Per-tone pipeline
+~~~~~~~~~~~~~~~~~
+
+The engine takes one tone per cycle and never stalls inside a symbol burst
+(``tone_tready`` stays high from tone 0 to tone 3275).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1
+     - Input register, ``tone_tuser`` decode
+   * - 2 to 3
+     - Interpolation (multiply by the tone's weight, add)
+   * - 4
+     - RS rebuild and subtraction (the total energy path passes)
+   * - 5 to 6
+     - Squarers, two stages each
+   * - 7
+     - Low 22 bits of each selected set add, carry registered
+   * - 8
+     - High 22 bits add the registered carry
+   * - 9
+     - Snapshot to the combiner, sets cleared
+
+A 44-bit add with its resource select maps to about 1.2 ns in RVT and 0.89 ns
+in LVT at SS (trial mapping), which misses the 888.8 ps period. We split it at
+bit 22 and register the carry between the halves, so every set still takes one
+update per cycle.
+
+Estimate and mask reads run ahead of the tones and add no latency. A
+back-to-back symbol starts summing in the cycle after the previous symbol's
+last tone, which is why every set has its own snapshot register.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Throughput. A legal symbol is 3,276 tones at one tone per cycle, so it takes
+  3,276 cycles from its first accepted tone to its last (limit 3,300, figure
+  ``bench_symbol_cycles``). The engine prepares the next symbol in at most 8
+  cycles, so back-to-back symbols repeat every 3,284 cycles at most, still
+  inside 3,300.
+* Latency. The totals of the last tone are in the snapshot 9 cycles after that
+  tone is accepted (limit 12, figure ``bench_totals_latency_cycles``). Up to
+  three stages can still be added where timing needs them.
+
+Number widths
+~~~~~~~~~~~~~
+
+* Tone energy. I and Q are 16-bit two's complement, so I*I + Q*Q is at most
+  2 x 2^30 = 2^31, a 32-bit unsigned value.
+* Total sum. A mask covers at most 273 PRBs, or 3,276 tones. The sum is at
+  most 3,276 x 2^31 = 7.04e12, below 2^43 = 8.80e12 because 3,276 is below
+  2^12. We use 44 bits (32 + 12), which keeps one bit spare and splits into
+  two equal halves at bit 22.
+* Rebuilt RS. Interpolated estimates stay within their 12-bit pair, so a
+  port sum is 13 bits and a rebuilt component is at most 8,192 in magnitude,
+  a quarter of the tone range. ``EST_SHIFT`` (0 to 4) shifts it left by up to
+  four bits, to at most 131,072, so even a full-scale serving signal can be
+  cancelled. The page takes ``EST_SHIFT`` when its ``est_last`` word is
+  written, so one symbol never mixes two shifts.
+* Residual. A tone minus the shifted rebuild can reach 163,840, so each
+  component is saturated to 17 bits, plus or minus 65,535. Then each square is
+  below 2^32 and a residual energy below 2^33.
+* Residual sum. Residual energy is summed on RS tones only, two per PRB, so at
+  most 546 tones a symbol. The sum is at most 546 x 2 x 65,535^2 = 4.69e12,
+  below 2^43, and fits the same 44-bit accumulator.
+* Partial sums. A window adds its energy (below 2^43) times a weight of at most
+  256 (2^8), so less than 2^51. A 56-bit partial holds 32 full-weight windows,
+  more than two slots of symbols, and saturates beyond that.
+* Filter state. The average is (partial x RECIP) >> 24 with a 17-bit
+  reciprocal, clamped to 48 bits, and is held with 16 fraction bits, so the
+  IIR state is 64 bits and a report carries the 48-bit integer part.
+
+Memories
+--------
+
+All macros are single-port, and every one has its own model in ``model/``
+with a plain overwrite. The kit's models OR a write into the old word and
+drive X on a cycle without a read, and the kit has no model of
+fakeram7_64x256, so sign-off is given the project's models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Use
+   * - fakeram_256x64
+     - 16.72 x 42.0
+     - 12
+     - Channel estimates, 2 pages x 2 banks x 3 slices of the 192-bit PRB
+       word
+   * - fakeram7_64x256
+     - 33.25 x 46.8
+     - 1
+     - PRB masks in 2 slot pages of 32 words
+   * - fakeram_256x128
+     - 16.72 x 84.0
+     - 1
+     - Filter state of 64 resources x 4 antennas, two 64-bit IIR states a word
+
+Estimate RAMs
+~~~~~~~~~~~~~
+
+The estimator writes one page while the engine reads the other, so no macro
+is read and written in one cycle. The even bank holds PRBs 0 to 272 in 137
+words and the odd bank PRBs 1 to 271 in 136 words, so PRB p and p+1 come from
+one read of both banks. The three slices split the 192-bit word into 64-bit
+thirds. Lanes 0 and 3 take their antenna's fields from one slice each, lanes 1
+and 2 from two, because their 48-bit fields straddle a slice boundary.
+
+At the band edges the edge PRB's estimate is held. Tones below the centre of
+PRB 0 use PRB 0 alone, tones above the centre of PRB 272 use PRB 272 alone,
+and no read goes past the last written word.
+
+Mask RAM
+~~~~~~~~
+
+A page holds 24 masks of 273 bits in groups. A word carries P = floor(256 /
+``N_ACC``) PRBs of ``N_ACC`` masks each, and a group is ceil(273 / P) words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``N_ACC``
+     - PRBs a word
+     - Words a group
+     - Groups a page
+     - Masks a page
+   * - 4
+     - 64
+     - 5
+     - 6
+     - 24
+   * - 8
+     - 32
+     - 9
+     - 3
+     - 24
+   * - 12
+     - 21
+     - 13
+     - 2
+     - 24
+
+A per-symbol schedule in the registers maps each set to a mask of the page, so
+a slot may measure more than ``N_ACC`` resources as long as no symbol has more
+than ``N_ACC``.
+
+The port has three users:
+
+* The engine has priority. It issues at most three fetches per 32 PRBs at
+  ``N_ACC`` = 8, ahead of the tones.
+* Register writes fill a 256-bit staging register by eight 32-bit writes, and
+  one commit writes it at the next free cycle.
+* BIST runs only while the engine is idle. A start during traffic is refused
+  with a status bit.
+
+Page and slot flips happen only at a symbol or slot boundary. An occasion
+keeps the page of the slot in which its first window lay, so the outgoing page
+stays readable for one symbol after the boundary and a commit to it waits
+until then (up to about 3,300 cycles).
+
+Filter RAM
+~~~~~~~~~~
+
+One word holds the total and residual states of one resource and antenna, so a
+closed occasion reads and writes four words. The filter is its only user
+outside BIST.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - capture
+     - shift
+   * - ``clk``
+     - 888.8 ps
+     - 888.8 ps, launch-off-capture
+     - 5.0 ns from the tester
+   * - ``reg_clk``
+     - 4.0 ns, asynchronous to ``clk``
+     - 4.0 ns
+     - 5.0 ns from the tester, in phase with ``clk``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Notes
+   * - func
+     - 0
+     - 0
+     - Clock gates work from their enables
+   * - capture
+     - 1
+     - 0
+     - At-speed capture on ``clk``, groups unstaggered
+   * - shift
+     - 1
+     - 1
+     - Clock gates open by their test enable, every macro idle (``ce_in``
+       low), groups staggered
+
+Every clock gate is the ``clock_gate`` wrapper, built from a latch and an AND
+cell rather than an integrated clock gate. OpenSTA passes no edge through an
+integrated clock gate whose enable or test enable is held at 1, so registers
+behind one would have no clock arrival in shift and their timing would go
+unchecked.
+
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+Request and acknowledge cross through ``sync_2ff``, and the address and data
+are held stable while a request is up. Apart from the reset and idle
+synchronizers described below, these are the only crossings between the two
+clocks in func and capture.
+
+Resets
+~~~~~~
+
+Each domain has its own ``reset_sync`` (asynchronous assertion, release after
+two edges, bypassed to the port in test mode). Registers behind it use a
+synchronous reset because no ASAP7 scan flop has an asynchronous one.
+
+* A synchronously reset ready would still be high at the first edge after the
+  reset falls. Every handshake output (``tone_tready``, ``est_ready``,
+  ``rpt_valid``, ``reg_ack``) is therefore ANDed with its domain's
+  asynchronously asserted reset, and no port accepts a transfer from the
+  instant its logic enters reset.
+* The core reset is brought into ``reg_clk`` by its own ``reset_sync``. While
+  the core is in reset, the register side answers every request at once with
+  ``reg_err`` and no data, and discards an acknowledge still in flight from
+  the core.
+* A core-idle signal is synchronized into ``reg_clk``. After a register-domain
+  reset, no request is accepted until the core side is idle, and the core
+  finishes an access cut off by that reset without acknowledging it. An old
+  acknowledge therefore never completes a new request.
+* A register-domain reset alone leaves the engine running with its last
+  configuration.
+
+Shift stagger
+-------------
+
+The package and the tester limit peak shift current, so the scan flops are
+split into four groups, G0 to G3, each with its own clock tree below a
+``clock_stagger`` cell. In func and capture all four groups take ``clk``
+unchanged and are balanced as one tree. In shift the groups take these clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clock in shift
+     - Rising edge after the ``clk`` edge
+   * - G0
+     - ``clk``
+     - 0
+   * - G1
+     - ``clk`` through a delay line of d
+     - d
+   * - G2
+     - Inverted ``clk`` through a gate that opens only in shift
+     - 2.5 ns plus the gate
+   * - G3
+     - G2 through a second delay line of d
+     - 2.5 ns plus the gate plus d
+
+G2's edge comes from the falling edge of ``clk``, so it lies half a period
+after G0 at every corner. The spacing is judged on rising edges at the
+registers' clock pins. They must come in the order G0, G1, G2, G3, at least
+0.6 ns apart at both corners, and G3 must lead the next G0 edge by at least
+0.6 ns as well.
+
+Delay line bounds
+~~~~~~~~~~~~~~~~~
+
+* Lower bound. G0 to G1 and G2 to G3 are both d, and d is shortest at FF.
+  With the 5% derate taken early on the line, 0.65 ns gives 0.62 ns, which
+  leaves 20 ps for residual skew between the group trees. So d is at least
+  0.65 ns at FF.
+* Upper bound. G3 lands at 2.5 ns plus the gate and d, and must stay 0.6 ns
+  ahead of the next G0 edge at 5.0 ns. At SS the gate adds about 0.04 ns and
+  the late derate 5% of d (estimates). At d = 1.8 ns
+  that puts G3 at 4.43 ns, only 0.57 ns from G0, which fails. At d = 1.65 ns
+  it lands at about 4.27 ns and leaves 0.73 ns, or 0.13 ns for skew between
+  the G3 and G0 trees. So d is at most 1.65 ns at SS. The same 0.13 ns is
+  all that is left for error in the tester's 50% duty cycle, since G2 and G3
+  take their edges from the falling edge of ``clk``.
+* Linking the corners. Delay cells are about 2.0 to 2.2 times slower at SS
+  than at FF. At a ratio of 2.0, a line of 0.8 ns at FF reaches 1.6 ns at SS,
+  inside the ceiling. At 2.2 it reaches 1.65 ns at SS from 0.75 ns at FF, so
+  such cells narrow the FF window to 0.65 to 0.75 ns. The first line is 17
+  RVT buffers (HB4xp67) with a ratio near 2.03, about 0.67 to 0.72 ns at FF
+  and 1.36 to 1.47 ns at SS before wiring (Liberty estimate).
+* G1 to G2 is not binding. At SS it is 2.5 ns plus the gate minus the derated
+  d, at least about 0.8 ns.
+
+The line's length is set from a timing run at both corners, and the stagger
+check measures the order and spacing at SS and FF.
+
+Hold between groups
+~~~~~~~~~~~~~~~~~~~
+
+A ``clk`` edge reaches G1 d later than G0, so a G1 register would take the
+value that a G0 register launched on the same edge. The same holds from G2 to
+G3. These two pairs are the only hold risks, each by d. Every other pair is a
+path of at least half a period less d, with no hold risk.
+
+The shift gate
+~~~~~~~~~~~~~~
+
+G2's gate is built from plain cells, not an integrated clock gate. Its
+enable is a register that is cleared asynchronously while shift
+(``test_mode`` and ``scan_en``) is 0 and can be set only by a rising edge of
+``clk``. A NOR of ``clk`` and the inverted enable makes the leg.
+
+* The G2 and G3 legs rest low outside shift.
+* At shift entry the first rising edge on G2 comes from the first falling edge
+  of ``clk``.
+* At shift exit the legs fall when the enable clears, and a falling edge
+  clocks no register.
+* A capture that pulses only ``reg_clk`` leaves the legs low, so the return to
+  shift for unload makes no extra edge.
+
+All four roots pass the same select cell in every mode, so the trees start
+alike.
+
+Mode changes
+~~~~~~~~~~~~
+
+``scan_en`` and ``test_mode`` change only while ``clk`` has been stopped low
+for at least 5 ns. The last delayed edge (G3's) lands at most about 4.3 ns
+after the last rising edge of ``clk`` at SS (2.5 ns plus d, the gate and the
+derate), so no delayed edge is still in flight when the select moves, and no
+group sees an extra or a cut edge. This is a rule for the chip's clock
+controller and the tester, stated in the integration notes, and the scan shift
+simulation changes mode in both directions under it.
+
+Scan
+----
+
+There are 16 chains, chains 4g to 4g+3 in group g. Chain lengths are within
+5% of each other, and each group holds 22 to 28% of the scan flops.
+
+* Group g holds lane g and sets 2g and 2g+1 (at ``N_ACC`` = 8), plus a share
+  of the common units chosen by flop count.
+* Macros and clock gates are clocked by the group of the registers that drive
+  them.
+* ``reg_clk`` flops are not staggered. They sit in G0 chains, in contiguous
+  segments, with a lockup latch on the launching clock at each crossing
+  between ``clk`` and ``reg_clk``. The latch holds the data for half a shift
+  period, so the crossing tolerates skew between the two clocks of up to
+  about 2.5 ns less the latch delay. The integration notes allow 1.0 ns either
+  way at the pins, which leaves over 1 ns for the difference of the two trees.
+* Every scan port meets only G0 registers. Each chain starts with a G0 head
+  flop, which a G1 chain follows through a lockup latch on G0. Chains of G1,
+  G2 and G3 end in G0 tail flops. The scan ports are timed against the clock
+  pin (2.0 ns each way), and their port registers all share G0's arrival.
+
+Flops are swapped to SDFH after the floorplan and stitched by location after
+global placement. SDFH has only a QN output, so the chains invert.
+
+In shift the D pins of scan flops are not timed. OpenSTA keeps the Liberty's
+unconditional D arc of SDFHx1 even with its SE pin held at 1 by case analysis,
+so the shift constraints remove that arc explicitly and give the reason.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 1.4:1 rectangle at 52% starting utilization, counting
+standard cells and macros against the core area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+     - Source
+   * - 12 fakeram_256x64
+     - 8,427
+     - LEF, 16.72 x 42.0 each
+   * - fakeram7_64x256
+     - 1,556
+     - LEF, 33.25 x 46.8
+   * - fakeram_256x128
+     - 1,404
+     - LEF, 16.72 x 84.0
+   * - Standard cells
+     - 7,500
+     - Estimate, 50,000 cells at about 0.15 um2
+   * - Total
+     - 18,887
+     -
+   * - Core at 52%
+     - 36,320
+     - 18,887 / 0.52
+
+A 1.4:1 core of 36,320 um2 is sqrt(36,320 x 1.4) = 225.5 um wide and
+sqrt(36,320 / 1.4) = 161.1 um high. The outline is fixed at RTL freeze from
+the measured synthesis area. Macros are 60% of the placed area, so a 20% error
+in the cell estimate moves the width by only about 4% (to 234 um).
+
+Outside the macros the rows are only about 30% full (7,500 um2 of cells in
+about 24,900 um2), before halos and channels are taken out. That room is for
+the fan-in of the tone bus and the estimate reads into the lanes and sets.
+
+Placement
+~~~~~~~~~
+
+Macros and units follow the data flow from west to east, with the estimate
+RAMs above the lanes that read them:
+
+* North, centre. The 12 estimate RAMs stand in two rows of six, page 0 in the
+  upper row and page 1 in the lower. Each row is three face-to-face pairs, with
+  their pins (on the macro's west side in R0) facing a shared channel. Slice 0
+  pairs are at the west and slice 2 pairs at the east, so each lane sits under
+  the slice that feeds it. A row is 6 x 16.72 = 100.3 um of macro plus three
+  pin channels of 17.28 um (at least 14 um), about 152 um. The two rows are
+  84 um high,
+  which leaves 77 um below them for the lanes, the sets and the mask RAM
+  (46.8 um high).
+* West. The ``tone_*`` pins at mid height, with ingest and the Gold generator
+  beside them. The tone bus runs east across the lanes on M4 and M6.
+* Centre. Lanes 0 to 3 side by side, west to east, directly below the
+  estimate RAMs.
+* South. The accumulator sets, two under each lane, with the mask RAM on the
+  south edge between them.
+* East. Combiner, filter and register logic, with the filter-state RAM flush
+  with the east edge and its pins facing west.
+* ``clk`` and ``rst_n`` enter on the north edge over the middle pin channel,
+  and the ``clock_stagger`` cell with its delay lines stands in that channel.
+  This keeps the extra clock cells away from the lanes and sets, where the
+  current density is highest.
+
+Macro rules:
+
+* Macros are flush with the core edge or at least 14 um from it.
+* Channels between macros are at least 14 um wide, or hard blockages with no
+  rows and no cells. ASAP7 rows shorter than 14 um beside a macro get no taps,
+  and hold buffers and wrapper registers for the SRAM pins must be placed
+  there.
+* Orientation is R0 or MY only.
+* Every macro has a halo, and the channels carry soft blockages.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interface
+     - Ports
+     - Pins
+   * - West
+     - Tone input, at mid height
+     - ``tone_*``
+     - 155
+   * - North
+     - Estimate write port, one slice of ``est_data`` over each RAM column,
+       and the core clock and reset over the middle channel
+     - ``est_*``, ``clk``, ``rst_n``
+     - 206
+   * - East
+     - Reports above the filter RAM, register port with its clock and reset
+       below it
+     - ``rpt_*``, ``reg_*``
+     - 148
+   * - South
+     - Test
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 34
+
+Pins are on M4 on the west and east edges and on M5 on the north and south
+edges. The busiest edge, the north, has 206 pins over about 152 um of estimate
+RAMs. That is about 0.74 um a pin, more than fifteen M5 tracks.
+
+Routing
+-------
+
+* Signals use M1 to M7. M8 and M9 carry power only.
+* Every third M7 track across the whole block is left free for the chip's
+  feedthroughs between the FFT and the decoder. The floorplan puts
+  obstructions on those tracks, and the global router sees M7 at two thirds of
+  its capacity. Nothing else, power included, may use a reserved track.
+* M7 tracks lie on the kit's grid at x = 0.016 + 0.064 k um from the die
+  origin, and the reserved ones are those with k a multiple of three, one
+  every 192 nm.
+* Macros block M1 to M4, so buses over them use M5 to M7.
+
+Power grid and IR
+-----------------
+
+Grid
+~~~~
+
+* M1 and M2 rails follow the rows.
+* M5 and M6 straps cover the core, and a macro grid reaches the macros' M4
+  supply pins.
+* M8 horizontal and M9 vertical straps, about 1.6 um wide, are fed by the bump
+  array. There are no M7 straps.
+* M6 reaches M8 through via stacks placed by script only on unreserved M7
+  tracks, the two free tracks of every three.
+
+Strap widths and pitches follow the current they carry, as in *IR drop
+analysis, decoupling capacitors, power strap design, electromigration, and PDN
+simulation*, section 4 (Power Strap Design). We set the intermediate strap
+pitch from the first IR run.
+
+Bump array
+~~~~~~~~~~
+
+The bumps form one 50 um array over the block, with the die origin at (0, 0):
+
+* Bump (i, j) is at x = 25 + 50 i um and y = 25 + 50 j um.
+* It is VDD where i + j is even and VSS where i + j is odd, a checkerboard.
+* Pads are 16 um square.
+
+Each rail has one bump per 5,000 um2. At the estimated outline 15 pads lie
+over the die, 8 on VDD and 7 on VSS. The sign-off sources are the M9 straps
+under each pad, on the net of that bump.
+
+IR budget
+~~~~~~~~~
+
+The limit is 3% of the supply per rail at 1.25 times the power of each
+workload. Static drop is the current times the path resistance (*IR drop
+analysis, decoupling capacitors, power strap design, electromigration, and
+PDN simulation*, section 2, IR Drop Analysis), so at a fixed grid it is linear
+in power. The limit is therefore 3% / 1.25 = 2.4% at the power that sign-off
+computes, and this is the locked figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Supply at SS
+     - 0.63 V
+   * - Drop limit at 1.0x power
+     - 2.4%, 15.1 mV a rail
+   * - Drop limit at 1.25x power
+     - 3%, 18.9 mV a rail
+   * - Power at SS, full-rate workload (estimate)
+     - 55 mW (macros 21, clock 25, logic 8, leakage 1), about 1.5 W/mm2
+   * - Rail current at 1.0x and 1.25x (estimate)
+     - 87 mA and 109 mA
+   * - Current a bump at 1.0x (estimate)
+     - 11 mA on VDD, 12.5 mA on VSS
+
+Power is taken at SS (0.63 V, 100 C), where leakage is about seven times TT and
+the targets are set. Both figures come from the sign-off command on the same
+final database:
+
+* Full rate. Back-to-back full-rate symbols with eight resources, macros at
+  1.5 mW each, in the main run.
+* Shift. Random-fill shift at 200 MHz, macros at 0.1 mW each, in a ``-D``
+  variant of the same configuration with the power mode set to shift.
+
+The grid is checked against the current of these two workloads as the
+placement distributes it, not against a uniform worst case, as in
+*Workload-Aware Early-Stage Power Delivery Network Optimization via
+Architectural Power Traces*, section 3. Sign-off takes each instance's power
+from the gate-level workload, so the map follows the floorplan.
+
+Via stacks
+~~~~~~~~~~
+
+Current from M8 to M6 passes one V7 and one V6 cut in series, about 8.2 ohm
+each in the platform's parasitic settings (estimate), so about 16.4 ohm a cut
+pair. We give the stacks 1 mV of the 18.9 mV at 1.25 times power. At 110 mA a
+rail that needs at least 0.110 x 16.4 / 0.001 = 1,800 cut pairs in parallel a
+rail, spread so that every 50 um bump tile has about 250. A cut pair then
+carries about 0.06 mA.
+
+A 1.6 um M8 strap spans 25 M7 tracks, of which 16 or 17 are free, so sites
+are not short. The count is checked against the rail current. The kit's
+technology LEF gives no current-density limit, so electromigration is not
+judged.
+
+Timing and sign-off
+-------------------
+
+The block is flat, a single level with one configuration, so flat timing
+across a hierarchy does not apply and the whole IR limit belongs to this level.
+
+* Three modes (func, shift, capture) at SS and FF, with 5% OCV derate and
+  extracted parasitics. Power and IR at SS only.
+* The flow's constraints leave ``scan_en`` and ``test_mode`` free and time
+  shift through the gates. The sign-off mode files hold them by case analysis.
+* Before the clock tree is built, an OpenSTA run checks that all four groups,
+  and every scan flop, have a clock arrival in shift at both corners.
+* The SRAM inputs need about 50 ps of hold at every corner. We clock the macros
+  ahead of their drivers after the tree instead of buffering every pin.
+
+The project's own scripts measure what the sign-off command does not:
+utilization, SLVT share, hold-buffer area, chain lengths and group shares, the
+stagger order and spacing at both corners, the M7 track reservation, a scan
+shift simulation through every chain, the four-state reset simulation and
+memory BIST on the netlist. The IR maps are drawn from the command's own
+voltage files.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Figure
+   * - Core clock
+     - 888.8 ps, uncertainty 25 ps setup and 8 ps hold, 5% OCV derate
+   * - Shift clock
+     - 5.0 ns, uncertainty 100 ps setup and 8 ps hold
+   * - Register clock
+     - 4.0 ns, uncertainty as the core clock
+   * - Inputs, from the mean clock arrival
+     - Tone 360 ps, estimate 440 ps, register port 1.8 ns
+   * - Outputs, from the mean clock arrival
+     - Reports 480 ps, register port 1.8 ns
+   * - Scan ports
+     - 2.0 ns each way, against the clock pin
+   * - Throughput
+     - 3,276 cycles a symbol, limit 3,300
+   * - Latency
+     - 9 cycles, limit 12
+   * - Cells
+     - About 50,000 at ``N_ACC`` = 8 (lanes 16k, sets 22k, rest 12k),
+       ceiling 100,000
+   * - Threshold voltage
+     - SLVT at most 28% of cells
+   * - Hold buffers
+     - Under 10% of cell area
+   * - Stagger
+     - Order G0 to G3, at least 0.6 ns apart, d 0.65 to 0.8 ns at FF and at
+       most 1.65 ns at SS
+   * - IR
+     - 2.4% at 1.0x power (3% at 1.25x), each rail, both workloads
+
+Risks
+-----
+
+* The tone bus and the estimate reads fan into four lanes and then into
+  ``N_ACC`` sets, under 14 macros that push the buses onto M5 to M7 with a
+  third of M7 gone. We judge congestion at global route before anything else.
+* The accumulator update at SS even when split. A 44-bit add that is not split
+  needs LVT or faster cells.
+* Hold at FF in shift between a group and its delayed partner, and at the scan
+  ports.
+* The delay lines and stagger cells add clock power where IR is already worst.
+
+Measured results
+----------------
+
+Figures above marked as estimates are planning figures. Measured results are
+recorded in ``runs/`` and in the README's table of targets.
