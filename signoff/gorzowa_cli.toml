@@ -41,3 +41,56 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after the floorplan"
+
+# PORT BUDGETS
+# The handshake returns and the ports outside their own mode carry the budgets that the constraints give them,
+# and every port the constraints' driver and load.
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "tone_tready"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "est_ready"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.44]
+
+[[timing.port]]
+name = "rpt_ready"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "tone_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "est_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "rpt_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 0.1]
