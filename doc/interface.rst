@@ -121,11 +121,11 @@ Flow control
 Stream errors
 ~~~~~~~~~~~~~
 
-A symbol is discarded when, after its tone 0, the engine sees any of:
+A symbol is discarded when, from its tone 0 on, the engine sees any of:
 
 * a tone whose index is not the expected one (a gap, a repeat or an
   out-of-order index),
-* ``tone_tlast`` on a tone other than 3275 (early),
+* ``tone_tlast`` on a tone other than 3275 (early), tone 0 included,
 * tone 3275 without ``tone_tlast`` (missing),
 * a tone index above 3275, a symbol above 13 or a slot above 19 on tone 0.
 
@@ -134,8 +134,13 @@ A discarded symbol increments ``STREAM_ERRORS`` (once per symbol) and sets
 discarded for the schedule. The offending tone is accepted and dropped,
 except when its index is 0: a tone 0 always starts a new symbol, so it is
 held (``tone_tready`` low) and then accepted as the first tone of the next
-symbol. After a discard, tones with a non-zero index are accepted and dropped
+symbol. Outside a symbol (after a discard, or when the first tone after
+enable is not tone 0), tones with a non-zero index are accepted and dropped
 without further counting until a tone 0 arrives.
+
+A tone 0 whose symbol or slot field is out of range is accepted, dropped
+and counted once. It starts no window, takes no estimate page and leaves
+``SNAP_INFO`` unchanged.
 
 Estimate write port
 -------------------
@@ -191,6 +196,9 @@ There are two pages. Each is free, complete (waiting) or in use.
   complete page become free. A symbol uses one page for all its tones.
 * Until a page has been taken into use after reset or BIST, the engine
   rebuilds with all estimates zero (the residual equals the tone).
+* A page completed in the same cycle as a symbol start may or may not be
+  taken by that symbol (the order is free); if not, the next symbol takes
+  it.
 
 Reports
 -------
@@ -321,7 +329,8 @@ Register map
    * - 0x003
      - ``STREAM_ERRORS``
      - RW
-     - [15:0] discarded symbols, saturating; any write clears it
+     - [15:0] discarded symbols, saturating; any write clears it (an
+       error in the same cycle counts after the clear)
    * - 0x004
      - ``SCRAMBLING_ID``
      - RW
@@ -351,7 +360,7 @@ Register map
    * - 0x00A to 0x00D
      - ``RECIP0`` to ``RECIP3``
      - RW
-     - [16:0] reciprocal used to average an occasion, 0 to 65536
+     - [16:0] reciprocal used to average an occasion, used as written
    * - 0x010
      - ``BIST_CTRL``
      - WO
@@ -393,7 +402,19 @@ Register map
 
 ``STATUS.BUSY`` is 1 while a symbol is in progress, or the combiner, the
 filter or the report queue holds work. ``STATUS.COMMIT_WAIT`` is 1 while a
-mask commit waits for its page.
+mask commit waits for its page. A read of a write-only register returns 0
+without error.
+
+When configuration takes effect:
+
+* ``RS_K0``, ``RS_SYMBOLS``, ``SCRAMBLING_ID`` and the schedule are sampled
+  at each symbol start, ``EST_SHIFT`` when a page is completed.
+* ``FILTER_K`` and ``RECIP0`` to ``RECIP3`` are read when an occasion is
+  filtered. Written while ``STATUS.BUSY`` is 1, they may apply to occasions
+  already closed or not (the order is free).
+* ``FILTER_CLEAR`` written while ``STATUS.BUSY`` is 1 may land before or
+  after the filtering of occasions already closed (the order is free). The
+  host writes it with ``STATUS.BUSY`` at 0 for a defined result.
 
 Schedule entries
 ~~~~~~~~~~~~~~~~
@@ -410,7 +431,7 @@ Schedule entries
    * - [7:2]
      - Resource 0 to 63
    * - [12:8]
-     - Mask 0 to 23 within the page
+     - Mask 0 to 23 within the page; 24 to 31 select no PRB
    * - [21:13]
      - Weight 0 to 256, in 1/256 (values above 256 are stored as 256)
    * - [23:22]
@@ -438,6 +459,9 @@ A commit to a page is held while a symbol in progress reads that page, and
 is written at the first free RAM cycle after that symbol ends; ``reg_ack``
 follows the write. A commit to a page that no symbol in progress reads is
 written within a few cycles. Writes to the staging registers never wait.
+A symbol start never waits for a commit: a commit still waiting when the
+next symbol that reads its page starts is written before that symbol's
+first fetch or after that symbol ends (the order is free).
 
 Measurement
 -----------
@@ -509,7 +533,8 @@ The resource of an open occasion is the one of its first entry. When a
 symbol starts that is not the successor of the previous symbol (legal or
 discarded), every open occasion closes at once as invalid, in ascending set
 order, before the new symbol's entries apply. The first symbol after reset
-has no previous symbol and closes nothing. Sets and windows are indexed by
+or BIST has no previous symbol and closes nothing. ``CTRL.ENABLE`` does not
+change the previous symbol. Sets and windows are indexed by
 the symbol field of tone 0; a discarded symbol whose tone 0 had an out of
 range symbol or slot field is not a window at all, and the next symbol is
 then compared with the last symbol that had legal fields.
@@ -544,8 +569,9 @@ all-zero and all-one words. It is refused, setting ``BIST_STATUS.REFUSED``
 and ``STATUS.BIST_REFUSED``, unless ``CTRL.ENABLE`` = 0 and
 ``STATUS.BUSY`` = 0. While it runs ``BIST_STATUS.BUSY`` = 1, and
 ``tone_tready`` and ``est_ready`` are low; a mask commit waits for it. At
-the end, DONE = 1, PASS = 1 when the fail mask is zero. A new start clears
-DONE, PASS, REFUSED and the mask. Afterwards the estimate pages are free,
+the end, DONE = 1, PASS = 1 when the fail mask is zero. An accepted start
+clears DONE, PASS, REFUSED and the mask. A refused start only sets REFUSED,
+and a start while BIST runs is ignored. Afterwards the estimate pages are free,
 the filter state is invalid, and the mask RAM contents are undefined.
 
 .. list-table::
