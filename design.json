@@ -31,11 +31,21 @@
   "bench": {
     "top": "gorzowa_cli_tb",
     "files": ["model/cli_model_pkg.sv", "tb/gorzowa_cli_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=masks",
+      "+test=stream",
+      "+test=mbist",
+      "+test=mbist_stuck +stuck_macro=fakeram_256x128",
+      "+test=backpressure",
+      "+test=regs"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/cli_model_pkg.sv",
