@@ -1,0 +1,136 @@
+# GATE-LEVEL AND FOUR-STATE SIMULATION
+# Every run compiles and simulates at once in poppy, four-state, from unknown register values. A run passes when
+# poppy exits 0 and the testbench prints its PASS line. A run that must fail must also print the expected fault, so
+# that a compile error never counts as the expected failure. Specify blocks are off because the kit's cell models
+# hold only zero delays and zero-width checks; the delays that matter come with the generated cell models.
+SIM ?= poppy sim
+SIM_FLAGS = --threads $(THREADS) -nospecify
+NETCHECK_DIR := build/netcheck
+STITCHED_NETLIST := $(FLOW_DIR)/stitch.v
+CHAIN_FILE := $(FLOW_DIR)/chains.txt
+KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog
+MACRO_MODELS := model/fakeram_256x64.sv model/fakeram7_64x256.sv model/fakeram_256x128.sv
+
+.PHONY: netlist-checks check-scan check-scan-bad check-reset-x check-reset-x-stitched check-reset-x-bad \
+  check-bist-netlist check-bist-stitched check-bist-netlist-bad
+
+netlist-checks: check-scan check-scan-bad check-reset-x check-reset-x-bad check-bist-netlist check-bist-stitched \
+  check-bist-netlist-bad
+
+# CELL MODELS
+# The stagger delay lines get 40 ps a cell (0.68 ns a line, as at FF) or 85 ps (1.45 ns, as at SS).
+$(NETCHECK_DIR)/cells_ff.v: scripts/cell_models.py
+	python3 scripts/cell_models.py --kit $(KIT_MODELS)/stdcell --clock-to-q-ps 30 --delay-cell-ps 40 -o $@
+
+$(NETCHECK_DIR)/cells_ss.v: scripts/cell_models.py
+	python3 scripts/cell_models.py --kit $(KIT_MODELS)/stdcell --clock-to-q-ps 30 --delay-cell-ps 85 -o $@
+
+# sim_pass LOG, EXPECTED LINE, SOURCES AND OPTIONS
+define sim_pass
+	@mkdir -p $(NETCHECK_DIR)
+	$(SIM) $(3) >$(1) 2>&1 || { tail -n 30 $(1); echo "failed: $(1)"; exit 1; }
+	@grep -E '$(2)' $(1) || { tail -n 30 $(1); echo "no '$(2)' in $(1)"; exit 1; }
+endef
+
+# sim_fail LOG, EXPECTED LINE, SOURCES AND OPTIONS
+define sim_fail
+	@mkdir -p $(NETCHECK_DIR)
+	! $(SIM) $(3) >$(1) 2>&1
+	@grep -E '$(2)' $(1) || { tail -n 30 $(1); echo "failed without '$(2)': $(1)"; exit 1; }
+endef
+
+# SCAN SHIFT
+SCAN_SOURCES = $(SIM_FLAGS) +incdir+$(NETCHECK_DIR) $(MACRO_MODELS) tests/scan_shift_tb.sv \
+  --top scan_shift_tb
+
+$(NETCHECK_DIR)/scan_chains.svh: $(FLOW_DIR)/stitch.odb scripts/chain_pattern.py
+	python3 scripts/chain_pattern.py $(CHAIN_FILE) --count $(SCAN_CHAINS) -o $@
+
+check-scan: $(NETCHECK_DIR)/scan_chains.svh $(NETCHECK_DIR)/cells_ff.v $(NETCHECK_DIR)/cells_ss.v
+	$(call sim_pass,$(NETCHECK_DIR)/scan_ff.log,SCAN SHIFT PASS,$(NETCHECK_DIR)/cells_ff.v $(STITCHED_NETLIST) $(SCAN_SOURCES))
+	$(call sim_pass,$(NETCHECK_DIR)/scan_ff_late.log,SCAN SHIFT PASS,$(NETCHECK_DIR)/cells_ff.v $(STITCHED_NETLIST) $(SCAN_SOURCES) +reg_skew_ps=1000)
+	$(call sim_pass,$(NETCHECK_DIR)/scan_ff_early.log,SCAN SHIFT PASS,$(NETCHECK_DIR)/cells_ff.v $(STITCHED_NETLIST) $(SCAN_SOURCES) +reg_skew_ps=-1000)
+	$(call sim_pass,$(NETCHECK_DIR)/scan_ss.log,SCAN SHIFT PASS,$(NETCHECK_DIR)/cells_ss.v $(STITCHED_NETLIST) $(SCAN_SOURCES))
+
+# A flop left out of chain 12, the lockup latch of chain 4 bypassed (a G0 to G1 hold race that only the delay
+# line shows), and a G2 gate that is always open, which gives G2 and G3 an extra edge when shift resumes. The chain
+# definitions must be refused where a link needs a lockup latch and has none.
+$(NETCHECK_DIR)/stitch_skip_flop.v: $(FLOW_DIR)/stitch.odb scripts/netlist_fault.py
+	python3 scripts/netlist_fault.py skip-flop $(STITCHED_NETLIST) --chains $(CHAIN_FILE) --chain 12 -o $@
+
+$(NETCHECK_DIR)/stitch_bypass_lockup.v: $(FLOW_DIR)/stitch.odb scripts/netlist_fault.py
+	python3 scripts/netlist_fault.py bypass-lockup $(STITCHED_NETLIST) --chains $(CHAIN_FILE) --chain 4 -o $@
+
+$(NETCHECK_DIR)/stitch_open_g2_gate.v: $(FLOW_DIR)/stitch.odb scripts/netlist_fault.py
+	python3 scripts/netlist_fault.py open-g2-gate $(STITCHED_NETLIST) -o $@
+
+check-scan-bad: $(NETCHECK_DIR)/scan_chains.svh $(NETCHECK_DIR)/cells_ff.v $(NETCHECK_DIR)/stitch_skip_flop.v \
+  $(NETCHECK_DIR)/stitch_bypass_lockup.v $(NETCHECK_DIR)/stitch_open_g2_gate.v
+	$(call sim_fail,$(NETCHECK_DIR)/scan_skip_flop.log,^chain 12 .* [1-9][0-9]* mismatches,$(NETCHECK_DIR)/cells_ff.v $(NETCHECK_DIR)/stitch_skip_flop.v $(SCAN_SOURCES))
+	$(call sim_fail,$(NETCHECK_DIR)/scan_bypass_lockup.log,^chain  4 .* [1-9][0-9]* mismatches,$(NETCHECK_DIR)/cells_ff.v $(NETCHECK_DIR)/stitch_bypass_lockup.v $(SCAN_SOURCES))
+	$(call sim_fail,$(NETCHECK_DIR)/scan_open_g2_gate.log,^unload after shift to capture and back without a clock: [1-9],$(NETCHECK_DIR)/cells_ff.v $(NETCHECK_DIR)/stitch_open_g2_gate.v $(SCAN_SOURCES))
+	! python3 scripts/chain_pattern.py tests/cases/scan_chains_no_lockup.txt --count 2 \
+	  -o $(NETCHECK_DIR)/scan_chains_no_lockup.svh 2>$(NETCHECK_DIR)/scan_chains_no_lockup.log
+	grep 'without a lockup latch' $(NETCHECK_DIR)/scan_chains_no_lockup.log
+
+# FOUR-STATE RESET
+RESET_SOURCES = $(MACRO_MODELS) tests/reset_xcheck_tb.sv --top reset_xcheck_tb
+
+check-reset-x: $(NETCHECK_DIR)/cells_ff.v $(SYNTH_NETLIST)
+	$(call sim_pass,$(NETCHECK_DIR)/reset_rtl.log,RESET XCHECK PASS,$(SIM_FLAGS) $(NETCHECK_DIR)/cells_ff.v $(RTL_FILES) $(RESET_SOURCES))
+	$(call sim_pass,$(NETCHECK_DIR)/reset_synth.log,RESET XCHECK PASS,$(SIM_FLAGS) $(NETCHECK_DIR)/cells_ff.v $(SYNTH_NETLIST) $(RESET_SOURCES))
+
+check-reset-x-stitched: $(NETCHECK_DIR)/cells_ff.v $(FLOW_DIR)/stitch.odb
+	$(call sim_pass,$(NETCHECK_DIR)/reset_stitched.log,RESET XCHECK PASS,$(SIM_FLAGS) $(NETCHECK_DIR)/cells_ff.v $(STITCHED_NETLIST) $(RESET_SOURCES))
+
+# Three bad designs: the core reset synchronizer without its asynchronous clear, so that the core outputs stay
+# unknown while rst_n is low and clk is stopped, and RTL copies whose handshake outputs lose the AND with their
+# domain's reset, so that they hold their value into a reset with the clock stopped.
+$(NETCHECK_DIR)/synth_synchronous_core_reset.v: $(SYNTH_NETLIST) scripts/netlist_fault.py
+	python3 scripts/netlist_fault.py synchronous-core-reset $(SYNTH_NETLIST) -o $@
+
+# ungate FILE, SED EXPRESSION
+define ungate
+	@mkdir -p $(@D)
+	sed -e '$(2)' $(1) >$@
+	! cmp -s $(1) $@
+endef
+
+$(NETCHECK_DIR)/ungated_core/cli_ingest.sv: rtl/cli_ingest.sv
+	$(call ungate,$<,s/assign tone_tready = rst_n && /assign tone_tready = /)
+
+$(NETCHECK_DIR)/ungated_core/cli_estimate.sv: rtl/cli_estimate.sv
+	$(call ungate,$<,s/assign est_ready = ready && rst_n;/assign est_ready = ready;/)
+
+$(NETCHECK_DIR)/ungated_core/cli_filter.sv: rtl/cli_filter.sv
+	$(call ungate,$<,s/assign rpt_valid = not_empty && rst_n;/assign rpt_valid = not_empty;/)
+
+$(NETCHECK_DIR)/ungated_reg/cli_regs.sv: rtl/cli_regs.sv
+	$(call ungate,$<,s/assign reg_ack = ack_q & reg_reset_n;/assign reg_ack = ack_q;/)
+
+UNGATED_CORE := $(addprefix $(NETCHECK_DIR)/ungated_core/,cli_ingest.sv cli_estimate.sv cli_filter.sv)
+UNGATED_REG := $(NETCHECK_DIR)/ungated_reg/cli_regs.sv
+
+check-reset-x-bad: $(NETCHECK_DIR)/cells_ff.v $(NETCHECK_DIR)/synth_synchronous_core_reset.v $(UNGATED_CORE) \
+  $(UNGATED_REG)
+	$(call sim_fail,$(NETCHECK_DIR)/reset_synchronous_core_reset.log,FAIL at .*core in reset: tone_tready [1x],$(SIM_FLAGS) $(NETCHECK_DIR)/cells_ff.v $(NETCHECK_DIR)/synth_synchronous_core_reset.v $(RESET_SOURCES))
+	$(call sim_fail,$(NETCHECK_DIR)/reset_ungated_core.log,core reset with clk stopped.*tone_tready 1 est_ready 1 rpt_valid 1,$(SIM_FLAGS) $(NETCHECK_DIR)/cells_ff.v $(filter-out $(addprefix rtl/,$(notdir $(UNGATED_CORE))),$(RTL_FILES)) $(UNGATED_CORE) $(RESET_SOURCES))
+	$(call sim_fail,$(NETCHECK_DIR)/reset_ungated_reg.log,register reset with reg_clk stopped.*reg_ack 1,$(SIM_FLAGS) $(NETCHECK_DIR)/cells_ff.v $(filter-out rtl/cli_regs.sv,$(RTL_FILES)) $(UNGATED_REG) $(RESET_SOURCES))
+
+# MEMORY BIST
+# The fail mask must be zero with the project's macro models, and exactly the macro type named by +stuck_macro
+# otherwise.
+BIST_SOURCES = $(SIM_FLAGS) $(NETCHECK_DIR)/cells_ff.v tests/bist_netlist_tb.sv --top bist_netlist_tb
+
+check-bist-netlist: $(NETCHECK_DIR)/cells_ff.v $(SYNTH_NETLIST)
+	$(call sim_pass,$(NETCHECK_DIR)/bist_synth.log,BIST NETLIST PASS,$(MACRO_MODELS) $(SYNTH_NETLIST) $(BIST_SOURCES))
+	$(call sim_pass,$(NETCHECK_DIR)/bist_synth_stuck.log,BIST NETLIST PASS,$(MACRO_MODELS) $(SYNTH_NETLIST) $(BIST_SOURCES) +stuck_macro=fakeram_256x128)
+
+check-bist-stitched: $(NETCHECK_DIR)/cells_ff.v $(FLOW_DIR)/stitch.odb
+	$(call sim_pass,$(NETCHECK_DIR)/bist_stitched.log,BIST NETLIST PASS,$(MACRO_MODELS) $(STITCHED_NETLIST) $(BIST_SOURCES))
+	$(call sim_pass,$(NETCHECK_DIR)/bist_stitched_stuck.log,BIST NETLIST PASS,$(MACRO_MODELS) $(STITCHED_NETLIST) $(BIST_SOURCES) +stuck_macro=fakeram_256x128)
+
+# The platform's own models of the 256x64 and 256x128 macros OR each write into the old word, so March C- must
+# fail on those 13 macros.
+check-bist-netlist-bad: $(NETCHECK_DIR)/cells_ff.v $(SYNTH_NETLIST)
+	$(call sim_fail,$(NETCHECK_DIR)/bist_kit_models.log,fail mask 2fff$(tools_comma) expected 0000,$(KIT_MODELS)/fakeram_256x64.v model/fakeram7_64x256.sv $(KIT_MODELS)/fakeram_256x128.v $(SYNTH_NETLIST) $(BIST_SOURCES))
