@@ -1,6 +1,7 @@
 include flow/config.mk
 include tools/tools.mk
 include tools/pnr.mk
+include tools/sim.mk
 
 .DEFAULT_GOAL := flow-place
 .DELETE_ON_ERROR:
