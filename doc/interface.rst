@@ -131,12 +131,14 @@ A symbol is discarded when, from its tone 0 on, the engine sees any of:
 
 A discarded symbol increments ``STREAM_ERRORS`` (once per symbol) and sets
 ``STATUS.STREAM_ERR``. Its energies contribute nothing; its window is marked
-discarded for the schedule. The offending tone is accepted and dropped,
-except when its index is 0: a tone 0 always starts a new symbol, so it is
-held (``tone_tready`` low) and then accepted as the first tone of the next
-symbol. Outside a symbol (after a discard, or when the first tone after
-enable is not tone 0), tones with a non-zero index are accepted and dropped
-without further counting until a tone 0 arrives.
+discarded for the schedule. The offending tone is accepted and dropped, a
+tone 0 included, and so is the tone accepted in the cycle after it, because
+the check of a tone ends one cycle after its acceptance. Outside a symbol
+(after a discard, or when the first tone after enable is not tone 0), tones
+with a non-zero index are accepted and dropped without further counting
+until a tone 0 arrives, which starts the next symbol. A symbol that follows
+a discard without a gap therefore loses its first tones and is not measured
+(for a missing ``tone_tlast`` the next tone 0 is the dropped one).
 
 A tone 0 whose symbol or slot field is out of range is accepted, dropped
 and counted once. It starts no window, takes no estimate page and leaves

@@ -2,7 +2,7 @@
 package cli_pkg;
 
   // SIZING
-  localparam int N_ACC = 8;                          // accumulator sets
+  localparam int N_ACC = 4;                          // accumulator sets
   localparam int N_ANT = 4;
   localparam int N_PRB = 273;
   localparam int N_TONE = 12 * N_PRB;
@@ -11,6 +11,8 @@ package cli_pkg;
   localparam int N_MASK = 24;                        // masks per page
   localparam int MASK_PRBS = 256 / N_ACC;            // PRBs per mask word
   localparam int MASK_WORDS = (N_PRB + MASK_PRBS - 1) / MASK_PRBS;  // words per mask group
+  localparam int N_GROUP = N_MASK / N_ACC;          // mask groups per page
+  localparam int PAGE_WORDS = 32;                    // mask RAM words per page
 
   // WIDTHS
   localparam int TONE_W = 16;
