@@ -400,7 +400,8 @@ Register map
      - ``SNAP[j][e]``
      - RO
      - Energy e of set j in the last ended legal window, 44 bits: h = 0
-       gives [31:0], h = 1 gives [43:32] in [11:0]. e = 4 x kind + antenna
+       gives [31:0], h = 1 gives [43:32] in [11:0]. e = 4 x kind + antenna.
+       0 before the first legal window
 
 ``STATUS.BUSY`` is 1 while a symbol is in progress, or the combiner, the
 filter or the report queue holds work. ``STATUS.COMMIT_WAIT`` is 1 while a
@@ -410,7 +411,9 @@ without error.
 When configuration takes effect:
 
 * ``RS_K0``, ``RS_SYMBOLS``, ``SCRAMBLING_ID`` and the schedule are sampled
-  at each symbol start, ``EST_SHIFT`` when a page is completed.
+  when the engine prepares a symbol, at most 8 cycles before its tone 0 is
+  accepted, and ``EST_SHIFT`` when a page is completed. Preparation counts
+  as part of the symbol for mask commits.
 * ``FILTER_K`` and ``RECIP0`` to ``RECIP3`` are read when an occasion is
   filtered. Written while ``STATUS.BUSY`` is 1, they may apply to occasions
   already closed or not (the order is free).
@@ -614,7 +617,7 @@ Test ports
    * - ``scan_out``
      - out
      - 16
-     - Scan chain outputs, low until the chains are stitched
+     - Scan chain outputs, low while ``test_mode`` is 0
 
 ``scan_en`` and ``test_mode`` change only while ``clk`` has been stopped low
 for at least 5 ns. In functional operation both are 0.
