@@ -258,12 +258,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # STITCHING
-# SI of each flop takes QN of the one before, so every flop inverts. A
-# lockup latch (DLLx1, open while its clock is low) stands between a G0 head
-# and a G1 chain, and at both ends of each reg_clk segment, on the clock of
-# the register that launches into it.
+# SI of each flop takes QN of the one before, so every flop inverts. A link
+# into a group whose edge comes d later (G0 to G1, G2 to G3), and every
+# crossing between clk and reg_clk, gets a lockup latch (DLLx1, open while
+# its clock is low) on the clock of the flop that launches into it. Such a
+# link costs one shift cycle, like a link inside a group.
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 set latch_count 0
+set needs_lockup {G0-G1 R-G1 G2-G3 G0-R R-G0}
+# G2 and G3 take their edge from the falling edge of clk, so a G2 or G3 flop
+# takes the value that a G0, G1 or reg_clk flop launched on the same clk
+# pulse. That link costs no shift cycle, and the G0 flop ahead of it always
+# loads the complement of the G2 or G3 flop and is overwritten before it is
+# unloaded. A lockup latch cannot restore the cycle: a latch on G0 opens at
+# the G2 edge, which is a new hold race, and is already open at the G3 edge.
+set same_period {G0-G2 G0-G3 G1-G2 G1-G3 R-G2 R-G3}
+proc group_of {inst} {
+  return [[odb::dbStringProperty_find $inst scan_group] getValue]
+}
 proc output_net {inst} {
   set block [ord::get_db_block]
   set iterm [$inst findITerm [expr {[$inst findITerm QN] ne "NULL" ? "QN" : "Q"}]]
@@ -285,7 +297,7 @@ proc lockup {after before chain} {
   lassign [center $before] x1 y1
   $latch setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
   $latch setPlacementStatus PLACED
-  odb::dbStringProperty_create $latch scan_group [[odb::dbStringProperty_find $after scan_group] getValue]
+  odb::dbStringProperty_create $latch scan_group [group_of $after]
   return $latch
 }
 # Removes the tie and buffers that held a scan output low, once they drive
@@ -311,27 +323,75 @@ proc remove_dangling {net} {
     set net $next
   }
 }
+
+# SCAN OUTPUT GATES
+# The tail flops hold unreset data, and scan_out must be low while test_mode
+# is 0, so each port is driven by an AND of its tail and test_mode, placed at
+# the port. The scan path still starts at a G0 tail flop.
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set test_mode_net [[$block findBTerm test_mode] getNet]
+if {$gate_master eq "NULL" || $test_mode_net eq "NULL"} {
+  error "no AND2 cell or no test_mode net for the scan output gates"
+}
+set core [$block getCoreArea]
+proc output_gate {port tail_net chain} {
+  global gate_master test_mode_net core
+  set block [ord::get_db_block]
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $tail_net
+  [$gate findITerm B] connect $test_mode_net
+  set old_net [$port getNet]
+  $port disconnect
+  remove_dangling $old_net
+  set net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  $port connect $net
+  [$gate findITerm Y] connect $net
+  set pin [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$gate_master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$gate_master getHeight])}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  return $gate
+}
+
 set handoff [open $::env(FLOW_DIR)/chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set group [expr {$chain / $per_group}]
-  lassign $order($chain) first_part middle_part last_part
-  set elements {}
-  foreach inst $first_part {
-    lappend elements $inst
+  set flop_list [concat {*}$order($chain)]
+  if {[group_of [lindex $flop_list 0]] ne "G0" || [group_of [lindex $flop_list end]] ne "G0"} {
+    error "chain $chain does not start and end on G0 flops"
   }
-  if {$group == 1 || ($group == 0 && [llength $middle_part] > 0)} {
-    lappend elements [lockup [lindex $first_part end] [lindex $middle_part 0] $chain]
-  }
-  foreach inst $middle_part {
-    lappend elements $inst
-  }
-  if {$group == 0 && [llength $middle_part] > 0} {
-    lappend elements [lockup [lindex $middle_part end] [lindex $last_part 0] $chain]
-  }
-  foreach inst $last_part {
-    lappend elements $inst
+  if {[dict exists $follower [[lindex $flop_list end] getName]]} {
+    error "chain $chain ends on the synchronizer stage [[lindex $flop_list end] getName]"
   }
 
+  # Lockups and shift depth
+  set elements [list [lindex $flop_list 0]]
+  set depth 1
+  foreach current [lrange $flop_list 0 end-1] next [lrange $flop_list 1 end] {
+    set link "[group_of $current]-[group_of $next]"
+    if {$link in $needs_lockup} {
+      lappend elements [lockup $current $next $chain]
+    }
+    if {$link ni $same_period} {
+      incr depth
+    }
+    lappend elements $next
+  }
+  set names {}
+  foreach element $elements {
+    lappend names [$element getName]
+  }
+  dict for {first second} $follower {
+    set position [lsearch -exact $names $first]
+    if {$position >= 0 && [lindex $names [expr {$position + 1}]] ne [$second getName]} {
+      error "synchronizer stage $first is not followed by its second stage in chain $chain"
+    }
+  }
+
+  # Connection
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set previous_net [$scan_in getNet]
@@ -344,27 +404,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $input connect $previous_net
     set previous_net [output_net $element]
   }
-  set old_net [$scan_out getNet]
-  $scan_out disconnect
-  $scan_out connect $previous_net
-  remove_dangling $old_net
+  set gate [output_gate $scan_out $previous_net $chain]
 
-  set flops 0
+  # Chain definition
+  set flops [llength $flop_list]
+  set parity [expr {$flops % 2 ? "odd" : "even"}]
+  puts $handoff "chain $chain group G$group scan_in scan_in\[$chain\] scan_out scan_out\[$chain\]\
+    flops $flops depth $depth parity $parity"
   foreach element $elements {
-    if {[string match SDFH* [[$element getMaster] getName]]} {
-      incr flops
-    }
+    set kind [expr {[string match SDFH* [[$element getMaster] getName]] ? "flop" : "lockup"}]
+    puts $handoff "  $kind [group_of $element] [string map {\\ {}} [$element getName]]"
   }
-  puts $handoff "chain $chain group G$group scan_in scan_in\[$chain\] scan_out scan_out\[$chain\] flops $flops inversions $flops"
-  foreach element $elements {
-    if {[string match SDFH* [[$element getMaster] getName]]} {
-      set member_group [[odb::dbStringProperty_find $element scan_group] getValue]
-      puts $handoff "  flop $member_group [string map {\\ {}} [$element getName]]"
-    } else {
-      puts $handoff "  lockup [[odb::dbStringProperty_find $element scan_group] getValue] [$element getName]"
-    }
-  }
-  puts [format "chain %2d G%d: %5d flops" $chain $group $flops]
+  puts $handoff "  gate - [$gate getName]"
+  puts [format "chain %2d G%d: %5d flops, shift depth %5d" $chain $group $flops $depth]
 }
 close $handoff
 
@@ -376,6 +428,15 @@ detailed_placement
 check_placement -verbose
 check_macros
 check_endpoints $::env(FLOW_DIR)/stitch_setup.rpt
+
+# SCAN PORT TIMING
+estimate_parasitics -placement
+foreach delay {max min} {
+  set path_end [lindex [find_timing_paths -from [get_clocks clk_shift] -to [get_ports {scan_out[*]}] \
+    -path_delay $delay] 0]
+  set worst($delay) [get_property $path_end slack]
+}
+puts [format "scan out: shift slack %.0f ps setup, %.0f ps hold" $worst(max) $worst(min)]
 
 # CHECKPOINT
 write_def $::env(FLOW_DIR)/stitch.def

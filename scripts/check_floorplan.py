@@ -333,7 +333,12 @@ def main():
             if not flops or flops[0][1] != "G0" or flops[-1][1] != "G0":
                 fault("chain %d does not start and end on G0" % chain["index"])
             previous = None
+            kinds = [element[0] for element in chain["elements"]]
+            if "gate" not in kinds or kinds.index("gate") != len(kinds) - 1:
+                fault("chain %d does not end in an output gate" % chain["index"])
             for kind, member, name in chain["elements"]:
+                if kind != "flop" and name not in design["components"]:
+                    fault("%s of chain %d is not in the DEF" % (name, chain["index"]))
                 if kind == "flop":
                     if name in seen:
                         fault("%s is in two chains" % name)
@@ -341,7 +346,7 @@ def main():
                     if name not in design["components"]:
                         fault("%s is not in the DEF" % name)
                     shares[member] = shares.get(member, 0) + 1
-                    if member not in ("G0", "R", chain["group"]):
+                    if member not in ("G0", "R", chain["group"]) or (member == "R" and chain["group"] != "G0"):
                         fault("chain %d holds a %s flop" % (chain["index"], member))
                     if previous is not None and previous[0] == "flop" and previous[1] != member and \
                             not (previous[1] in ("G1", "G2", "G3") and member == "G0") and \
@@ -358,9 +363,10 @@ def main():
             share = 100.0 * shares.get(group, 0) / max(total, 1)
             if not GROUP_SHARE[0] <= share <= GROUP_SHARE[1]:
                 fault("group %s holds %.1f%% of the scan flops" % (group, share))
-        print("chains: %d, lengths %d to %d, shares %s" % (len(chains), min(lengths or [0]), max(lengths or [0]),
-              ", ".join("%s %.1f%%" % (group, 100.0 * count / max(total, 1))
-                        for group, count in sorted(shares.items()))))
+        spread = 100.0 * (max(lengths) - min(lengths)) / min(lengths) if lengths and min(lengths) else 0.0
+        print("chains: %d, lengths %d to %d (%.1f%%), shares %s" % (len(chains), min(lengths or [0]),
+              max(lengths or [0]), spread, ", ".join("%s %.1f%%" % (group, 100.0 * count / max(total, 1))
+                                                     for group, count in sorted(shares.items()))))
 
     print("core %.2f x %.2f um, utilization %.1f%%, %d macros, %d pins, %d reserved M7 tracks"
           % (core_width / unit, core_height / unit, utilization, len(macros), len(design["pins"]), len(reserved)))

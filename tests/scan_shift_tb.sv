@@ -149,6 +149,15 @@ module scan_shift_tb;
     end
   endtask
 
+  // FUNCTIONAL OUTPUT
+  // scan_out must be exactly 0 while test_mode is 0, even with every flop still unknown.
+  task automatic check_functional_output(input string when);
+    if (scan_out !== 16'h0000) begin
+      errors++;
+      $display("MISMATCH scan_out %b in functional mode %s", scan_out, when);
+    end
+  endtask
+
   initial begin
     int unsigned seed;
     int skew_ps;
@@ -170,6 +179,7 @@ module scan_shift_tb;
 
     // FUNC TO SHIFT, LOAD
     #(MODE_GAP);
+    check_functional_output("from power-up");
     set_mode(1'b1, 1'b0);
     set_mode(1'b1, 1'b1);
     shift(MAX_DEPTH);
@@ -187,6 +197,7 @@ module scan_shift_tb;
 
     // BACK TO FUNC
     set_mode(1'b0, 1'b0);
+    check_functional_output("after unload");
 
     for (int c = 0; c < CHAIN_COUNT; c++) begin
       $display("chain %2d G%0d: %4d flops, shift depth %4d, %0d mismatches", c, CHAIN_GROUP[c], CHAIN_LENGTH[c],
