@@ -4,7 +4,7 @@ module cli_accum (
   input  logic scan_en,
 
   // LOW HALF, STAGE 8
-  input  logic early_first,                 // first tone of a symbol in stage 6
+  input  logic early_first,                 // first tone of a symbol in stage 7
   input  logic low_valid,
   input  logic [3:0] en_total,              // one copy for each antenna
   input  logic [3:0] en_resid,
@@ -17,8 +17,7 @@ module cli_accum (
   input  logic [3:0][10:0] energy_resid_high,
 
   // SNAPSHOT
-  input  logic snap_load,                   // as the last tone leaves the high half
-  input  logic snap_late,                   // load one cycle later from final sums, with no tone in flight
+  input  logic snap_load,                   // the sums of a legal symbol are final
   output logic [7:0][43:0] snapshot);       // energy e = 4 x kind + antenna
 
   logic low_clk;
@@ -27,7 +26,6 @@ module cli_accum (
 
   logic [7:0] low_first;
   logic [7:0] high_first;
-  logic [7:0] late;
   logic [7:0][21:0] low_sum;
   logic [7:0] carry;
   logic [3:0] en_total_high;
@@ -37,7 +35,6 @@ module cli_accum (
   logic [7:0][22:0] low_next;
   logic [7:0][21:0] high_next;
 
-
   clock_gate u_low_gate (
     .clk(clk),
     .en(low_valid),
@@ -46,21 +43,20 @@ module cli_accum (
 
   clock_gate u_high_gate (
     .clk(clk),
-    .en(high_valid || late[0]),
+    .en(high_valid),
     .test_en(scan_en),
     .gclk(high_clk));
 
   clock_gate u_snap_gate (
     .clk(clk),
-    .en(snap_load || late[0]),
+    .en(snap_load),
     .test_en(scan_en),
     .gclk(snap_clk));
 
   // LOCAL FLAGS
-  // The first flag clears every sum bit of the set and the late flag gates them, so each sum has its own copy.
+  // The first flag clears every sum bit of the set, so each sum has its own copy.
   always_ff @(posedge clk) begin
     low_first <= {8{early_first}};
-    late <= {8{snap_late}};
   end
 
   // LOW HALF
@@ -90,18 +86,17 @@ module cli_accum (
   end
 
   // HIGH HALF
-  // A late snapshot runs the high half once more with nothing added, so that the snapshot always loads from the adder.
   always_comb begin
     for (int e = 0; e < 8; e++) begin
       logic [21:0] base;
       logic [21:0] addend;
-      base = (high_first[e] && !late[e]) ? 22'b0 : high_sum[e];
+      base = high_first[e] ? 22'b0 : high_sum[e];
       if (e < 4) begin
-        addend = (en_total_high[e] && !late[e]) ? {12'b0, energy_total_high[e]} : 22'b0;
+        addend = en_total_high[e] ? {12'b0, energy_total_high[e]} : 22'b0;
       end else begin
-        addend = (en_resid_high[e-4] && !late[e]) ? {11'b0, energy_resid_high[e-4]} : 22'b0;
+        addend = en_resid_high[e-4] ? {11'b0, energy_resid_high[e-4]} : 22'b0;
       end
-      high_next[e] = base + addend + {21'b0, carry[e] && !late[e]};
+      high_next[e] = base + addend + {21'b0, carry[e]};
     end
   end
 
@@ -110,9 +105,11 @@ module cli_accum (
   end
 
   // SNAPSHOT
+  // The snapshot loads from the sum registers one cycle after the last high add. The next symbol's first tone
+  // reaches the sums only after its preparation, which waits for the combiner to take this window.
   always_ff @(posedge snap_clk) begin
     for (int e = 0; e < 8; e++) begin
-      snapshot[e] <= {high_next[e], low_sum[e]};
+      snapshot[e] <= {high_sum[e], low_sum[e]};
     end
   end
 

@@ -13,15 +13,14 @@ module cli_combiner
   input  logic window_discard,
   input  logic [3:0] window_symbol,
   input  logic [4:0] window_slot,
-  input  logic last_accept,                    // the expected last tone is accepted at this edge
+  input  logic last_seen,                      // the expected last tone, accepted one edge before this one
   input  sched_entry_t [N_ACC-1:0] row,
   input  logic closeall_request,
-  input  logic high_last,
+  input  logic sums_final,                     // the last tone of a legal symbol has left the high half
 
   // SNAPSHOTS
   input  logic [N_ACC-1:0][7:0][43:0] snapshot,
   output logic snap_load,
-  output logic snap_late,
   input  logic [3:0][16:0] cfg_recip,
 
   // OCCASIONS
@@ -131,8 +130,9 @@ module cli_combiner
   endfunction
 
   // WINDOW SLOT
-  // A window is taken only after the previous one and any pending close of all occasions are done.
-  assign window_ack = window_request && !slot_full && !closeall_pending;
+  // A window is taken only after the previous one and any pending close of all occasions are done. A symbol
+  // discarded at tone 0 asks for its window together with its close of all occasions, which goes first.
+  assign window_ack = window_request && !slot_full && !closeall_pending && !closeall_request;
 
   clock_gate u_slot_gate (
     .clk(clk),
@@ -154,11 +154,9 @@ module cli_combiner
   end
 
   // SNAPSHOT HAND-OFF
-  // The snapshot loads as the last tone leaves the high half. If the window was taken late, the sets repeat their
-  // high half one cycle later with nothing added, which gives the same sums.
-  assign snap_take = slot_full && !slot_discard && !snap_done && (final_seen || high_last);
-  assign snap_load = snap_take && !final_seen;
-  assign snap_late = snap_take && final_seen;
+  // The snapshot loads once the window is taken and the sums are final, whichever comes last.
+  assign snap_take = slot_full && !slot_discard && !snap_done && (final_seen || sums_final);
+  assign snap_load = snap_take;
   assign last_set = (set == LAST_SET);
 
   always_ff @(posedge clk) begin
@@ -186,7 +184,7 @@ module cli_combiner
       if (snap_take) begin
         snap_done <= 1'b1;
         final_seen <= 1'b0;
-      end else if (high_last) begin
+      end else if (sums_final) begin
         final_seen <= 1'b1;
       end
       if (closeall_request) begin
@@ -194,8 +192,8 @@ module cli_combiner
       end else if ((state == CLOSE_ALL) && (!open[set] || handoff) && last_set) begin
         closeall_pending <= 1'b0;
       end
-      if (last_accept) begin
-        latency <= 8'd1;
+      if (last_seen) begin
+        latency <= 8'd2;
       end else if (latency != 8'hFF) begin
         latency <= latency + 8'd1;
       end
@@ -205,7 +203,7 @@ module cli_combiner
         snap_slot <= slot_slot;
         snap_symbol <= slot_symbol;
         snap_discarded <= 1'b0;
-        snap_latency <= (final_seen && (latency != 8'hFF)) ? (latency + 8'd1) : latency;
+        snap_latency <= latency;
       end else if (window_ack && window_discard) begin
         snap_valid <= 1'b1;
         snap_slot <= window_slot;

@@ -1,7 +1,8 @@
 // Estimate write port, page control and the twelve estimate RAMs with their read-ahead.
 module cli_estimate (
   input  logic clk,
-  input  logic rst_n,
+  input  logic rst_n,                          // registered copy of the core reset
+  input  logic port_rst_n,                     // core reset, asserted asynchronously
   input  logic test_mode,
   input  logic scan_en,
 
@@ -17,13 +18,13 @@ module cli_estimate (
 
   // ENGINE
   input  logic prep_enable,
-  input  logic symbol_started,                 // one cycle after the acceptance of tone 0
+  input  logic symbol_started,                 // two cycles after the acceptance of tone 0
   input  logic read_request,
   input  logic [8:0] read_prb,
   output logic est_ok,                         // next symbol's first pair is loaded
-  output logic est_completing,                 // a page's last word is taken at this edge
+  output logic est_completing,                 // a page's last word is taken at this edge, straight from the port
   output logic [2:0] est_shift,                // page shift of the symbol
-  output logic prep_load,
+  output logic [3:0] prep_load,                // a copy for each lane
   output logic [191:0] even_data,
   output logic [191:0] odd_data,
 
@@ -50,7 +51,6 @@ module cli_estimate (
   logic newest_next;
   logic pending;
   logic free0;
-  logic free1;
   logic write_page;
   logic [1:0][2:0] page_shift;
   logic [1:0][2:0] page_shift_next;
@@ -59,8 +59,12 @@ module cli_estimate (
   logic read_page;
   logic read_zero;
   logic [2:0] read_shift;
+  logic take_page;                             // the symbol takes a complete page into use
+  logic release_other;                         // and frees the other one
 
-  logic ready;
+  logic ready_q;
+  logic ready_kept;
+  logic ready_after_last;
   logic take;
   logic has_complete;
   logic target_valid;
@@ -92,26 +96,41 @@ module cli_estimate (
   // then that page counts as no longer free. The write page is page 0 whenever page 0 is free.
   assign pending = word_valid && word_last;
   assign free0 = (page_state[0] == FREE) && !(pending && !word_page);
-  assign free1 = (page_state[1] == FREE) && !(pending && word_page);
   assign write_page = !free0;
-  assign ready = (free0 || free1) && !bist_busy;
-  assign est_ready = ready && rst_n;
   assign take = est_valid && est_ready;
   assign est_completing = take && est_last;
+
+  // The ready is a register. Its next value is prepared both ways, for a word taken now with est_last and
+  // without, and the late port only picks one.
+  assign ready_kept = (page_state_next[0] == FREE) || (page_state_next[1] == FREE);
+  assign ready_after_last = (page_state_next[!write_page] == FREE);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= est_completing ? ready_after_last : ready_kept;
+    end
+  end
+
+  assign est_ready = ready_q && !bist_busy && port_rst_n;
   assign has_complete = (page_state[0] == COMPLETE) || (page_state[1] == COMPLETE);
   assign target_valid = has_complete || have_page;
   assign target = has_complete ? newest : in_use;
   assign est_shift = read_shift;
 
-  // At a symbol start the newest complete page is taken, and the page used before and an older complete page are
-  // freed. The switch lands one cycle after tone 0, because the symbol's reads already use the page of its first pair.
+  // A symbol takes the page that its first pair was read from, which was the newest complete page when tone 0
+  // was accepted, or one cycle before that. The page used before and an older complete page are freed then, but a
+  // page completed since the read stays complete for the next symbol.
   always_comb begin
     page_state_next = page_state;
     newest_next = newest;
     page_shift_next = page_shift;
-    if (symbol_started && has_complete) begin
-      page_state_next[newest] = IN_USE;
-      page_state_next[!newest] = FREE;
+    if (symbol_started && take_page) begin
+      page_state_next[read_page] = IN_USE;
+      if (release_other) begin
+        page_state_next[!read_page] = FREE;
+      end
     end
     if (pending) begin
       page_state_next[word_page] = COMPLETE;
@@ -131,9 +150,9 @@ module cli_estimate (
       page_state <= page_state_next;
       newest <= newest_next;
       page_shift <= page_shift_next;
-      if (symbol_started && has_complete) begin
+      if (symbol_started && take_page) begin
         have_page <= 1'b1;
-        in_use <= newest;
+        in_use <= read_page;
       end
     end
   end
@@ -160,7 +179,7 @@ module cli_estimate (
     end else begin
       word_valid <= take;
       word_last <= est_completing;
-      est_error <= take && (est_prb > LAST_PRB);
+      est_error <= word_valid && (word_prb > LAST_PRB);
     end
   end
 
@@ -168,8 +187,9 @@ module cli_estimate (
 
   // PREPARATION READ
   // The next symbol's first pair is read ahead from the page it will take. A page completed meanwhile
-  // changes that page, so the read is repeated.
-  assign prep_read = prep_enable && !bist_busy && (prep_phase == 2'd0) && !pending;
+  // changes that page, so the read is repeated. The page switch of a symbol discarded at tone 0 lands after
+  // preparation has restarted, so the read waits for it.
+  assign prep_read = prep_enable && !bist_busy && (prep_phase == 2'd0) && !pending && !symbol_started;
 
   // A read asked for by a tone taken after its symbol was discarded would land on the preparation read.
   assign run_read = read_request && !prep_enable;
@@ -178,7 +198,7 @@ module cli_estimate (
     if (!rst_n || !prep_enable || bist_busy) begin
       prep_phase <= 2'd0;
       prep_ok <= 1'b0;
-    end else if (est_completing) begin
+    end else if (pending) begin
       prep_phase <= 2'd0;
       prep_ok <= 1'b0;
     end else if (prep_read) begin
@@ -189,7 +209,7 @@ module cli_estimate (
     end
   end
 
-  assign est_ok = prep_ok;
+  assign est_ok = prep_ok && !pending;
 
   // RAM CONTROL
   always_comb begin
@@ -222,6 +242,8 @@ module cli_estimate (
       read_page <= 1'b0;
       read_zero <= 1'b1;
       read_shift <= 3'd0;
+      take_page <= 1'b0;
+      release_other <= 1'b0;
     end else begin
       if (prep_read) begin
         bank_page <= {2{target}};
@@ -229,14 +251,25 @@ module cli_estimate (
         read_page <= target;
         read_zero <= !target_valid;
         read_shift <= target_valid ? page_shift[target] : 3'd0;
+        take_page <= has_complete;
+        release_other <= (page_state[!target] != FREE);
       end else if (run_read) begin
         bank_page[read_prb[0]] <= read_page;
         bank_zero[read_prb[0]] <= read_zero;
       end
+      if (symbol_started) begin
+        take_page <= 1'b0;
+      end
     end
   end
 
-  assign prep_load = (prep_phase == 2'd1);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prep_load <= '0;
+    end else begin
+      prep_load <= {4{prep_read}};
+    end
+  end
   assign even_data = bank_zero[0] ? 192'b0 : ram_rdata[bank_page[0]][0];
   assign odd_data = bank_zero[1] ? 192'b0 : ram_rdata[bank_page[1]][1];
 

@@ -3,7 +3,8 @@ module cli_filter
   import cli_pkg::*;
 (
   input  logic clk,
-  input  logic rst_n,
+  input  logic rst_n,                          // registered copy of the core reset
+  input  logic port_rst_n,                     // core reset, asserted asynchronously
   input  logic test_mode,
   input  logic scan_en,
 
@@ -362,7 +363,7 @@ module cli_filter
     end
   end
 
-  assign rpt_valid = not_empty && rst_n;
+  assign rpt_valid = not_empty && port_rst_n;
   assign rpt_data = {out_word[57:48], 6'b0, out_word[47:0]};
 
   assign busy = (state != IDLE) || not_empty;

@@ -15,17 +15,17 @@ module cli_lane (
   input  logic [47:0] est_odd_data,
 
   // TONE CONTROLS
-  input  logic [4:0] weight,              // expected tone, W[k], zero at the band edges
+  input  logic [4:0] weight,              // stage 1 tone, W[k], zero at the band edges
   input  logic kprime,                    // stage 2 tone, second tone of the CDM pair
-  input  logic gold_x,                    // stage 2 tone
+  input  logic gold_x,                    // stage 3 tone
   input  logic gold_y,
   input  logic [2:0] est_shift,           // stage 3 tone
 
   // ENERGIES
-  output logic [21:0] energy_total_low,   // stage 7
+  output logic [21:0] energy_total_low,   // stage 8
   output logic [21:0] energy_resid_low,
-  output logic [9:0] energy_total_high,   // bits [31:22], stage 8
-  output logic [10:0] energy_resid_high); // bits [32:22], stage 8
+  output logic [9:0] energy_total_high,   // bits [31:22], stage 9
+  output logic [10:0] energy_resid_high); // bits [32:22], stage 9
 
   logic lower_clk;
   logic upper_clk;
@@ -34,42 +34,45 @@ module cli_lane (
 
   logic [3:0][12:0] diff;
   logic [31:0] tone_s1;
-  logic [3:0][11:0] lower_s1;
-  logic [3:0][12:0] diff_s1;
-  logic [4:0] weight_s1;
+  logic [31:0] tone_s2;
+  logic [3:0][11:0] lower_s2;
+  logic [3:0][12:0] diff_s2;
+  logic [4:0] weight_s2;
 
   logic [3:0][11:0] interp;
-  logic [31:0] tone_s2;
-  logic [3:0][11:0] interp_s2;
-  logic gold_x_s3;
-  logic gold_y_s3;
+  logic [31:0] tone_s3;
+  logic [3:0][11:0] interp_s3;
+  logic kprime_s3;
+  logic [2:0] shift_s4;
+  logic gold_x_s4;
+  logic gold_y_s4;
 
   logic [1:0][12:0] combined;
-  logic [31:0] tone_s3;
-  logic [1:0][12:0] combined_s3;
+  logic [31:0] tone_s4;
+  logic [1:0][12:0] combined_s4;
 
   logic [1:0][18:0] rebuilt;
-  logic [31:0] tone_s4;
-  logic [1:0][18:0] rebuilt_s4;
+  logic [31:0] tone_s5;
+  logic [1:0][18:0] rebuilt_s5;
 
   logic [1:0][15:0] resid_magnitude;
   logic [1:0][15:0] tone_magnitude;
-  logic [1:0][15:0] resid_magnitude_s5;
-  logic [1:0][15:0] tone_magnitude_s5;
+  logic [1:0][15:0] resid_magnitude_s6;
+  logic [1:0][15:0] tone_magnitude_s6;
 
-  logic [1:0][1:0][15:0] high_high_s6;
-  logic [1:0][1:0][15:0] high_low_s6;
-  logic [1:0][1:0][15:0] low_low_s6;
+  logic [1:0][1:0][15:0] high_high_s7;
+  logic [1:0][1:0][15:0] high_low_s7;
+  logic [1:0][1:0][15:0] low_low_s7;
   logic [1:0][24:0] low_sum;
-  logic [1:0][21:0] low_s7;
-  logic [1:0][2:0] carry_s7;
-  logic [1:0][1:0][9:0] high_square_s7;
-  logic [1:0][1:0][2:0] high_cross_s7;
+  logic [1:0][21:0] low_s8;
+  logic [1:0][2:0] carry_s8;
+  logic [1:0][1:0][9:0] high_square_s8;
+  logic [1:0][1:0][2:0] high_cross_s8;
   logic [1:0][10:0] high_sum;
 
   // ESTIMATE PAIR
   // The pair (p-1, p) serves tones k < 6 of PRB p and (p, p+1) tones k >= 6, so it moves by one PRB as tone (p, 5)
-  // is taken. At the band edges W is zero and the lower estimate stands alone.
+  // leaves stage 1. At the band edges W is zero and the lower estimate stands alone.
   clock_gate u_lower_gate (
     .clk(clk),
     .en(est_prep_load || est_shift_pair),
@@ -95,7 +98,8 @@ module cli_lane (
   end
 
   // STAGE 1: DIFFERENCE
-  // Values 0 to 3 are port 0 I, port 0 Q, port 1 I and port 1 Q.
+  // The input register holds the tone as it is accepted. Values 0 to 3 are port 0 I, port 0 Q, port 1 I and
+  // port 1 Q.
   always_comb begin
     for (int v = 0; v < 4; v++) begin
       diff[v] = 13'($signed(est_upper[12*v +: 12])) - 13'($signed(est_lower[12*v +: 12]));
@@ -104,9 +108,10 @@ module cli_lane (
 
   always_ff @(posedge clk) begin
     tone_s1 <= tone_data;
-    weight_s1 <= weight;
-    lower_s1 <= est_lower;
-    diff_s1 <= diff;
+    tone_s2 <= tone_s1;
+    weight_s2 <= weight;
+    lower_s2 <= est_lower;
+    diff_s2 <= diff;
   end
 
   // STAGE 2: INTERPOLATED ESTIMATE
@@ -114,32 +119,35 @@ module cli_lane (
   always_comb begin
     for (int v = 0; v < 4; v++) begin
       logic signed [18:0] total;
-      total = (19'($signed(lower_s1[v])) <<< 5) + $signed(diff_s1[v]) * $signed({1'b0, weight_s1});
+      total = (19'($signed(lower_s2[v])) <<< 5) + $signed(diff_s2[v]) * $signed({1'b0, weight_s2});
       interp[v] = total[16:5];
     end
   end
 
+  // The lane keeps its own copies of the stage controls, since each steers a whole datapath word.
   always_ff @(posedge clk) begin
-    tone_s2 <= tone_s1;
-    interp_s2 <= interp;
+    tone_s3 <= tone_s2;
+    interp_s3 <= interp;
+    kprime_s3 <= kprime;
   end
 
   // STAGE 3: CDM COVER
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      if (kprime) begin
-        combined[c] = 13'($signed(interp_s2[c])) - 13'($signed(interp_s2[c+2]));
+      if (kprime_s3) begin
+        combined[c] = 13'($signed(interp_s3[c])) - 13'($signed(interp_s3[c+2]));
       end else begin
-        combined[c] = 13'($signed(interp_s2[c])) + 13'($signed(interp_s2[c+2]));
+        combined[c] = 13'($signed(interp_s3[c])) + 13'($signed(interp_s3[c+2]));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    tone_s3 <= tone_s2;
-    combined_s3 <= combined;
-    gold_x_s3 <= gold_x;
-    gold_y_s3 <= gold_y;
+    tone_s4 <= tone_s3;
+    combined_s4 <= combined;
+    gold_x_s4 <= gold_x;
+    gold_y_s4 <= gold_y;
+    shift_s4 <= est_shift;
   end
 
   // STAGE 4: RS REBUILD AND PAGE SHIFT
@@ -151,21 +159,21 @@ module cli_lane (
     logic signed [14:0] term_q;
     logic signed [14:0] r_i;
     logic signed [14:0] r_q;
-    g_i = 15'($signed(combined_s3[0]));
-    g_q = 15'($signed(combined_s3[1]));
-    term_i = gold_x_s3 ? -g_i : g_i;
-    term_q = gold_y_s3 ? g_q : -g_q;
+    g_i = 15'($signed(combined_s4[0]));
+    g_q = 15'($signed(combined_s4[1]));
+    term_i = gold_x_s4 ? -g_i : g_i;
+    term_q = gold_y_s4 ? g_q : -g_q;
     r_i = term_i + term_q;
-    term_i = gold_y_s3 ? -g_i : g_i;
-    term_q = gold_x_s3 ? -g_q : g_q;
+    term_i = gold_y_s4 ? -g_i : g_i;
+    term_q = gold_x_s4 ? -g_q : g_q;
     r_q = term_i + term_q;
-    rebuilt[0] = 19'(r_i) <<< est_shift;
-    rebuilt[1] = 19'(r_q) <<< est_shift;
+    rebuilt[0] = 19'(r_i) <<< shift_s4;
+    rebuilt[1] = 19'(r_q) <<< shift_s4;
   end
 
   always_ff @(posedge clk) begin
-    tone_s4 <= tone_s3;
-    rebuilt_s4 <= rebuilt;
+    tone_s5 <= tone_s4;
+    rebuilt_s5 <= rebuilt;
   end
 
   // STAGE 5: MAGNITUDES
@@ -174,17 +182,17 @@ module cli_lane (
       logic signed [19:0] sample;
       logic signed [19:0] estimate;
       logic [19:0] distance;
-      sample = 20'($signed(tone_s4[16*c +: 16]));
-      estimate = 20'($signed(rebuilt_s4[c]));
+      sample = 20'($signed(tone_s5[16*c +: 16]));
+      estimate = 20'($signed(rebuilt_s5[c]));
       distance = (sample >= estimate) ? 20'(sample - estimate) : 20'(estimate - sample);
       resid_magnitude[c] = (distance > 20'd65535) ? 16'hFFFF : distance[15:0];
-      tone_magnitude[c] = tone_s4[16*c+15] ? 16'(-$signed(tone_s4[16*c +: 16])) : tone_s4[16*c +: 16];
+      tone_magnitude[c] = tone_s5[16*c+15] ? 16'(-$signed(tone_s5[16*c +: 16])) : tone_s5[16*c +: 16];
     end
   end
 
   always_ff @(posedge clk) begin
-    resid_magnitude_s5 <= resid_magnitude;
-    tone_magnitude_s5 <= tone_magnitude;
+    resid_magnitude_s6 <= resid_magnitude;
+    tone_magnitude_s6 <= tone_magnitude;
   end
 
   // STAGE 6: BYTE PRODUCTS OF THE SQUARES
@@ -194,10 +202,10 @@ module cli_lane (
     for (int c = 0; c < 2; c++) begin
       for (int e = 0; e < 2; e++) begin
         logic [15:0] x;
-        x = (e == 0) ? tone_magnitude_s5[c] : resid_magnitude_s5[c];
-        high_high_s6[e][c] <= x[15:8] * x[15:8];
-        high_low_s6[e][c] <= x[15:8] * x[7:0];
-        low_low_s6[e][c] <= x[7:0] * x[7:0];
+        x = (e == 0) ? tone_magnitude_s6[c] : resid_magnitude_s6[c];
+        high_high_s7[e][c] <= x[15:8] * x[15:8];
+        high_low_s7[e][c] <= x[15:8] * x[7:0];
+        low_low_s7[e][c] <= x[7:0] * x[7:0];
       end
     end
   end
@@ -206,18 +214,18 @@ module cli_lane (
   // The sum is split like the accumulators, whose low half takes these bits one stage before the high half.
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      low_sum[e] = 25'({high_high_s6[e][0][5:0], 16'b0}) + 25'({high_low_s6[e][0][12:0], 9'b0}) + 25'(low_low_s6[e][0])
-                 + 25'({high_high_s6[e][1][5:0], 16'b0}) + 25'({high_low_s6[e][1][12:0], 9'b0}) + 25'(low_low_s6[e][1]);
+      low_sum[e] = 25'({high_high_s7[e][0][5:0], 16'b0}) + 25'({high_low_s7[e][0][12:0], 9'b0}) + 25'(low_low_s7[e][0])
+                 + 25'({high_high_s7[e][1][5:0], 16'b0}) + 25'({high_low_s7[e][1][12:0], 9'b0}) + 25'(low_low_s7[e][1]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
-      low_s7[e] <= low_sum[e][21:0];
-      carry_s7[e] <= low_sum[e][24:22];
+      low_s8[e] <= low_sum[e][21:0];
+      carry_s8[e] <= low_sum[e][24:22];
       for (int c = 0; c < 2; c++) begin
-        high_square_s7[e][c] <= high_high_s6[e][c][15:6];
-        high_cross_s7[e][c] <= high_low_s6[e][c][15:13];
+        high_square_s8[e][c] <= high_high_s7[e][c][15:6];
+        high_cross_s8[e][c] <= high_low_s7[e][c][15:13];
       end
     end
   end
@@ -225,8 +233,8 @@ module cli_lane (
   // STAGE 8: ENERGIES FROM BIT 22
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      high_sum[e] = 11'(high_square_s7[e][0]) + 11'(high_square_s7[e][1]) + 11'(high_cross_s7[e][0])
-                  + 11'(high_cross_s7[e][1]) + 11'(carry_s7[e]);
+      high_sum[e] = 11'(high_square_s8[e][0]) + 11'(high_square_s8[e][1]) + 11'(high_cross_s8[e][0])
+                  + 11'(high_cross_s8[e][1]) + 11'(carry_s8[e]);
     end
   end
 
@@ -235,7 +243,7 @@ module cli_lane (
     energy_resid_high <= high_sum[1];
   end
 
-  assign energy_total_low = low_s7[0];
-  assign energy_resid_low = low_s7[1];
+  assign energy_total_low = low_s8[0];
+  assign energy_resid_low = low_s8[1];
 
 endmodule

@@ -19,14 +19,14 @@ module cli_mask
   output sched_entry_t [N_ACC-1:0] row,
   output logic [N_ACC-1:0] row_accumulate,     // EN with a mask inside the page
 
-  // STAGE 6 LOOKUP
+  // STAGE 7 LOOKUP
   input  logic lookup_valid,
   input  logic [3:0] lookup_block,
   input  logic [5:0] lookup_offset,
   input  logic lookup_block_first,
   input  logic lookup_resid,
   input  logic [N_ACC-1:0] lookup_en,
-  output logic [N_ACC-1:0][3:0] en_total,      // stage 7, a copy for each antenna
+  output logic [N_ACC-1:0][3:0] en_total,      // stage 8, a copy for each antenna
   output logic [N_ACC-1:0][3:0] en_resid,
 
   // MASK COMMIT
@@ -135,6 +135,7 @@ module cli_mask
         end
         close_mask <= '0;
       end
+      // A symbol discarded at tone 0 ends in the same cycle as it starts here, so its closes must follow the start.
       if (window_closed) begin
         for (int j = 0; j < N_ACC; j++) begin
           close_mask[j] <= row[j].en && row[j].last;

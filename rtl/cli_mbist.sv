@@ -121,11 +121,13 @@ module cli_mbist (
       refused <= 1'b0;
       fail_mask <= 14'd0;
     end else begin
-      if ((phase == PHASE_IDLE) & start) begin
+      if (accept) begin
         done <= 1'b0;
         pass <= 1'b0;
-        refused <= ~engine_idle;
+        refused <= 1'b0;
         fail_mask <= 14'd0;
+      end else if ((phase == PHASE_IDLE) & start) begin
+        refused <= 1'b1;
       end else if (phase != PHASE_IDLE) begin
         fail_mask <= fail_mask | bist_fail;
       end

@@ -52,6 +52,14 @@ module gorzowa_cli
   logic [N_ACC-1:0] set_clk;
   logic [N_ACC-1:0] ring_clk;
   logic core_rst_n;
+  logic regs_rst_n;
+  logic mbist_rst_n;
+  logic ingest_rst_n;
+  logic gold_rst_n;
+  logic estimate_rst_n;
+  logic mask_rst_n;
+  logic combiner_rst_n;
+  logic filter_rst_n;
 
   // CONFIGURATION
   logic cfg_enable;
@@ -112,7 +120,7 @@ module gorzowa_cli
   logic [3:0] window_symbol;
   logic [4:0] window_slot;
   logic window_closed;
-  logic last_accept;
+  logic last_seen;
   logic closeall_request;
   sched_entry_t [N_ACC-1:0] row;
   logic [N_ACC-1:0] row_accumulate;
@@ -121,10 +129,11 @@ module gorzowa_cli
   logic [4:0] weight;
   logic est_shift_pair;
   logic est_load_upper;
-  logic est_upper_even;
+  logic [N_ANT-1:0] est_upper_even;
   logic est_read;
   logic [8:0] est_read_prb;
   logic kprime_s2;
+  logic kprime_s3;
   logic gold_advance;
   logic gold_x;
   logic gold_y;
@@ -135,10 +144,10 @@ module gorzowa_cli
   logic lookup_block_first;
   logic lookup_resid;
   logic [N_ACC-1:0] lookup_en;
-  logic first_s6;
-  logic valid_s7;
+  logic first_s7;
   logic valid_s8;
-  logic high_last;
+  logic valid_s9;
+  logic sums_final;
   logic [N_ACC-1:0][3:0] en_total;
   logic [N_ACC-1:0][3:0] en_resid;
 
@@ -146,7 +155,7 @@ module gorzowa_cli
   logic est_ok;
   logic est_completing;
   logic [2:0] est_shift;
-  logic prep_load;
+  logic [N_ANT-1:0] prep_load;
   logic [191:0] even_data;
   logic [191:0] odd_data;
 
@@ -157,7 +166,6 @@ module gorzowa_cli
   logic [3:0][10:0] energy_resid_high;
   logic [N_ACC-1:0][7:0][43:0] snapshot;
   logic snap_load;
-  logic snap_late;
 
   // OCCASIONS
   logic occasion_valid;
@@ -172,8 +180,18 @@ module gorzowa_cli
   logic [55:0] partial_data;
 
   // SCAN GROUPS
-  // Group g clocks lane g and sets 2g and 2g+1. The register file goes to group 0, so the partial sums of its sets go
-  // to groups 1 and 2, and the other common units even out the rest (about 27, 24, 26 and 24% of the flops).
+  // Group g clocks lane g and the sets that follow it. The common units are shared out by flop count, with the
+  // register file, its reg_clk side included, in group 0.
+  localparam int REGS_GROUP = 0;
+  localparam int GOLD_GROUP = 0;
+  localparam int INGEST_GROUP = 1;
+  localparam int MASK_GROUP = 1;
+  localparam int RING0_GROUP = 1;
+  localparam int ESTIMATE_GROUP = 2;
+  localparam int COMBINER_GROUP = 2;
+  localparam int MBIST_GROUP = 2;
+  localparam int FILTER_GROUP = 3;
+
   clock_stagger u_clock_stagger (
     .clk(clk),
     .test_mode(test_mode),
@@ -188,7 +206,7 @@ module gorzowa_cli
   for (genvar j = 0; j < N_ACC; j++) begin : g_set_clock
     localparam int GROUP = (4 * j) / N_ACC;
     assign set_clk[j] = lane_clk[GROUP];
-    assign ring_clk[j] = (GROUP == 0) ? lane_clk[1 + (j % 2)] : lane_clk[GROUP];
+    assign ring_clk[j] = (j == 0) ? lane_clk[RING0_GROUP] : lane_clk[GROUP];
   end
 
   reset_sync u_core_reset (
@@ -196,6 +214,18 @@ module gorzowa_cli
     .rst_n_in(rst_n),
     .test_mode(test_mode),
     .rst_n_out(core_rst_n));
+
+  // RESET COPIES
+  // Each unit resets from its own registered copy of the core reset, one cycle late, so that the synchronous
+  // reset of thousands of registers is no single net. The handshake outputs still take the core reset itself.
+  always_ff @(posedge lane_clk[REGS_GROUP]) regs_rst_n <= core_rst_n;
+  always_ff @(posedge lane_clk[MBIST_GROUP]) mbist_rst_n <= core_rst_n;
+  always_ff @(posedge lane_clk[INGEST_GROUP]) ingest_rst_n <= core_rst_n;
+  always_ff @(posedge lane_clk[GOLD_GROUP]) gold_rst_n <= core_rst_n;
+  always_ff @(posedge lane_clk[ESTIMATE_GROUP]) estimate_rst_n <= core_rst_n;
+  always_ff @(posedge lane_clk[MASK_GROUP]) mask_rst_n <= core_rst_n;
+  always_ff @(posedge lane_clk[COMBINER_GROUP]) combiner_rst_n <= core_rst_n;
+  always_ff @(posedge lane_clk[FILTER_GROUP]) filter_rst_n <= core_rst_n;
 
   assign scan_out = 16'b0;
 
@@ -210,9 +240,9 @@ module gorzowa_cli
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
     .reg_err(reg_err),
-    .clk(clk_g0),
+    .clk(lane_clk[REGS_GROUP]),
     .rst_n(rst_n),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(regs_rst_n),
     .test_mode(test_mode),
     .cfg_enable(cfg_enable),
     .cfg_scrambling_id(cfg_scrambling_id),
@@ -247,8 +277,8 @@ module gorzowa_cli
     .bist_fail_mask(bist_fail_mask));
 
   cli_mbist u_mbist (
-    .clk(clk_g2),
-    .rst_n(core_rst_n),
+    .clk(lane_clk[MBIST_GROUP]),
+    .rst_n(mbist_rst_n),
     .start(bist_start),
     .engine_idle(!cfg_enable && !busy),
     .busy(bist_busy),
@@ -268,8 +298,9 @@ module gorzowa_cli
 
   // INGEST AND GOLD SEQUENCE
   cli_ingest u_ingest (
-    .clk(clk_g1),
-    .rst_n(core_rst_n),
+    .clk(lane_clk[INGEST_GROUP]),
+    .rst_n(ingest_rst_n),
+    .port_rst_n(core_rst_n),
     .tone_tvalid(tone_tvalid),
     .tone_tready(tone_tready),
     .tone_tuser(tone_tuser),
@@ -296,7 +327,7 @@ module gorzowa_cli
     .window_symbol(window_symbol),
     .window_slot(window_slot),
     .window_closed(window_closed),
-    .last_accept(last_accept),
+    .last_seen(last_seen),
     .closeall_request(closeall_request),
     .stream_error(stream_error),
     .weight(weight),
@@ -306,36 +337,38 @@ module gorzowa_cli
     .est_read(est_read),
     .est_read_prb(est_read_prb),
     .kprime_s2(kprime_s2),
-    .gold_advance(gold_advance),
     .shift_s3(shift_s3),
+    .gold_advance(gold_advance),
+    .kprime_s3(kprime_s3),
     .lookup_valid(lookup_valid),
     .lookup_block(lookup_block),
     .lookup_offset(lookup_offset),
     .lookup_block_first(lookup_block_first),
     .lookup_resid(lookup_resid),
     .lookup_en(lookup_en),
-    .first_s6(first_s6),
-    .valid_s7(valid_s7),
+    .first_s7(first_s7),
     .valid_s8(valid_s8),
-    .high_last(high_last),
+    .valid_s9(valid_s9),
+    .sums_final(sums_final),
     .busy(ingest_busy));
 
   cli_gold u_gold (
-    .clk(clk_g3),
-    .rst_n(core_rst_n),
+    .clk(lane_clk[GOLD_GROUP]),
+    .rst_n(gold_rst_n),
     .start(prep_row),
     .slot(peek_slot),
     .symbol(peek_symbol),
     .scrambling_id(cfg_scrambling_id),
     .advance(gold_advance),
-    .kprime(kprime_s2),
+    .kprime(kprime_s3),
     .gold_x(gold_x),
     .gold_y(gold_y));
 
   // ESTIMATES
   cli_estimate u_estimate (
-    .clk(clk_g1),
-    .rst_n(core_rst_n),
+    .clk(lane_clk[ESTIMATE_GROUP]),
+    .rst_n(estimate_rst_n),
+    .port_rst_n(core_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .est_valid(est_valid),
@@ -370,10 +403,10 @@ module gorzowa_cli
       .clk(lane_clk[a]),
       .scan_en(scan_en),
       .tone_data(tone_tdata[32*a +: 32]),
-      .est_prep_load(prep_load),
+      .est_prep_load(prep_load[a]),
       .est_shift_pair(est_shift_pair),
       .est_load_upper(est_load_upper),
-      .est_upper_even(est_upper_even),
+      .est_upper_even(est_upper_even[a]),
       .est_even_data(even_data[48*a +: 48]),
       .est_odd_data(odd_data[48*a +: 48]),
       .weight(weight),
@@ -389,8 +422,8 @@ module gorzowa_cli
 
   // MASKS
   cli_mask u_mask (
-    .clk(clk_g2),
-    .rst_n(core_rst_n),
+    .clk(lane_clk[MASK_GROUP]),
+    .rst_n(mask_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .sched_row(sched_row),
@@ -430,24 +463,23 @@ module gorzowa_cli
     cli_accum u_accum (
       .clk(set_clk[j]),
       .scan_en(scan_en),
-      .early_first(first_s6),
-      .low_valid(valid_s7),
+      .early_first(first_s7),
+      .low_valid(valid_s8),
       .en_total(en_total[j]),
       .en_resid(en_resid[j]),
       .energy_total(energy_total),
       .energy_resid(energy_resid),
-      .high_valid(valid_s8),
+      .high_valid(valid_s9),
       .energy_total_high(energy_total_high),
       .energy_resid_high(energy_resid_high),
       .snap_load(snap_load),
-      .snap_late(snap_late),
       .snapshot(snapshot[j]));
   end
 
   // COMBINER AND FILTER
   cli_combiner u_combiner (
-    .clk(clk_g2),
-    .rst_n(core_rst_n),
+    .clk(lane_clk[COMBINER_GROUP]),
+    .rst_n(combiner_rst_n),
     .scan_en(scan_en),
     .set_clk(ring_clk),
     .window_request(window_request),
@@ -455,13 +487,12 @@ module gorzowa_cli
     .window_discard(window_discard),
     .window_symbol(window_symbol),
     .window_slot(window_slot),
-    .last_accept(last_accept),
+    .last_seen(last_seen),
     .row(row),
     .closeall_request(closeall_request),
-    .high_last(high_last),
+    .sums_final(sums_final),
     .snapshot(snapshot),
     .snap_load(snap_load),
-    .snap_late(snap_late),
     .cfg_recip(cfg_recip),
     .occasion_valid(occasion_valid),
     .occasion_ready(occasion_ready),
@@ -483,8 +514,9 @@ module gorzowa_cli
     .busy(combiner_busy));
 
   cli_filter u_filter (
-    .clk(clk_g3),
-    .rst_n(core_rst_n),
+    .clk(lane_clk[FILTER_GROUP]),
+    .rst_n(filter_rst_n),
+    .port_rst_n(core_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .occasion_valid(occasion_valid),
