@@ -137,8 +137,9 @@ package cli_model_pkg;
     bit bist_pass;
     bit bist_refused_last;
     bit [13:0] bist_fail_mask;
-    bit bist_result_known;                        // a refused start leaves DONE and PASS open
+    int bist_ignored_count;
     bit snap_valid;
+    bit latency_cleared;                          // SNAP_LATENCY still at its reset value
     bit snap_discarded;
     bit [4:0] snap_slot;
     bit [3:0] snap_symbol;
@@ -169,6 +170,7 @@ package cli_model_pkg;
     // SYMBOL IN PROGRESS
     stream_state_t stream;
     int next_tone;
+    longint error_cycle;                          // acceptance cycle of the last offending tone
     int slot;
     int symbol;
     bit have_previous;
@@ -189,6 +191,8 @@ package cli_model_pkg;
     int window_count;
     int legal_count;
     int discard_count;
+    int bad_field_count;
+    int dropped_count;                            // tones dropped outside a symbol
     int start_count;
     int close_count;
     int invalid_close_count;
@@ -232,8 +236,8 @@ package cli_model_pkg;
       bist_pass = 0;
       bist_refused_last = 0;
       bist_fail_mask = 0;
-      bist_result_known = 1;
       snap_valid = 0;
+      latency_cleared = 1;
       snap_discarded = 0;
       snap_slot = 0;
       snap_symbol = 0;
@@ -255,6 +259,7 @@ package cli_model_pkg;
       end
       stream = STREAM_IDLE;
       next_tone = 0;
+      error_cycle = -2;
       have_previous = 0;
       reports.delete();
     endfunction
@@ -404,12 +409,16 @@ package cli_model_pkg;
     endfunction
 
     // MEMORY BIST
-    // Returns 1 when the start is refused. An accepted run is finished by bist_finish.
+    // Returns 1 when the start is refused. A start while BIST runs changes nothing,
+    // and an accepted run is finished by bist_finish.
     function bit bist_start();
-      if (enable || busy() || bist_busy) begin
+      if (bist_busy) begin
+        bist_ignored_count++;
+        return 0;
+      end
+      if (enable || busy()) begin
         bist_refused = 1;
         bist_refused_last = 1;
-        bist_result_known = 0;
         return 1;
       end
       bist_busy = 1;
@@ -417,7 +426,8 @@ package cli_model_pkg;
       bist_pass = 0;
       bist_refused_last = 0;
       bist_fail_mask = 0;
-      bist_result_known = 1;
+      have_previous = 0;
+      stream = STREAM_IDLE;
       pages_free();
       foreach (est_known[i, j]) begin
         est_known[i][j] = 0;
@@ -504,7 +514,7 @@ package cli_model_pkg;
       bit [PRBS-1:0] bits;
       int word;
       if (mask >= MASKS) begin
-        complain($sformatf("schedule uses mask %0d, outside the page", mask));
+        return '0;
       end
       for (int p = 0; p < PRBS; p++) begin
         word = mask_word(mask_page, mask, p);
@@ -593,6 +603,7 @@ package cli_model_pkg;
           end
         end
         legal_count++;
+        latency_cleared = 0;
       end else begin
         discard_count++;
       end
@@ -620,10 +631,11 @@ package cli_model_pkg;
       end
     endfunction
 
-    function void discard();
+    function void discard(longint at_cycle);
       count_stream_error();
       window_end(0);
       stream = STREAM_DROP;
+      error_cycle = at_cycle;
     endfunction
 
     function bit successor(int slot_index, int symbol_index);
@@ -633,12 +645,14 @@ package cli_model_pkg;
       return symbol_index == previous_symbol + 1 && slot_index == previous_slot;
     endfunction
 
-    function void start_symbol(int slot_index, int symbol_index);
+    function void start_symbol(int slot_index, int symbol_index, longint at_cycle);
       bit [23:0] entry;
       start_count++;
       if (slot_index >= SLOTS || symbol_index >= SYMBOLS) begin
         count_stream_error();
         stream = STREAM_DROP;
+        error_cycle = at_cycle;
+        bad_field_count++;
         return;
       end
       if (have_previous && !successor(slot_index, symbol_index)) begin
@@ -781,20 +795,23 @@ package cli_model_pkg;
     endfunction
 
     // TONE INPUT
-    // Called for every accepted tone, in order.
-    function void tone(bit [127:0] data, bit [23:0] user, bit last);
+    // Called for every accepted tone, in order, with the cycle of its acceptance.
+    // The check of a tone ends one cycle after its acceptance, so the tone accepted
+    // in the cycle after an offending one is dropped, whatever its index.
+    function void tone(bit [127:0] data, bit [23:0] user, bit last, longint at_cycle);
       int index;
       index = user[11:0];
-      if (index == 0) begin
-        if (stream == STREAM_SYMBOL) begin
-          discard();
-        end
-        start_symbol(user[20:16], user[15:12]);
+      if (at_cycle == error_cycle + 1) begin
+        dropped_count++;
+        return;
+      end
+      if (index == 0 && stream != STREAM_SYMBOL) begin
+        start_symbol(user[20:16], user[15:12], at_cycle);
         if (stream != STREAM_SYMBOL) begin
           return;
         end
         if (last) begin
-          discard();
+          discard(at_cycle);
           return;
         end
         accumulate(data, 0);
@@ -802,10 +819,11 @@ package cli_model_pkg;
         return;
       end
       if (stream != STREAM_SYMBOL) begin
+        dropped_count++;
         return;
       end
       if (index != next_tone || last != (index == LAST_TONE)) begin
-        discard();
+        discard(at_cycle);
         return;
       end
       accumulate(data, index);

@@ -94,3 +94,9 @@ name = "reg_*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 0.1]
+
+# MUTANTS
+
+[[mutants.keep]]
+module = "clock_stagger"
+reason = "its delay lines, inverted group clocks and shift-only gate act only with test_mode and scan_en at 1, where a zero-delay functional bench sees no difference; the scan shift simulation through every chain covers them"

@@ -47,7 +47,8 @@ module gorzowa_cli_tb;
     FAULT_RESTART,
     FAULT_HIGH_INDEX,
     FAULT_BAD_SYMBOL,
-    FAULT_BAD_SLOT
+    FAULT_BAD_SLOT,
+    FAULT_LATE_ENTRY
   } fault_t;
 
   typedef struct {
@@ -57,6 +58,10 @@ module gorzowa_cli_tb;
     int fault_at;
     int bubble_percent;
     int drop_after;                                 // tones sent after the fault
+    bit back_to_back;                               // follows the previous plan with no idle cycle
+    int lead_idle;                                  // idle cycles before the first tone
+    int rs_k0;                                      // RS_K0 written before the plan, unless negative
+    int windows;                                    // windows that the group from this plan ends, unless negative
   } symbol_plan_t;
 
   typedef struct {
@@ -77,17 +82,35 @@ module gorzowa_cli_tb;
   real clk_period = 0.8888;
   real reg_period = 4.0;
   real reg_phase = 1.337;
-  // Inputs change a quarter period after the edge, as from a port register
-  // with its output delay. The block clocks its registers through cells, so
-  // an input driven on the edge itself would race them in a zero-delay run.
-  real drive_delay = 0.2222;
-  real reg_drive_delay = 0.5;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
   logic rst_n = 1'b1;
   logic reg_rst_n = 1'b1;
 
   // DUT PORTS
+  // Stimulus threads set the *_drive variables, and one process per clock copies
+  // them to the ports a fixed delay after the next rising edge, as a port
+  // register with its output delay would. The block clocks its registers through
+  // cells, so an input changed on the edge itself would race them. The copy is a
+  // blocking wait in one process because the sign-off simulator runs
+  // intra-assignment delays (x <= #d v) one after another, and misses changes made
+  // inside class methods on a delayed continuous assignment.
+  localparam realtime DRIVE_DELAY = 0.2;
+  localparam realtime REG_DRIVE_DELAY = 0.5;
+  logic tone_tvalid_drive = 1'b0;
+  logic [127:0] tone_tdata_drive = '0;
+  logic [23:0] tone_tuser_drive = '0;
+  logic tone_tlast_drive = 1'b0;
+  logic est_valid_drive = 1'b0;
+  logic [191:0] est_data_drive = '0;
+  logic [8:0] est_prb_drive = '0;
+  logic est_last_drive = 1'b0;
+  logic rpt_ready_drive = 1'b0;
+  logic reg_req_drive = 1'b0;
+  logic reg_we_drive = 1'b0;
+  logic [11:0] reg_addr_drive = '0;
+  logic [31:0] reg_wdata_drive = '0;
+
   logic tone_tvalid = 1'b0;
   logic tone_tready;
   logic [127:0] tone_tdata = '0;
@@ -112,6 +135,36 @@ module gorzowa_cli_tb;
   logic test_mode = 1'b0;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
+
+  // Payload signals carry random values while their valid or request is low.
+  bit [63:0] junk_state = 64'h5DEE_CE66_D1CE_4E5B;
+  function automatic bit [63:0] junk();
+    junk_state ^= junk_state << 13;
+    junk_state ^= junk_state >> 7;
+    junk_state ^= junk_state << 17;
+    return junk_state;
+  endfunction
+
+  always @(posedge clk) begin
+    #(DRIVE_DELAY);
+    tone_tvalid = tone_tvalid_drive;
+    tone_tdata = tone_tvalid_drive ? tone_tdata_drive : {junk(), junk()};
+    tone_tuser = tone_tvalid_drive ? tone_tuser_drive : 24'(junk());
+    tone_tlast = tone_tvalid_drive ? tone_tlast_drive : junk_state[0];
+    est_valid = est_valid_drive;
+    est_data = est_valid_drive ? est_data_drive : {junk(), junk(), junk()};
+    est_prb = est_valid_drive ? est_prb_drive : 9'(junk() % 273);
+    est_last = est_valid_drive ? est_last_drive : junk_state[1];
+    rpt_ready = rpt_ready_drive;
+  end
+
+  always @(posedge reg_clk) begin
+    #(REG_DRIVE_DELAY);
+    reg_req = reg_req_drive;
+    reg_we = reg_req_drive ? reg_we_drive : junk_state[2];
+    reg_addr = reg_req_drive ? reg_addr_drive : 12'(junk());
+    reg_wdata = reg_req_drive ? reg_wdata_drive : 32'(junk());
+  end
 
   gorzowa_cli dut (
     .clk(clk),
@@ -259,7 +312,6 @@ module gorzowa_cli_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
-    drive_delay = clk_period / 4.0;
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("error_limit=%d", error_limit));
     stimulus = new(seed);
@@ -306,7 +358,7 @@ module gorzowa_cli_tb;
 
   // REGISTER PORT RESET EVENTS
   always @(negedge reg_rst_n) begin
-    reg_req <= 1'b0;
+    reg_req_drive = 1'b0;
     reg_reset_epoch++;
     #0.01;
     if (reg_ack !== 1'b0) begin
@@ -317,9 +369,9 @@ module gorzowa_cli_tb;
   // REPORT SINK
   always @(posedge clk) begin
     case (rpt_mode)
-      0: rpt_ready <= #(drive_delay) 1'b1;
-      1: rpt_ready <= #(drive_delay) rpt_random.chance(rpt_percent);
-      default: rpt_ready <= #(drive_delay) 1'b0;
+      0: rpt_ready_drive = 1'b1;
+      1: rpt_ready_drive = rpt_random.chance(rpt_percent);
+      default: rpt_ready_drive = 1'b0;
     endcase
   end
 
@@ -437,7 +489,7 @@ module gorzowa_cli_tb;
     end
     legal_before = model.legal_count;
     windows = model.window_count;
-    model.tone(tone_tdata, tone_tuser, tone_tlast);
+    model.tone(tone_tdata, tone_tuser, tone_tlast, cycle);
     if (model.window_count != windows) begin
       note($sformatf("window slot %0d symbol %0d ended, discarded %0d, %0d reports queued", model.windows[$].slot,
                      model.windows[$].symbol, model.windows[$].discarded, model.reports.size()));
@@ -458,8 +510,25 @@ module gorzowa_cli_tb;
     tone_present_cycle = cycle + 1;
   endfunction
 
+  // The core leaves reset on the second clk edge after rst_n rises, so no handshake
+  // output may be high at the first two edges.
+  int release_edges = 0;
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      release_edges = 0;
+    end else if (release_edges < 3) begin
+      release_edges++;
+      if (release_edges <= 2 && (tone_tready !== 1'b0 || est_ready !== 1'b0 || rpt_valid !== 1'b0)) begin
+        fail($sformatf("handshake output high at clk edge %0d after rst_n rose", release_edges));
+      end
+    end
+  end
+
   always @(posedge clk) begin
     cycle++;
+    if (test_mode === 1'b0 && scan_out !== 16'd0) begin
+      fail($sformatf("scan_out is %h in functional mode", scan_out));
+    end
     if (rst_n !== 1'b1) begin
       if (tone_tready !== 1'b0) begin
         fail("tone_tready high during core reset");
@@ -613,10 +682,10 @@ module gorzowa_cli_tb;
       epoch = reg_reset_epoch;
       falls = core_reset_falls;
       result.core_reset = rst_n !== 1'b1 || $realtime < core_release_time + 3.0 * reg_period;
-      reg_req <= #(reg_drive_delay) 1'b1;
-      reg_we <= #(reg_drive_delay) we;
-      reg_addr <= #(reg_drive_delay) address;
-      reg_wdata <= #(reg_drive_delay) data;
+      reg_req_drive = 1'b1;
+      reg_we_drive = we;
+      reg_addr_drive = address;
+      reg_wdata_drive = data;
       result.request_time = $realtime;
       waited = 0;
       forever begin
@@ -632,7 +701,7 @@ module gorzowa_cli_tb;
         if (waited > reg_timeout) begin
           fail($sformatf("register access to %h not acknowledged", address));
           result.aborted = 1;
-          reg_req <= #(reg_drive_delay) 1'b0;
+          reg_req_drive = 1'b0;
           break;
         end
       end
@@ -644,7 +713,7 @@ module gorzowa_cli_tb;
         if (core_reset_falls != falls || rst_n !== 1'b1) begin
           result.core_reset = 1;
         end
-        reg_req <= #(reg_drive_delay) 1'b0;
+        reg_req_drive = 1'b0;
         waited = 0;
         forever begin
           @(posedge reg_clk);
@@ -704,9 +773,6 @@ module gorzowa_cli_tb;
         return;
       end
       expected = model.reg_read(address, expected_err);
-      if (address == REG_BIST_STATUS && !model.bist_result_known) begin
-        ignore |= 32'h3FFF_0006;
-      end
       if (result.core_reset) begin
         if (result.err) begin
           return;
@@ -800,7 +866,7 @@ module gorzowa_cli_tb;
     task automatic configure_random();
       configure(stimulus.range(0, 1023), stimulus.range(0, 10), 14'(stimulus.next()) | 14'h0811, stimulus.range(0, 4),
                 stimulus.range(0, 6), 17'd65536, 17'(stimulus.range(1, 65536)), 17'(stimulus.range(1, 65536)),
-                17'(stimulus.range(1, 65536)));
+                17'(stimulus.range(65537, 131071)));
     endtask
 
     // MASKS
@@ -904,6 +970,7 @@ module gorzowa_cli_tb;
       int keep;
       aborted = 0;
       est_running = 1;
+      @(posedge clk);
       foreach (order[i]) begin
         order[i] = i;
       end
@@ -921,23 +988,23 @@ module gorzowa_cli_tb;
             continue;
           end
           if (extra == 1 && n == PRBS - 1 && gate_last) begin
-            est_valid <= #(drive_delay) 1'b0;
+            est_valid_drive = 1'b0;
             wait_mid_symbol();
           end
           while (est_valid_percent < 100 && !est_random.chance(est_valid_percent)) begin
-            est_valid <= #(drive_delay) 1'b0;
+            est_valid_drive = 1'b0;
             @(posedge clk);
           end
-          est_valid <= #(drive_delay) 1'b1;
-          est_data <= #(drive_delay) (extra == 0) ? {est_random.next(), est_random.next(), est_random.next()} : words[order[n]];
-          est_prb <= #(drive_delay) (extra == 0) ? 9'(est_random.range(PRBS, 511)) : 9'(order[n]);
-          est_last <= #(drive_delay) extra == 1 && n == PRBS - 1;
+          est_valid_drive = 1'b1;
+          est_data_drive = (extra == 0) ? {est_random.next(), est_random.next(), est_random.next()} : words[order[n]];
+          est_prb_drive = (extra == 0) ? 9'(est_random.range(PRBS, 511)) : 9'(order[n]);
+          est_last_drive = extra == 1 && n == PRBS - 1;
           // A word offered between edges shows a quarter period later, so it counts
           // as taken only when valid was already high at the edge.
           do begin
             @(posedge clk);
             if (rst_n !== 1'b1) begin
-              est_valid <= #(drive_delay) 1'b0;
+              est_valid_drive = 1'b0;
               aborted = 1;
               est_running = 0;
               return;
@@ -945,7 +1012,7 @@ module gorzowa_cli_tb;
           end while (!(est_valid === 1'b1 && est_ready === 1'b1));
         end
       end
-      est_valid <= #(drive_delay) 1'b0;
+      est_valid_drive = 1'b0;
       @(monitor_done);
       est_running = 0;
     endtask
@@ -1003,7 +1070,27 @@ module gorzowa_cli_tb;
       result.fault_at = fault_at;
       result.bubble_percent = bubble_percent;
       result.drop_after = drop_after;
+      result.back_to_back = 0;
+      result.lead_idle = 0;
+      result.rs_k0 = -1;
+      result.windows = -1;
       return result;
+    endfunction
+
+    function automatic symbol_plan_t joined(symbol_plan_t item, int lead_idle = 0);
+      item.back_to_back = 1;
+      item.lead_idle = lead_idle;
+      return item;
+    endfunction
+
+    function automatic symbol_plan_t with_k0(symbol_plan_t item, int k0);
+      item.rs_k0 = k0;
+      return item;
+    endfunction
+
+    function automatic symbol_plan_t ending(symbol_plan_t item, int windows);
+      item.windows = windows;
+      return item;
     endfunction
 
     // Plans for count legal symbols in sequence from (slot, symbol).
@@ -1075,6 +1162,12 @@ module gorzowa_cli_tb;
             lasts.push_back(0);
           end
         end
+        FAULT_LATE_ENTRY: begin
+          for (int i = item.fault_at; i <= LAST_TONE; i++) begin
+            indices.push_back(i);
+            lasts.push_back(i == LAST_TONE);
+          end
+        end
         FAULT_HIGH_INDEX: begin
           for (int i = 0; i <= stop; i++) begin
             indices.push_back(i == item.fault_at ? tone_random.range(TONES, 4095) : i);
@@ -1093,9 +1186,13 @@ module gorzowa_cli_tb;
         end
       endcase
       tone_busy = 1;
+      if (item.lead_idle != 0) begin
+        tone_tvalid_drive = 1'b0;
+        repeat (item.lead_idle) @(posedge clk);
+      end
       foreach (indices[n]) begin
         if (item.bubble_percent != 0 && tone_random.chance(item.bubble_percent)) begin
-          tone_tvalid <= #(drive_delay) 1'b0;
+          tone_tvalid_drive = 1'b0;
           repeat (tone_random.range(1, 3)) @(posedge clk);
         end
         if (n == 0 && item.fault == FAULT_BAD_SYMBOL) begin
@@ -1103,21 +1200,21 @@ module gorzowa_cli_tb;
         end else if (n == 0 && item.fault == FAULT_BAD_SLOT) begin
           slot_field = tone_random.range(SLOTS, 31);
         end
-        tone_tvalid <= #(drive_delay) 1'b1;
-        tone_tdata <= #(drive_delay) random_tone();
-        tone_tuser <= #(drive_delay) {3'd0, 5'(slot_field), 4'(symbol_field), 12'(indices[n])};
-        tone_tlast <= #(drive_delay) lasts[n];
+        tone_tvalid_drive = 1'b1;
+        tone_tdata_drive = random_tone();
+        tone_tuser_drive = {3'd0, 5'(slot_field), 4'(symbol_field), 12'(indices[n])};
+        tone_tlast_drive = lasts[n];
         do begin
           @(posedge clk);
           if (rst_n !== 1'b1) begin
-            tone_tvalid <= #(drive_delay) 1'b0;
+            tone_tvalid_drive = 1'b0;
             aborted = 1;
             tone_busy = 0;
             return;
           end
         end while (!(tone_tvalid === 1'b1 && tone_tready === 1'b1));
       end
-      tone_tvalid <= #(drive_delay) 1'b0;
+      tone_tvalid_drive = 1'b0;
       tone_busy = 0;
     endtask
 
@@ -1126,6 +1223,7 @@ module gorzowa_cli_tb;
     task automatic run_stream(input symbol_plan_t plans [$]);
       bit aborted;
       stream_parked = 0;
+      @(posedge clk);
       foreach (plans[i]) begin
         send_symbol(plans[i], aborted);
         if (aborted) begin
@@ -1222,10 +1320,11 @@ module gorzowa_cli_tb;
 
     task automatic check_latency();
       bit [31:0] value;
-      read(REG_SNAP_LATENCY, value);
-      if (model.legal_count == 0) begin
+      if (model.latency_cleared) begin
+        check(REG_SNAP_LATENCY);
         return;
       end
+      read(REG_SNAP_LATENCY, value);
       if (value[31:8] != 0 || value[7:0] < 1 || value[7:0] > 12) begin
         fail($sformatf("SNAP_LATENCY reads %0d, outside 1 to 12", value));
       end
@@ -1270,7 +1369,7 @@ module gorzowa_cli_tb;
     endtask
 
     // BIST
-    task automatic run_bist(input bit [13:0] expected_fail);
+    task automatic run_bist(input bit [13:0] expected_fail, input bit restart = 0);
       bit [31:0] status;
       realtime busy_request;
       realtime start_ack;
@@ -1297,6 +1396,15 @@ module gorzowa_cli_tb;
           busy_request = result.request_time;
           if (status[1]) begin
             fail("BIST_STATUS shows BUSY and DONE together");
+          end
+          if (restart) begin
+            reg_write(REG_BIST_CTRL, 1, result);
+            if (!model.bist_busy) begin
+              fail("bench: second BIST start not seen as ignored by the model");
+            end
+            check(REG_BIST_STATUS, 32'h3FFF_0007);
+            check(REG_STATUS, STATUS_BUSY);
+            restart = 0;
           end
         end else begin
           break;

@@ -49,6 +49,33 @@
     endfunction
 
     // WORKLOAD
+    // Every set measures in every window, two resources per set over the slot:
+    // resources base to base + N_ACC - 1 on masks 0 to N_ACC - 1 in windows 0 to 6,
+    // and the next N_ACC resources on the next N_ACC masks in windows 7 to 13.
+    function automatic void workload_schedule(output schedule_t entries, input int resource_base);
+      int remaining [N_ACC];
+      int half;
+      bit last;
+      foreach (remaining[j]) begin
+        remaining[j] = 0;
+      end
+      for (int w = 0; w < SYMBOLS; w++) begin
+        half = w / 7;
+        for (int j = 0; j < N_ACC; j++) begin
+          if (remaining[j] == 0) begin
+            remaining[j] = stimulus.range(1, 3);
+          end
+          remaining[j]--;
+          last = remaining[j] == 0 || w == 6 || w == SYMBOLS - 1;
+          if (last) begin
+            remaining[j] = 0;
+          end
+          entries[w][j] = sched_entry(1, last, resource_base + N_ACC * half + j, N_ACC * half + j, random_weight(),
+                                    stimulus.below(4));
+        end
+      end
+    endfunction
+
     task automatic test_workload();
       schedule_t entries;
       mask_set_t masks0;
@@ -65,9 +92,13 @@
         masks0[m] = random_mask(stimulus.range(60, 100));
         masks1[m] = random_mask(stimulus.range(60, 100));
       end
-      load_masks(0, masks0, 0, 1);
-      load_masks(1, masks1, 0, 1);
-      random_schedule(entries, N_ACC, 3, stimulus.range(0, 56), 0, 100);
+      for (int m = N_ACC; m < 2 * N_ACC; m++) begin
+        masks0[m] = random_mask(stimulus.range(60, 100));
+        masks1[m] = random_mask(stimulus.range(60, 100));
+      end
+      load_masks(0, masks0, 0, 2);
+      load_masks(1, masks1, 0, 2);
+      workload_schedule(entries, stimulus.range(0, 64 - 2 * N_ACC));
       write_schedule(entries);
       stream_parked = 1;
       send_random_page(0, 0);
@@ -97,6 +128,9 @@
       if (legal_symbols != symbols) begin
         fail($sformatf("%0d of %0d symbols ended legally", legal_symbols, symbols));
       end
+      if (symbol_period_max == 0 || latency_max < 0) begin
+        fail("no back-to-back symbols to measure");
+      end
       $display("FIGURE symbol_cycles %0d", symbol_cycles_max);
       $display("FIGURE totals_latency_cycles %0d", latency_max);
     endtask
@@ -122,18 +156,29 @@
     // Asserts rst_n in traffic with a read in flight, checks the answers during the
     // reset, releases it with an access on every port in the first cycle after, checks
     // the reset values and restores the configuration.
-    task automatic reset_in_traffic(input schedule_t entries, input real hold_ns);
+    // With at_symbol_end set, the reset falls in the gap between a legal symbol's last
+    // tone and the next tone 0, while the engine prepares the next symbol.
+    task automatic reset_in_traffic(input schedule_t entries, input real hold_ns, input bit at_symbol_end = 0);
       reg_result_t in_flight;
       reg_result_t result;
       bit [31:0] value;
       int starts;
       int tries;
+      int legal;
       stop_register_traffic();
+      legal = model.legal_count;
       fork
         reg_access(0, REG_ID, 0, in_flight);
         begin
-          wait_reg(stimulus.range(1, 3));
-          #(reg_period * 0.1 * stimulus.range(1, 8));
+          if (at_symbol_end) begin
+            while (model.legal_count == legal) @(monitor_done);
+            wait_clk(stimulus.range(0, 5));
+            #(clk_period * 0.05 * stimulus.range(2, 17));
+            $display("core reset %0d cycles after the last tone of a symbol", cycle - last_legal_end_cycle);
+          end else begin
+            wait_reg(stimulus.range(1, 3));
+            #(reg_period * 0.1 * stimulus.range(1, 8));
+          end
           rst_n = 1'b0;
         end
       join
@@ -198,6 +243,7 @@
       check(REG_FILTER_K);
       check(REG_RECIP0);
       check(REG_SNAP_INFO);
+      check(REG_SNAP_LATENCY);
       check(REG_BIST_STATUS);
       check(REG_MASK_STAGE0 + 3);
       check(REG_SCHED + 12'(16 * stimulus.below(SYMBOLS) + stimulus.below(N_ACC)));
@@ -268,6 +314,9 @@
           end
           $display("second core reset with %0d report words pending", model.reports.size());
           reset_in_traffic(entries, 30.0);
+          // between two symbols
+          wait_tone(2, 13, 2800);
+          reset_in_traffic(entries, 25.0, 1);
         end
       join
       rpt_mode = 0;
@@ -448,22 +497,25 @@
       load_masks(0, masks0, 0, MASKS / N_ACC, 1);
       load_masks(1, masks1, 0, MASKS / N_ACC, 1);
 
-      // 24 resources on distinct masks in windows 0 to 5, no more than N_ACC a window
+      // every mask of the page in windows 0 to 5, each on its own resource; in even
+      // windows the lower half of the sets continues into the odd window
       foreach (entries[w, j]) begin
         entries[w][j] = 0;
       end
+      for (int w = 0; w < MASKS / N_ACC; w++) begin
+        for (int j = 0; j < N_ACC; j++) begin
+          entries[w][j] = sched_entry(1, w % 2 == 1 || j >= N_ACC / 2, N_ACC * w + j, N_ACC * w + j, random_weight(),
+                                    stimulus.below(4));
+        end
+      end
+      // masks 24 to 31 select no PRB
       for (int j = 0; j < N_ACC; j++) begin
-        entries[0][j] = sched_entry(1, j >= N_ACC - 2, j, j, random_weight(), stimulus.below(4));
-        entries[1][j] = sched_entry(1, 1, j < N_ACC - 2 ? 0 : 30 + j, j < N_ACC - 2 ? j : (MASKS - N_ACC + j) % MASKS,
-                                  random_weight(), stimulus.below(4));
-        entries[2][j] = sched_entry(1, 0, N_ACC + j, (N_ACC + j) % MASKS, random_weight(), stimulus.below(4));
-        entries[3][j] = sched_entry(1, 1, 0, (N_ACC + j) % MASKS, random_weight(), stimulus.below(4));
-        entries[4][j] = sched_entry(1, 0, 2 * N_ACC + j, (2 * N_ACC + j) % MASKS, random_weight(), stimulus.below(4));
-        entries[5][j] = sched_entry(1, 1, 0, (2 * N_ACC + j) % MASKS, random_weight(), stimulus.below(4));
-        entries[6][j] = sched_entry(stimulus.chance(80), 1, 40 + j, stimulus.below(MASKS), random_weight(),
+        entries[6][j] = sched_entry(stimulus.chance(80), 1, 40 + j,
+                                  j < N_ACC / 2 ? stimulus.range(MASKS, 31) : stimulus.below(MASKS), random_weight(),
                                   stimulus.below(4));
         entries[12][j] = sched_entry(j < N_ACC - 2, 1, 48 + j, stimulus.below(MASKS), random_weight(), stimulus.below(4));
-        entries[13][j] = sched_entry(1, j < N_ACC - 2, 56 + j % 8, stimulus.below(MASKS), random_weight(), stimulus.below(4));
+        entries[13][j] = sched_entry(1, j < N_ACC - 2, 56 + j % 8, stimulus.below(MASKS), random_weight(),
+                                   stimulus.below(4));
       end
       write_schedule(entries);
       send_random_page(0, 0);
@@ -558,10 +610,10 @@
       schedule_t entries;
       mask_set_t masks;
       symbol_plan_t plans [$];
-      symbol_plan_t item;
-      int k0_next [$];
-      int windows;
-      int discards;
+      symbol_plan_t group [$];
+      int errors_before;
+      int windows_before;
+      int n;
       start_up();
       configure(stimulus.range(0, 1023), 0, 14'h3FFF, stimulus.range(1, 4), 1, 17'd65536, 17'(stimulus.range(1, 65536)),
                 17'd16384, 17'(stimulus.range(1, 65536)));
@@ -570,95 +622,86 @@
       masks[1] = prb_range(PRBS - 1, PRBS - 1);
       masks[2] = prb_range(0, 1);
       masks[3] = prb_range(PRBS - 2, PRBS - 1);
-      masks[4] = prb_range(0, PRBS - 1);
-      masks[5] = random_mask(50);
-      masks[6] = prb_range(136, 136);
-      masks[7] = random_mask(10);
       load_masks(0, masks, 0, 1);
       load_masks(1, masks, 0, 1);
       for (int w = 0; w < SYMBOLS; w++) begin
         for (int j = 0; j < N_ACC; j++) begin
-          entries[w][j] = sched_entry(j < 8, j >= 4 || w % 2 == 1, 10 + j, j % 8, random_weight(), stimulus.below(4));
+          entries[w][j] = sched_entry(1, w % 2 == 1, 10 + j, j % 4, random_weight(), stimulus.below(4));
         end
       end
       write_schedule(entries);
       send_random_page(2, 0);
       write(REG_CTRL, 1);
 
-      // each fault is followed by a legal symbol; RS_K0 steps over both band edges
-      plans.push_back(plan(2, 0));
-      k0_next.push_back(0);
+      // Groups of plans go back to back, with a pause and register checks between
+      // groups. RS_K0 steps over both band edges.
+      // a discarded window before the first legal one leaves SNAP at 0
+      plans.push_back(ending(plan(1, 12, FAULT_GAP, stimulus.range(1, 600)), 1));
+      plans.push_back(ending(with_k0(plan(1, 13, FAULT_LATE_ENTRY, stimulus.range(1, 3000)), 0), 1));
+      plans.push_back(joined(plan(2, 0)));
       plans.push_back(plan(2, 1, FAULT_GAP, stimulus.range(1, 1500)));
-      k0_next.push_back(-1);
-      plans.push_back(plan(2, 2, FAULT_NONE, 0, 5));
-      k0_next.push_back(2);
+      plans.push_back(with_k0(plan(2, 2, FAULT_NONE, 0, 5), 2));
       plans.push_back(plan(2, 3, FAULT_SWAP, stimulus.range(1, 1500)));
-      k0_next.push_back(-1);
-      plans.push_back(plan(2, 4));
-      k0_next.push_back(4);
-      plans.push_back(plan(2, 5, FAULT_EARLY_LAST, stimulus.range(1, 1500)));
-      k0_next.push_back(-1);
-      plans.push_back(plan(2, 6, FAULT_NONE, 0, 5));
-      k0_next.push_back(6);
-      plans.push_back(plan(2, 7, FAULT_MISSING_LAST));
-      k0_next.push_back(-1);
-      plans.push_back(plan(2, 8));
-      k0_next.push_back(8);
-      plans.push_back(plan(2, 9, FAULT_REPEAT, stimulus.range(3100, 3270)));
-      k0_next.push_back(-1);
-      plans.push_back(plan(2, 10, FAULT_RESTART, stimulus.range(2, 1500)));
-      k0_next.push_back(10);
-      plans.push_back(plan(2, 11));
-      k0_next.push_back(-1);
-      plans.push_back(plan(2, 12, FAULT_HIGH_INDEX, stimulus.range(1, 1500)));
-      k0_next.push_back(-1);
-      plans.push_back(plan(2, 13));
-      k0_next.push_back(1);
-      plans.push_back(plan(3, 0));
-      k0_next.push_back(9);
-      plans.push_back(plan(7, 5));
-      k0_next.push_back(5);
-      plans.push_back(plan(7, 6, FAULT_BAD_SYMBOL, 0, 0, 30));
-      k0_next.push_back(-1);
-      plans.push_back(plan(7, 6));
-      k0_next.push_back(3);
-      plans.push_back(plan(7, 7, FAULT_BAD_SLOT, 0, 0, 30));
-      k0_next.push_back(-1);
-      plans.push_back(plan(7, 7));
-      k0_next.push_back(7);
+      plans.push_back(with_k0(plan(2, 4), 4));
+      // the symbol right behind an early tone_tlast loses its tone 0
+      plans.push_back(ending(plan(2, 5, FAULT_EARLY_LAST, stimulus.range(1, 1500)), 1));
+      plans.push_back(joined(plan(2, 6)));
+      plans.push_back(with_k0(plan(2, 7, FAULT_NONE, 0, 5), 6));
+      plans.push_back(ending(plan(2, 8, FAULT_MISSING_LAST), 1));
+      plans.push_back(joined(plan(2, 9)));
+      plans.push_back(with_k0(plan(2, 10), 8));
+      plans.push_back(plan(2, 11, FAULT_REPEAT, stimulus.range(3100, 3270)));
+      plans.push_back(with_k0(plan(2, 12), 10));
+      // a tone 0 in the middle of a symbol is the offending tone
+      plans.push_back(ending(plan(2, 13, FAULT_RESTART, stimulus.range(2, 1500)), 1));
+      plans.push_back(joined(plan(3, 0)));
+      plans.push_back(with_k0(plan(3, 1), 1));
+      plans.push_back(plan(3, 2, FAULT_HIGH_INDEX, stimulus.range(1, 1500)));
+      plans.push_back(with_k0(plan(3, 3), 9));
+      plans.push_back(with_k0(plan(7, 5), 5));
+      plans.push_back(ending(plan(7, 6, FAULT_BAD_SYMBOL, 0, 0, 30), 0));
+      plans.push_back(with_k0(plan(7, 6), 3));
+      plans.push_back(ending(plan(7, 7, FAULT_BAD_SLOT, 0, 0, 30), 0));
+      plans.push_back(with_k0(plan(7, 7), 7));
       plans.push_back(plan(7, 8, FAULT_EARLY_LAST, 0));
-      k0_next.push_back(-1);
       plans.push_back(plan(7, 9, FAULT_GAP, stimulus.range(3200, 3270), 0, 3));
-      k0_next.push_back(-1);
-      plans.push_back(plan(7, 10));
-      k0_next.push_back(0);
+      plans.push_back(with_k0(plan(7, 10), 0));
+      // tones outside a symbol are dropped uncounted, and the next tone 0 starts
+      plans.push_back(ending(with_k0(plan(7, 11, FAULT_LATE_ENTRY, stimulus.range(100, 3000)), 2), 1));
+      plans.push_back(joined(plan(7, 12)));
+      // one idle cycle after the offending tone keeps the next tone 0
+      plans.push_back(ending(plan(7, 13, FAULT_EARLY_LAST, stimulus.range(1, 1500)), 2));
+      plans.push_back(joined(plan(8, 0), stimulus.range(1, 3)));
 
       rpt_mode = 1;
-      for (int n = 0; n < plans.size(); n++) begin
-        if (k0_next[n] >= 0) begin
-          write(REG_RS_K0, k0_next[n]);
-        end
-        windows = model.window_count;
-        discards = model.discard_count;
-        item = plans[n];
-        if (item.fault == FAULT_RESTART) begin
-          // the next symbol's tone 0 arrives in the middle of this one
-          symbol_plan_t pair [$];
-          pair.push_back(item);
-          pair.push_back(plans[n + 1]);
+      n = 0;
+      while (n < plans.size()) begin
+        group.delete();
+        group.push_back(plans[n]);
+        n++;
+        while (n < plans.size() && plans[n].back_to_back) begin
+          group.push_back(plans[n]);
           n++;
-          run_stream(pair);
-        end else begin
-          send_one(item);
         end
+        if (group[0].rs_k0 >= 0) begin
+          write(REG_RS_K0, group[0].rs_k0);
+        end
+        errors_before = model.stream_errors;
+        windows_before = model.window_count;
+        run_stream(group);
         wait_clk(40);
+        note($sformatf("group from slot %0d symbol %0d: %0d errors, %0d windows, %0d tones dropped", group[0].slot,
+                       group[0].symbol, model.stream_errors - errors_before, model.window_count - windows_before,
+                       model.dropped_count));
+        if (group[0].windows >= 0 && model.window_count - windows_before != group[0].windows) begin
+          fail($sformatf("the group from slot %0d symbol %0d ended %0d windows, expected %0d", group[0].slot,
+                         group[0].symbol, model.window_count - windows_before, group[0].windows));
+        end
         check(REG_STREAM_ERRORS);
         check(REG_STATUS, STATUS_BUSY);
-        if (item.fault == FAULT_NONE || item.fault == FAULT_RESTART) begin
-          check(REG_SNAP_INFO);
+        check(REG_SNAP_INFO);
+        if (model.window_count != 0) begin
           check_edge_snapshot();
-        end else if (item.fault != FAULT_BAD_SYMBOL && item.fault != FAULT_BAD_SLOT) begin
-          check(REG_SNAP_INFO);
         end
         if (stimulus.chance(30)) begin
           write(REG_STATUS, 1);
@@ -668,7 +711,9 @@
       rpt_mode = 0;
       wait_quiet();
       check_idle_registers();
-      if (model.discard_count < 9) begin
+      $display("%0d windows discarded, %0d tone 0 with bad fields, %0d tones dropped outside a symbol",
+               model.discard_count, model.bad_field_count, model.dropped_count);
+      if (model.discard_count < 9 || model.bad_field_count != 2) begin
         fail($sformatf("bench: only %0d symbols were discarded", model.discard_count));
       end
     endtask
@@ -802,8 +847,8 @@
       if (model.bist_pass == (expected_fail != 0)) begin
         fail("bench: model BIST result does not follow the planted fault");
       end
-      // BIST again gives the same answer
-      run_bist(expected_fail);
+      // BIST again gives the same answer, a start while it runs is ignored
+      run_bist(expected_fail, 1);
       check_idle_registers();
     endtask
 
@@ -824,8 +869,8 @@
       apply_configuration();
       random_masks(masks0);
       random_masks(masks1);
-      load_masks(0, masks0, 0, 1);
-      load_masks(1, masks1, 0, 1);
+      load_masks(0, masks0, 0, 2);
+      load_masks(1, masks1, 0, 2);
       for (int w = 0; w < SYMBOLS; w++) begin
         for (int j = 0; j < N_ACC; j++) begin
           entries[w][j] = sched_entry(1, 1, 20 + j, j, random_weight(), stimulus.below(4));
@@ -923,7 +968,7 @@
 
       // reset values
       for (int a = 0; a < 12'h032; a++) begin
-        if (model.mapped(a) && a != REG_SNAP_LATENCY) begin
+        if (model.mapped(a)) begin
           check(a);
         end
       end
@@ -983,7 +1028,7 @@
         write(REG_FILTER_K, stimulus.next());
         check(REG_FILTER_K);
         for (int r = 0; r < 4; r++) begin
-          write(REG_RECIP0 + 12'(r), (32'(stimulus.next()) & 32'hFFFE_0000) | stimulus.range(0, 65536));
+          write(REG_RECIP0 + 12'(r), stimulus.next());
           check(REG_RECIP0 + 12'(r));
         end
       end
@@ -1050,9 +1095,10 @@
       write(REG_SCRAMBLING_ID, stimulus.range(0, 1023));
       write(REG_FILTER_K, 3);
       write(REG_RECIP0, 65536);
+      write(REG_RECIP0 + 1, stimulus.range(65537, 131071));
       random_masks(masks);
-      load_masks(0, masks, 0, 1);
-      load_masks(1, masks, 0, 1);
+      load_masks(0, masks, 0, 2);
+      load_masks(1, masks, 0, 2);
       for (int w = 0; w < SYMBOLS; w++) begin
         for (int j = 0; j < 4; j++) begin
           entries[w][j] = sched_entry(1, 1, 1 + j, j, 256, 0);
@@ -1088,7 +1134,8 @@
         begin
           wait_tone(0, 7, 500);
           write_in_symbol(REG_SCHED + 12'(16 * 7), {8'd0, sched_entry(1, 1, 9, 6, 100, 1)});
-          write_in_symbol(REG_SCHED + 12'(16 * 7 + 5), {8'd0, sched_entry(1, 1, 10, 3, 256, 0)});
+          write_in_symbol(REG_SCHED + 12'(16 * 7 + N_ACC - 1), {8'd0, sched_entry(1, 1, 10, stimulus.range(MASKS, 31), 256, 0)});
+          write_in_symbol(REG_SCHED + 12'(16 * 7 + 1), {8'd0, sched_entry(1, 0, 11, 5, 256, 0)});
           check_busy_in_symbol();
         end
       join
@@ -1107,6 +1154,19 @@
         send_one(plan(0, 9));
         begin
           wait_clk(300);
+          no_tone_start = 0;
+          write(REG_CTRL, 1);
+        end
+      join
+
+      // cleared while the engine waits, prepared, for a tone 0
+      wait_clk(60);
+      write(REG_CTRL, 0);
+      no_tone_start = 1;
+      fork
+        send_one(plan(0, 10));
+        begin
+          wait_clk(200);
           no_tone_start = 0;
           write(REG_CTRL, 1);
         end
