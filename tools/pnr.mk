@@ -6,9 +6,21 @@ PNR_FLAGS = -exit -no_splash -threads $(THREADS)
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.inputs
 	$(PNR) $(PNR_FLAGS) flow/$*.tcl >$(FLOW_DIR)/$*.log 2>&1 || { tail -n 30 $(FLOW_DIR)/$*.log; exit 1; }
-	@grep -E '^(outline|macros|endpoints|scan |group|scan chains|VDD|VSS|wns|tns|Design area)' $(FLOW_DIR)/$*.log || true
+	@grep -E '^(outline|macros|endpoints|scan |group|scan chains|VDD|VSS|wns|tns|Design area|timing|hold buffers|clock|RAM)' \
+	  $(FLOW_DIR)/$*.log || true
 
-.PRECIOUS: $(FLOW_DIR)/%.odb
+# The routing stage leaves the final database, its DEF, netlist and parasitics. Detailed routing runs on
+# ROUTE_THREADS threads.
+ROUTE_THREADS ?= 8
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/route.inputs
+	$(PNR) -exit -no_splash -threads $(ROUTE_THREADS) flow/route.tcl >$(FLOW_DIR)/route.log 2>&1 \
+	  || { tail -n 30 $(FLOW_DIR)/route.log; exit 1; }
+	@grep -E '^(timing|hold buffers|clock|global route|drc|antenna|Design area|wire)' $(FLOW_DIR)/route.log || true
+
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb ;
+
+.PRECIOUS: $(FLOW_DIR)/%.odb $(FLOW_DIR)/final.odb
 
 # EQUIVALENCE OF THE PLACED NETLIST
 .PHONY: flow-equivalence
