@@ -5,10 +5,11 @@ include tools/sim.mk
 
 .DEFAULT_GOAL := flow-place
 .DELETE_ON_ERROR:
-.PHONY: ci floorplan pdn place stitch flow-place check-floorplan check-floorplan-chains check-floorplan-bad \
-  check-stagger check-stagger-bad picture early FORCE
+.PHONY: ci floorplan pdn place stitch cts route gds final flow-place check-floorplan check-floorplan-chains \
+  check-floorplan-bad check-stagger check-stagger-bad picture early FORCE
 
 PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 STA ?= sta
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
@@ -25,6 +26,12 @@ INPUTS_scan_swap := $(COMMON_SCRIPTS) flow/scan_swap.tcl $(FLOW_DIR)/pdn.odb
 INPUTS_stagger := $(COMMON_SCRIPTS) flow/stagger.tcl $(FLOW_DIR)/scan_swap.odb $(FLOW_SDC)
 INPUTS_place := $(COMMON_SCRIPTS) flow/place.tcl $(FLOW_DIR)/stagger.odb $(FLOW_SDC)
 INPUTS_stitch := $(COMMON_SCRIPTS) flow/stitch.tcl $(FLOW_DIR)/place.odb $(FLOW_SDC)
+# From the tree on, the layout is timed in the sign-off modes.
+MODE_SDCS := constraints/func.sdc constraints/capture.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
+INPUTS_cts := $(COMMON_SCRIPTS) flow/timing.tcl flow/cts.tcl $(FLOW_DIR)/stitch.odb $(MODE_SDCS)
+INPUTS_route := $(COMMON_SCRIPTS) flow/timing.tcl flow/route.tcl $(FLOW_DIR)/cts.odb $(MODE_SDCS)
+INPUTS_gds := scripts/gds_merge.py $(FLOW_DIR)/final.def
+INPUTS_picture_final := flow/picture.tcl $(FLOW_DIR)/final.def
 
 $(FLOW_DIR)/floorplan.inputs: $(NETLIST)
 $(FLOW_DIR)/pdn.inputs: $(FLOW_DIR)/floorplan.odb
@@ -32,6 +39,10 @@ $(FLOW_DIR)/scan_swap.inputs: $(FLOW_DIR)/pdn.odb
 $(FLOW_DIR)/stagger.inputs: $(FLOW_DIR)/scan_swap.odb
 $(FLOW_DIR)/place.inputs: $(FLOW_DIR)/stagger.odb
 $(FLOW_DIR)/stitch.inputs: $(FLOW_DIR)/place.odb
+$(FLOW_DIR)/cts.inputs: $(FLOW_DIR)/stitch.odb
+$(FLOW_DIR)/route.inputs: $(FLOW_DIR)/cts.odb
+$(FLOW_DIR)/gds.inputs: $(FLOW_DIR)/final.def
+$(FLOW_DIR)/picture_final.inputs: $(FLOW_DIR)/final.def
 
 $(FLOW_DIR)/%.inputs: FORCE
 	@mkdir -p $(@D)
@@ -45,6 +56,20 @@ floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/place.odb
 stitch: $(FLOW_DIR)/stitch.odb check-floorplan-chains
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
+final: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
+
+# GDS
+# The routed DEF is streamed with the platform's layer map, and the cells take their layouts from the kit's GDS. The
+# kit has no layout of the fakeram macros, so they stay empty cells, as black boxes.
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.inputs
+	$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(FLOW_DIR)/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) \
+	  $(addprefix --gds ,$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[RLS]*_220121a.gds)) \
+	  --allow-empty 'fakeram.*' --output $@ >$(FLOW_DIR)/gds.log 2>&1 || { tail -n 20 $(FLOW_DIR)/gds.log; exit 1; }
+	@tail -n 3 $(FLOW_DIR)/gds.log
 
 # CI FLOW
 # Floorplan to detailed placement. The stage scripts stop on an untimed endpoint, a constraint that matches nothing,
@@ -88,6 +113,12 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit -threads $(THREADS) flow/picture.tcl >$(FLOW_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(FLOW_DIR)/picture.log; exit 1; }
+	test -s $@
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/picture_final.inputs
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit -threads $(THREADS) flow/picture.tcl >$(FLOW_DIR)/picture_final.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/picture_final.log; exit 1; }
 	test -s $@
 
 # EARLY SIGN-OFF
