@@ -44,7 +44,9 @@
       "+test=mbist",
       "+test=mbist_stuck +stuck_macro=fakeram_256x128",
       "+test=backpressure",
-      "+test=regs"
+      "+test=regs",
+      "+test=stream +seed=2",
+      "+test=reset_core +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

@@ -863,6 +863,7 @@
       int words_before;
       int held_at;
       int guard;
+      int starts_target;
       bit unused_error;
       start_up();
       pick_configuration();
@@ -941,13 +942,54 @@
             if (tone0_wait == 0) begin
               fail("bench: the held tone 0 was taken during the hold");
             end
+            // ENABLE cleared while the tone 0 waits keeps it waiting once the reports drain
+            write(REG_CTRL, 0);
+            no_tone_start = 1;
             rpt_mode = 1;
+            wait_clk(400);
+            no_tone_start = 0;
+            write(REG_CTRL, 1);
           end
         end
       join
       rpt_mode = 0;
       est_valid_percent = 90;
       wait_quiet();
+      check_snapshot(0, 1);
+      check_idle_registers();
+
+      // a non-successor start closes open occasions while the report queue is
+      // full; reports are let through in short bursts whenever a tone 0 waits
+      for (int j = 0; j < N_ACC; j++) begin
+        entries[9][j] = sched_entry(1, 1, 40 + j, j, random_weight(), stimulus.below(4));
+        entries[10][j] = sched_entry(1, 0, 44 + j, N_ACC + j, random_weight(), stimulus.below(4));
+        entries[11][j] = sched_entry(1, 0, 48 + j, j, random_weight(), stimulus.below(4));
+      end
+      write_schedule(entries);
+      plans.delete();
+      sequence_plans(plans, 0, 9, 3);
+      plans.push_back(plan(1, 2));
+      starts_target = model.start_count + plans.size();
+      rpt_mode = 2;
+      fork
+        run_stream(plans);
+        begin
+          while (model.start_count < starts_target) begin
+            @(posedge clk);
+            if (tone0_wait > 60) begin
+              rpt_mode = 1;
+              wait_clk(stimulus.range(10, 40));
+              rpt_mode = 2;
+            end
+          end
+          rpt_mode = 1;
+        end
+      join
+      rpt_mode = 0;
+      wait_quiet();
+      if (model.invalid_close_count < N_ACC) begin
+        fail("bench: the non-successor start closed no occasion");
+      end
       check_snapshot(0, 1);
       check_idle_registers();
     endtask
