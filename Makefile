@@ -127,4 +127,4 @@ early: $(FLOW_DIR)/place.odb
 
 # CI
 ci: flow-place check-floorplan-bad check-stagger check-stagger-bad early flow-equivalence
-	$(SIGNOFF) run signoff/gorzowa_cli.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/gorzowa_cli.toml --only lock,design,bench,mutants,coverage
