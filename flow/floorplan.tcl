@@ -24,9 +24,12 @@ foreach inst [$block getInsts] {
   }
 }
 set site_width 0.054
-set row_pair 0.54
+# The core height is a whole number of row pairs (0.54 um) and of M4 tracks
+# (0.048 um), so that RAMs flush with the north edge keep their pins on
+# track.
+set height_step 2.16
 set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-set core_height [expr {$row_pair * round(sqrt($core_area / $::env(CORE_ASPECT)) / $row_pair)}]
+set core_height [expr {$height_step * round(sqrt($core_area / $::env(CORE_ASPECT)) / $height_step)}]
 set core_width [expr {$site_width * round($core_height * $::env(CORE_ASPECT) / $site_width)}]
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
@@ -47,6 +50,14 @@ set core_top [expr {$margin + $core_height}]
 
 proc snap {value grid} {
   return [expr {$grid * round($value / $grid)}]
+}
+
+# The RAM pins lie on M4 at a multiple of the M4 track pitch from the macro's
+# origin, so every macro row is put on that pitch. Off it, the detailed router
+# finds no track to a pin.
+set m4_pitch 0.048
+proc snap_down {value grid} {
+  return [expr {$grid * floor($value / $grid + 1e-6)}]
 }
 
 # ESTIMATE RAMS
@@ -83,7 +94,7 @@ foreach inst [$block getInsts] {
     error "estimate RAM $name: no page, bank and slice in its path"
   }
   set x [expr {$bank_left + $slice * $pair_width + $bank * ($ram_width + $channel)}]
-  set y [expr {$core_top - ($page + 1) * $ram_height}]
+  set y [snap_down [expr {$core_top - ($page + 1) * $ram_height}] $m4_pitch]
   set orientation [expr {$bank == 0 ? "MY" : "R0"}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   lappend estimate_rams $inst
@@ -91,7 +102,7 @@ foreach inst [$block getInsts] {
 if {[llength $estimate_rams] != 12} {
   error "found [llength $estimate_rams] estimate RAMs, expected 12"
 }
-set estimate_bottom [expr {$core_top - 2 * $ram_height}]
+set estimate_bottom [snap_down [expr {$core_top - 2 * $ram_height}] $m4_pitch]
 
 # MASK RAM
 # On the south edge, centred between the accumulator sets.
@@ -100,7 +111,8 @@ foreach inst [$block getInsts] {
     set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
     set mask_left [snap [expr {$core_left + ($core_width - $width) / 2}] $site_width]
     set mask_right [expr {$mask_left + $width}]
-    place_macro -macro_name [$inst getName] -location [list $mask_left $core_bottom] -orientation R0 -exact
+    set mask_bottom [expr {$m4_pitch * ceil($core_bottom / $m4_pitch - 1e-6)}]
+    place_macro -macro_name [$inst getName] -location [list $mask_left $mask_bottom] -orientation R0 -exact
   }
 }
 
@@ -110,7 +122,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
     set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
     set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-    set filter_bottom [snap [expr {$core_bottom + ($core_height - $height) / 2}] 0.27]
+    set filter_bottom [snap [expr {$core_bottom + ($core_height - $height) / 2}] $m4_pitch]
     set filter_top [expr {$filter_bottom + $height}]
     place_macro -macro_name [$inst getName] -location [list [expr {$core_right - $width}] $filter_bottom] \
       -orientation R0 -exact
@@ -123,6 +135,32 @@ foreach inst [$block getInsts] {
   }
 }
 check_macros
+
+# Every signal pin of a macro must sit on an M4 track.
+set m4_grid [$block findTrackGrid [$tech findLayer M4]]
+set m4_rows [$m4_grid getGridY]
+set m4_first [lindex $m4_rows 0]
+set m4_step [expr {[lindex $m4_rows 1] - $m4_first}]
+set off_track 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {($centre - $m4_first) % $m4_step != 0} {
+      incr off_track
+    }
+  }
+}
+if {$off_track > 0} {
+  error "$off_track macro signal pins lie off the M4 tracks"
+}
+puts "macros: every signal pin on an M4 track"
 
 # HALOS AND CHANNELS
 # Rows end one halo short of every macro. The pin channels get soft
