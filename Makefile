@@ -5,7 +5,7 @@ include tools/sim.mk
 
 .DEFAULT_GOAL := flow-place
 .DELETE_ON_ERROR:
-.PHONY: ci floorplan pdn place stitch cts route gds final flow-place check-floorplan check-floorplan-chains \
+.PHONY: power-sources ci floorplan pdn place stitch cts route gds final flow-place check-floorplan check-floorplan-chains \
   check-floorplan-bad check-stagger check-stagger-bad picture early FORCE
 
 PYTHON ?= python3
@@ -128,3 +128,9 @@ early: $(FLOW_DIR)/place.odb
 # CI
 ci: flow-place check-floorplan-bad check-stagger check-stagger-bad early flow-equivalence
 	$(SIGNOFF) run signoff/gorzowa_cli.toml --only lock,design,bench,mutants,coverage
+
+# SIGN-OFF FEED POINTS
+# The bump feed points in signoff/power_sources.toml follow the die; regenerate and commit after an outline change.
+power-sources: $(FLOW_DIR)/final.odb
+	$(PYTHON) scripts/power_sources.py --def $(FLOW_DIR)/final.def --config flow/config.mk \
+	  --output signoff/power_sources.toml

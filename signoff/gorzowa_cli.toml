@@ -1,5 +1,9 @@
-include = "signoff/gorzowa_cli.limits.toml"
+include = ["signoff/gorzowa_cli.limits.toml", "signoff/power_sources.toml", "signoff/power_$power.toml"]
 design = "design.json"
+
+# The shift workload for the second IR figure runs with -D power=shift.
+[vars]
+power = "func"
 
 [files]
 synth = "build/synth/gorzowa_cli.v"

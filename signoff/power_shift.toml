@@ -1,0 +1,7 @@
+# SHIFT WORKLOAD
+# Random fill through every chain at 200 MHz, the RAMs idle.
+
+[power]
+mode = "shift"
+workload = "+test=shift_power +period_ns=5"
+macro_mw = { fakeram_256x64 = 0.1, fakeram7_64x256 = 0.1, fakeram_256x128 = 0.1 }
