@@ -7,6 +7,13 @@ create_clock -name reg_clk -period 5000.0 [get_ports reg_clk]
 set_clock_uncertainty -setup 100.0 [get_clocks {clk reg_clk}]
 set_clock_uncertainty -hold 8.0 [get_clocks {clk reg_clk}]
 
+# The two clock pins may be up to 1.0 ns apart in shift, as the integration notes allow. Chain links between the
+# domains pass a lockup latch on the launching clock, and are timed with that skew added in both directions.
+set_clock_uncertainty -from clk -to reg_clk -setup 1100.0
+set_clock_uncertainty -from clk -to reg_clk -hold 1008.0
+set_clock_uncertainty -from reg_clk -to clk -setup 1100.0
+set_clock_uncertainty -from reg_clk -to clk -hold 1008.0
+
 # MODE
 # Shift holds both test pins high: the stagger selects its delayed and inverted legs, the clock gates are open and
 # the wrappers hold every macro's ce_in low.
