@@ -140,7 +140,7 @@ the test or run planned to cover each case.
        0.89 ns in LVT at SS, against a period of 888.8 ps.
      - Medium
      - The add is split at bit 22 with the carry registered. Every set still
-       updates once a cycle, and the latency is 9 of 12 cycles.
+       updates once a cycle, and the latency is 10 of 12 cycles.
      - Placed timing at SS. The latency figure of the workload run.
    * - 14
      - The upper half of PRB 272 read odd-bank word 136, which is never

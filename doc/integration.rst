@@ -5,9 +5,10 @@ Gorzowa-CLI is a flat hard block in ASAP7 that measures cross-link
 interference for one 100 MHz carrier with four antennas. It takes tones from
 the FFT on its west edge and estimates on its north edge, and it has its
 reports and its register port on the east edge. The outline is a 1.4:1
-rectangle of about 225 x 161 um (estimate until RTL freeze). Signals use M1 to
-M7 with one M7 track in three left free for the chip, and power comes in on
-M8 and M9 from the bumps above the block.
+rectangle. The latest placement (run P4 in ``runs/README.rst``) has a core of
+229.82 x 164.16 um and a die of 234.14 x 168.48 um, and the outline is fixed
+at RTL freeze. Signals use M1 to M7 with one M7 track in three left free for
+the chip, and power comes in on M8 and M9 from the bumps above the block.
 
 Behaviour at the ports and registers is specified in ``interface.rst``. These
 notes give what the chip must provide and what it receives.
@@ -47,7 +48,7 @@ Ports and edges
        ``reg_ack``, ``reg_rdata[31:0]``, ``reg_err``
      - 1.8 ns each way
    * - Core clock and reset
-     - North, over the middle of the estimate RAMs
+     - North, over the middle pin channel of the estimate RAMs
      -
      - ``clk``, ``rst_n``
      -
@@ -63,8 +64,9 @@ Ports and edges
      - 2.0 ns each way in shift, against the clock pin
 
 Port delays on functional ports count from the mean clock arrival at the
-block's registers. The scan ports count from the clock pin. Exact pin
-positions and layers are in the LEF view.
+block's registers. The scan ports count from the clock pin. Pins are on M4 on
+the west and east edges and on M5 on the north and south edges. Their exact
+positions are in the routed DEF until the LEF view is built.
 
 Clocks
 ------
@@ -169,11 +171,24 @@ Scan
 ----
 
 * 16 chains, ``scan_in[c]`` to ``scan_out[c]``, with lengths within 5% of each
-  other.
+  other. In run P4 they hold 905 to 926 flops.
 * Every scan port meets a register of the undelayed group, clocked like
   ``clk``, so the port timing does not depend on the stagger.
-* The chains invert, because the scan flops have only an inverted output. The
-  chain definitions give the order and the polarity.
+* Each ``scan_out`` is the AND of its chain's last flop and ``test_mode``, so
+  it is low while ``test_mode`` is 0, from power-up on.
+* Every scan flop inverts, because it has only an inverted output, so a chain
+  with an odd number of flops inverts its data.
+* Chains 8 to 15 (groups G2 and G3) shift through in one cycle fewer than they
+  have flops. In each of them the flop ahead of the first G2 or G3 flop passes
+  its bit on within the same ``clk`` period. That flop always holds the
+  complement of the flop after it and cannot be loaded or observed on its
+  own.
+
+The chain definitions are written by the stitch stage to
+``build/flow/chains.txt``. Each chain has one line with its number, group,
+ports, flop count, shift depth and inversion parity, followed by its flops,
+lockup latches and output gate in scan order. A pattern shifts each chain for
+its shift depth, not its flop count.
 
 Feedthrough tracks
 ------------------
@@ -198,7 +213,8 @@ Power
 * The straps are fed by one 50 um bump array. With the die origin at (0, 0),
   bump (i, j) is at x = 25 + 50 i um and y = 25 + 50 j um, on VDD where
   i + j is even and on VSS where it is odd. Pads are 16 um square, and each
-  lands on the M9 strap of its own net.
+  lands on the M9 straps of its own net. Over the die of run P4 these are 15
+  pads, 8 on VDD and 7 on VSS.
 * The supply current at SS is about 87 mA a rail for back-to-back full-rate
   symbols (estimate), about 11 mA a VDD bump.
 * The block's static drop is at most 3% of the supply per rail at 1.25 times
@@ -211,27 +227,43 @@ Power
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final routed database.
+The views come from the final routed database, and the table gives the make
+target that builds each one. The LEF and Liberty views and the IR maps are
+not built yet.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Contents
+     - Built by
    * - GDS
-     - Full layout of the block, macros merged
+     - Full layout of the block, ``build/flow/final.gds``. The kit has no
+       layout of the fakeram macros, so they stay empty cells.
+     - ``make gds``
+   * - DEF
+     - Routed layout, ``build/flow/final.def``
+     - ``make route``
+   * - Netlist
+     - Scan-inserted gate-level netlist, ``build/flow/final.v``
+     - ``make route``
+   * - SPEF
+     - Extracted parasitics, ``build/flow/final.spef``
+     - ``make route``
+   * - SDC
+     - Constraints for func, shift and capture, ``constraints/``
+     - In the repository
+   * - Scan chains
+     - Order, polarity, shift depth and ports of every chain,
+       ``build/flow/chains.txt``
+     - ``make stitch``
    * - LEF
      - Outline, pins, M7 obstructions with the free tracks open, supply pins
        on M9
+     - Not built yet
    * - Liberty
      - Timing views of the block in func at SS and FF
-   * - Netlist
-     - Scan-inserted gate-level netlist
-   * - SPEF
-     - Extracted parasitics at SS and FF
-   * - SDC
-     - Constraints for func, shift and capture
-   * - Scan chains
-     - Order, polarity and ports of every chain
+     - Not built yet
    * - IR maps
      - Static drop of both rails for the full-rate and shift workloads
+     - Not built yet

@@ -9,11 +9,11 @@ sums total and residual energy per resource and antenna, weights each symbol
 over the two FFT windows that an aggressor's uplink symbol straddles, and
 filters the result into 64-bit reports.
 
-The block is one flat level in ASAP7 with about 50,000 cells (estimate) and 14
-SRAM macros. The core clock ``clk`` runs at 1.125 GHz and the register port
-clock ``reg_clk`` at 250 MHz. Behaviour at the ports and registers is
-specified in ``interface.rst``, which is authoritative wherever the two
-documents meet.
+The block is one flat level in ASAP7 with four accumulator sets, 55,862 cells
+after synthesis (14 of them SRAM macros) and 14,631 registers. The core clock
+``clk`` runs at 1.125 GHz and the register port clock ``reg_clk`` at 250 MHz.
+Behaviour at the ports and registers is specified in ``interface.rst``, which
+is authoritative wherever the two documents meet.
 
 Data flow
 ---------
@@ -30,8 +30,8 @@ Tones enter on the west edge and move east through the block:
   rebuild the serving RS, subtract it and square the tone and the residual.
 * ``cli_mask`` fetches the PRB mask words that select which PRBs each set
   sums.
-* ``N_ACC`` ``cli_accum`` sets (planned 8, 4 to 12 accepted) sum the eight
-  energies of their resource and snapshot them at the end of the symbol.
+* ``N_ACC`` = 4 ``cli_accum`` sets sum the eight energies of their resource
+  and snapshot them at the end of the symbol.
 * ``cli_combiner`` weights each window's snapshot by its overlap with the
   aggressor symbol and adds it into the occasion's partial sums.
 * ``cli_filter`` averages a closed occasion, runs the first-order IIR and
@@ -61,7 +61,7 @@ and a register that holds read data from the cycle after a read),
      - 4
      - Interpolation of two ports' per-PRB estimates, RS rebuild and
        subtraction, tone and residual squares
-     - Four small multipliers, squarers of 16 and 17 bits
+     - Four small multipliers, two 16-bit squarers per energy
    * - ``cli_gold``
      - 1
      - Gold sequence of 3GPP TS 38.211, section 5.2.1, from the c_init of
@@ -109,11 +109,63 @@ the difference of the two port estimates times the Gold symbol. The Gold
 symbol is plus or minus one on each component, so the rebuild needs sign
 changes and adders and no multiplier.
 
+Accumulator sets
+~~~~~~~~~~~~~~~~
+
+The number of sets moves the size more than anything else. The plan allowed 4
+to 12 and assumed 8 for about 50,000 cells. We synthesized the same RTL at
+four counts (``runs/sizing.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``N_ACC``
+     - Cells
+     - Registers
+   * - 4
+     - 57,686
+     - 14,985
+   * - 6
+     - 69,221
+     - 18,108
+   * - 8
+     - 80,385
+     - 21,249
+   * - 12
+     - 103,584
+     - 27,512
+
+Each set costs about 5,700 cells, of which 2,500 are in the set itself, 1,250
+in its partial sums in the combiner and 1,500 in its schedule entries in the
+register file. We set ``N_ACC`` to 4, the count nearest 50,000 cells. The
+engine then measures up to four resources in any one symbol, and a slot can
+still hold more on different symbols through the schedule table. After the
+later timing and reset changes to the RTL, synthesis of the current RTL gives
+55,862 cells.
+
+Legal stream
+~~~~~~~~~~~~
+
+A legal symbol is tones 0 to 3275 in ascending order, with ``tone_tlast`` on
+tone 3275 only, and its symbol and slot fields are taken from tone 0. Symbols
+may come in any order, but the measurement schedule expects the successor of
+the previous symbol. A symbol that is not the successor closes every open
+occasion as invalid.
+
+The engine checks each tone in its input register, one cycle after the tone
+was accepted, so that no port input reaches ``tone_tready`` through logic. A
+gap, a repeat, an out-of-order index, an early or a missing ``tone_tlast``, or
+a field out of range on tone 0 discards the symbol. The error counter and the
+sticky status bit are set, the offending tone and the tone accepted in the
+cycle after it are dropped, and the engine waits for the next tone 0. The
+exact rules are in ``interface.rst``.
+
 Per-tone pipeline
 ~~~~~~~~~~~~~~~~~
 
 The engine takes one tone per cycle and never stalls inside a symbol burst
-(``tone_tready`` stays high from tone 0 to tone 3275).
+(``tone_tready`` stays high from tone 0 to tone 3275, unless the symbol is
+discarded). Stage 1 is the cycle after a tone is accepted.
 
 .. list-table::
    :header-rows: 1
@@ -121,28 +173,37 @@ The engine takes one tone per cycle and never stalls inside a symbol burst
    * - Stage
      - Work
    * - 1
-     - Input register, ``tone_tuser`` decode
-   * - 2 to 3
+     - Input register, stream check, difference of the estimate pair
+   * - 2
      - Interpolation (multiply by the tone's weight, add)
+   * - 3
+     - CDM cover, sum or difference of the two port estimates
    * - 4
-     - RS rebuild and subtraction (the total energy path passes)
-   * - 5 to 6
-     - Squarers, two stages each
+     - RS rebuild by sign changes, ``EST_SHIFT``
+   * - 5
+     - Subtraction, saturation, magnitudes of the tone and the residual
+   * - 6
+     - Byte products of the squares
    * - 7
-     - Low 22 bits of each selected set add, carry registered
+     - Energy bits below bit 22, mask lookup for each set
    * - 8
-     - High 22 bits add the registered carry
+     - Energy bits from bit 22, low 22 bits of each selected set add, carry
+       registered
    * - 9
-     - Snapshot to the combiner, sets cleared
+     - High 22 bits add the registered carry
+   * - 10
+     - Snapshot to the combiner
 
 A 44-bit add with its resource select maps to about 1.2 ns in RVT and 0.89 ns
 in LVT at SS (trial mapping), which misses the 888.8 ps period. We split it at
 bit 22 and register the carry between the halves, so every set still takes one
-update per cycle.
+update per cycle. The energies are split at the same bit, so that the low half
+of an energy is ready one stage before its high half.
 
 Estimate and mask reads run ahead of the tones and add no latency. A
-back-to-back symbol starts summing in the cycle after the previous symbol's
-last tone, which is why every set has its own snapshot register.
+back-to-back symbol starts summing as soon as its preparation ends, while the
+combiner may still be working on the previous window, which is why every set
+has its own snapshot register.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -152,9 +213,9 @@ Throughput and latency
   ``bench_symbol_cycles``). The engine prepares the next symbol in at most 8
   cycles, so back-to-back symbols repeat every 3,284 cycles at most, still
   inside 3,300.
-* Latency. The totals of the last tone are in the snapshot 9 cycles after that
-  tone is accepted (limit 12, figure ``bench_totals_latency_cycles``). Up to
-  three stages can still be added where timing needs them.
+* Latency. The totals of the last tone are in the snapshot 10 cycles after
+  that tone is accepted (limit 12, figure ``bench_totals_latency_cycles``).
+  Two more stages can still be added where timing needs them.
 
 Number widths
 ~~~~~~~~~~~~~
@@ -172,8 +233,8 @@ Number widths
   cancelled. The page takes ``EST_SHIFT`` when its ``est_last`` word is
   written, so one symbol never mixes two shifts.
 * Residual. A tone minus the shifted rebuild can reach 163,840, so each
-  component is saturated to 17 bits, plus or minus 65,535. Then each square is
-  below 2^32 and a residual energy below 2^33.
+  component is saturated to plus or minus 65,535, a 16-bit magnitude. Then
+  each square is below 2^32 and a residual energy below 2^33.
 * Residual sum. Residual energy is summed on RS tones only, two per PRB, so at
   most 546 tones a symbol. The sum is at most 546 x 2 x 65,535^2 = 4.69e12,
   below 2^43, and fits the same 44-bit accumulator.
@@ -190,7 +251,10 @@ Memories
 All macros are single-port, and every one has its own model in ``model/``
 with a plain overwrite. The kit's models OR a write into the old word and
 drive X on a cycle without a read, and the kit has no model of
-fakeram7_64x256, so sign-off is given the project's models.
+fakeram7_64x256, so sign-off is given the project's models. The kit's timing
+views of the macros are typical only, so every timing figure through a macro
+is an estimate. The constraints derate them by 10% instead of the 5% used for
+the cells.
 
 .. list-table::
    :header-rows: 1
@@ -232,6 +296,7 @@ Mask RAM
 
 A page holds 24 masks of 273 bits in groups. A word carries P = floor(256 /
 ``N_ACC``) PRBs of ``N_ACC`` masks each, and a group is ceil(273 / P) words.
+The built design uses the first row of the table.
 
 .. list-table::
    :header-rows: 1
@@ -263,8 +328,9 @@ than ``N_ACC``.
 
 The port has three users:
 
-* The engine has priority. It issues at most three fetches per 32 PRBs at
-  ``N_ACC`` = 8, ahead of the tones.
+* The engine has priority. It fetches one word for each group and page that
+  its sets use, ahead of each block of 64 PRBs, so at most four fetches per
+  768 tones at ``N_ACC`` = 4.
 * Register writes fill a 256-bit staging register by eight 32-bit writes, and
   one commit writes it at the next free cycle.
 * BIST runs only while the engine is idle. A start during traffic is refused
@@ -341,13 +407,15 @@ Resets
 
 Each domain has its own ``reset_sync`` (asynchronous assertion, release after
 two edges, bypassed to the port in test mode). Registers behind it use a
-synchronous reset because no ASAP7 scan flop has an asynchronous one.
+synchronous reset because no ASAP7 scan flop has an asynchronous one. Each
+unit resets from its own registered copy of the core reset, so that the reset
+net does not limit the core's timing.
 
 * A synchronously reset ready would still be high at the first edge after the
   reset falls. Every handshake output (``tone_tready``, ``est_ready``,
-  ``rpt_valid``, ``reg_ack``) is therefore ANDed with its domain's
-  asynchronously asserted reset, and no port accepts a transfer from the
-  instant its logic enters reset.
+  ``rpt_valid``, ``reg_ack``) therefore comes from a register and is ANDed
+  with its domain's asynchronously asserted reset, and no port accepts a
+  transfer from the instant its logic enters reset.
 * The core reset is brought into ``reg_clk`` by its own ``reset_sync``. While
   the core is in reset, the register side answers every request at once with
   ``reg_err`` and no data, and discards an acknowledge still in flight from
@@ -401,18 +469,18 @@ Delay line bounds
   0.65 ns at FF.
 * Upper bound. G3 lands at 2.5 ns plus the gate and d, and must stay 0.6 ns
   ahead of the next G0 edge at 5.0 ns. At SS the gate adds about 0.04 ns and
-  the late derate 5% of d (estimates). At d = 1.8 ns
-  that puts G3 at 4.43 ns, only 0.57 ns from G0, which fails. At d = 1.65 ns
-  it lands at about 4.27 ns and leaves 0.73 ns, or 0.13 ns for skew between
-  the G3 and G0 trees. So d is at most 1.65 ns at SS. The same 0.13 ns is
-  all that is left for error in the tester's 50% duty cycle, since G2 and G3
-  take their edges from the falling edge of ``clk``.
+  the late derate 5% of d (estimates). At d = 1.8 ns that puts G3 at
+  4.43 ns, only 0.57 ns from G0, which fails. At d = 1.65 ns it lands at
+  about 4.27 ns and leaves 0.73 ns, or 0.13 ns for skew between the G3 and G0
+  trees. So d is at most 1.65 ns at SS. The same 0.13 ns is all that is left
+  for error in the tester's 50% duty cycle, since G2 and G3 take their edges
+  from the falling edge of ``clk``.
 * Linking the corners. Delay cells are about 2.0 to 2.2 times slower at SS
   than at FF. At a ratio of 2.0, a line of 0.8 ns at FF reaches 1.6 ns at SS,
   inside the ceiling. At 2.2 it reaches 1.65 ns at SS from 0.75 ns at FF, so
-  such cells narrow the FF window to 0.65 to 0.75 ns. The first line is 17
-  RVT buffers (HB4xp67) with a ratio near 2.03, about 0.67 to 0.72 ns at FF
-  and 1.36 to 1.47 ns at SS before wiring (Liberty estimate).
+  such cells narrow the FF window to 0.65 to 0.75 ns. The line is 17 RVT
+  buffers (HB4xp67) with a ratio near 2.03, about 0.67 to 0.72 ns at FF and
+  1.36 to 1.47 ns at SS before wiring (Liberty estimate).
 * G1 to G2 is not binding. At SS it is 2.5 ns plus the gate minus the derated
   d, at least about 0.8 ns.
 
@@ -424,8 +492,10 @@ Hold between groups
 
 A ``clk`` edge reaches G1 d later than G0, so a G1 register would take the
 value that a G0 register launched on the same edge. The same holds from G2 to
-G3. These two pairs are the only hold risks, each by d. Every other pair is a
-path of at least half a period less d, with no hold risk.
+G3. These two pairs are the only hold risks, each by d. A path from G0, G1 or
+``reg_clk`` into G2 or G3 is captured on the same ``clk`` pulse, 2.5 ns after
+its launch give or take d, and has no hold risk. Every other pair is a path
+of at least half a period less d.
 
 The shift gate
 ~~~~~~~~~~~~~~
@@ -463,23 +533,93 @@ Scan
 There are 16 chains, chains 4g to 4g+3 in group g. Chain lengths are within
 5% of each other, and each group holds 22 to 28% of the scan flops.
 
-* Group g holds lane g and sets 2g and 2g+1 (at ``N_ACC`` = 8), plus a share
-  of the common units chosen by flop count.
+* Group g holds lane g and set g. The common units are shared out by flop
+  count. G0 takes the register file and the Gold generator, G1 the ingest, the
+  mask unit and set 0's partial sums in the combiner, G2 the estimate unit,
+  the combiner and BIST, and G3 the filter.
 * Macros and clock gates are clocked by the group of the registers that drive
-  them.
+  them. The 12 estimate RAMs are in G2, the mask RAM in G1 and the filter RAM
+  in G3.
 * ``reg_clk`` flops are not staggered. They sit in G0 chains, in contiguous
   segments, with a lockup latch on the launching clock at each crossing
   between ``clk`` and ``reg_clk``. The latch holds the data for half a shift
   period, so the crossing tolerates skew between the two clocks of up to
   about 2.5 ns less the latch delay. The integration notes allow 1.0 ns either
   way at the pins, which leaves over 1 ns for the difference of the two trees.
-* Every scan port meets only G0 registers. Each chain starts with a G0 head
-  flop, which a G1 chain follows through a lockup latch on G0. Chains of G1,
-  G2 and G3 end in G0 tail flops. The scan ports are timed against the clock
-  pin (2.0 ns each way), and their port registers all share G0's arrival.
+* Every scan port meets only G0 registers. Each chain of G1, G2 and G3 starts
+  with a head of G0 flops and ends in a tail of G0 flops, taken from the G0
+  flops nearest its ends, enough to bring it to the common length. The
+  remaining G0 flops, with the ``reg_clk`` segments, make chains 0 to 3. The
+  scan ports are timed against the clock pin (2.0 ns each way), and their port
+  registers all share G0's arrival.
+* The two stages of every synchronizer follow each other in their chain, and
+  no chain ends on a first stage.
+* Flops with an asynchronous reset stay out of the chains. These are the
+  stages of the three reset synchronizers and the enable of the G2 gate, 7
+  flops in all.
 
 Flops are swapped to SDFH after the floorplan and stitched by location after
-global placement. SDFH has only a QN output, so the chains invert.
+global placement. SDFH has only a QN output, so every flop inverts and a chain
+with an odd number of flops inverts its data.
+
+Stitching
+~~~~~~~~~
+
+The stitch stage (``flow/stitch.tcl``) links each flop's SI to the QN of the
+flop before it. A link from G0 into G1 and every crossing between ``clk`` and
+``reg_clk`` get a lockup latch (DLLx1, open while its clock is low) on the
+clock of the launching flop. Such a link costs one shift cycle, like a link
+inside a group.
+
+A link from the last G0 head flop into the first flop of a G2 or G3 chain gets
+no latch and costs no shift cycle. The G2 or G3 edge comes on the same ``clk``
+pulse as the G0 edge, half a period later, so the G2 or G3 flop takes the
+value that the G0 flop has just loaded. A chain of G2 or G3 therefore shifts
+through in one cycle fewer than it has flops. The G0 flop ahead of the link
+always holds the complement of the flop after it, and the value it captures is
+overwritten before it is unloaded, so it can be neither loaded nor observed on
+its own. A lockup latch would not restore the cycle, because a latch on G0
+opens at the G2 edge, which is a new hold race, and is already open at the G3
+edge.
+
+Each scan output is driven by an AND of its chain's G0 tail flop and
+``test_mode``, placed at the port. The tail flops hold unreset data, and
+``scan_out`` must be low while ``test_mode`` is 0.
+
+The stage writes the chain definitions to ``build/flow/chains.txt``. Each
+chain has a line with its group, ports, flop count, shift depth (the shift
+cycles from ``scan_in`` to ``scan_out``) and the parity of its inversions,
+followed by its flops, lockup latches and output gate in order. The scan shift
+simulation reads this file. The stitch of placement run P4
+(``runs/README.rst``) gave these chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Group
+     - Flops
+     - Shift depth
+   * - 0 to 3
+     - G0, with the ``reg_clk`` flops
+     - 905 to 906
+     - 905 to 906
+   * - 4 to 7
+     - G1
+     - 925 to 926
+     - 925 to 926
+   * - 8 to 11
+     - G2
+     - 906
+     - 905
+   * - 12 to 15
+     - G3
+     - 906
+     - 905
+
+The lengths differ by 2.3%, and there are 12 lockup latches. By clock, the
+groups hold 24.4% (G0), 25.4% (G1), 24.8% (G2) and 24.8% (G3) of the 14,572
+scan flops. With the 89 ``reg_clk`` flops (0.6%), G0 holds 25.0%.
 
 In shift the D pins of scan flops are not timed. OpenSTA keeps the Liberty's
 unconditional D arc of SDFHx1 even with its SE pin held at 1 by case analysis,
@@ -492,7 +632,8 @@ Outline
 ~~~~~~~
 
 The outline is a 1.4:1 rectangle at 52% starting utilization, counting
-standard cells and macros against the core area.
+standard cells and macros against the core area. The floorplan stage sizes it
+from the synthesized netlist, with the LEF size of every cell.
 
 .. list-table::
    :header-rows: 1
@@ -510,23 +651,37 @@ standard cells and macros against the core area.
      - 1,404
      - LEF, 16.72 x 84.0
    * - Standard cells
-     - 7,500
-     - Estimate, 50,000 cells at about 0.15 um2
+     - 8,476
+     - Synthesis of the current RTL, 55,848 cells (floorplan of P4)
    * - Total
-     - 18,887
+     - 19,863
      -
    * - Core at 52%
-     - 36,320
-     - 18,887 / 0.52
+     - 38,198
+     - 19,863 / 0.52
 
-A 1.4:1 core of 36,320 um2 is sqrt(36,320 x 1.4) = 225.5 um wide and
-sqrt(36,320 / 1.4) = 161.1 um high. The outline is fixed at RTL freeze from
-the measured synthesis area. Macros are 60% of the placed area, so a 20% error
-in the cell estimate moves the width by only about 4% (to 234 um).
+Synthesis itself reports 19,625 um2, because it counts the macros at their
+Liberty area (11,149 um2) and not at their LEF size. Both figures give the same
+8,476 um2 of standard cells.
 
-Outside the macros the rows are only about 30% full (7,500 um2 of cells in
-about 24,900 um2), before halos and channels are taken out. That room is for
-the fan-in of the tone bus and the estimate reads into the lanes and sets.
+A 1.4:1 core of 38,198 um2 is sqrt(38,198 / 1.4) = 165.2 um high. The height
+is rounded to a multiple of 2.16 um, the least common multiple of the row pair
+(0.54 um) and the M4 track pitch (0.048 um), so that the RAMs flush with the
+north edge keep their pins on M4 tracks. That gives 164.16 um, and 1.4 times
+that, on the 0.054 um site, gives 229.82 um. The core is 229.82 x 164.16 um
+(37,728 um2), and the utilization at the floorplan is 52.6%. A margin of
+2.16 um on every side makes the die 234.14 x 168.48 um.
+
+The first plan estimated 7,500 um2 of cells, which gave a core of
+225.5 x 161.1 um. The measured cells are 13% more, and the width moved by 2%,
+because the macros are 57% of the area.
+
+Outside the macros the rows are about 32% full at the floorplan (8,476 um2 of
+cells in 26,341 um2) and 38% after placement (9,949 um2, with the SDFH scan
+flops, taps, stagger cells and repair buffers), before halos and channels are
+taken out. Placement run P4 reports 21,336 um2 of cells and macros, 56.6% of
+the core. That room is for the fan-in of the tone bus and the estimate reads
+into the lanes and sets.
 
 Placement
 ~~~~~~~~~
@@ -536,23 +691,25 @@ RAMs above the lanes that read them:
 
 * North, centre. The 12 estimate RAMs stand in two rows of six, page 0 in the
   upper row and page 1 in the lower. Each row is three face-to-face pairs, with
-  their pins (on the macro's west side in R0) facing a shared channel. Slice 0
-  pairs are at the west and slice 2 pairs at the east, so each lane sits under
-  the slice that feeds it. A row is 6 x 16.72 = 100.3 um of macro plus three
-  pin channels of 17.28 um (at least 14 um), about 152 um. The two rows are
-  84 um high,
-  which leaves 77 um below them for the lanes, the sets and the mask RAM
-  (46.8 um high).
+  their pins facing a shared channel. Slice 0 pairs are at the west and slice
+  2 pairs at the east, so each lane sits under the slice that feeds it. A row
+  is 6 x 16.72 = 100.3 um of macro plus three pin channels of 17.28 um (at
+  least 14 um), 152.2 um in all, centred in the core with 38.8 um to the west
+  edge. The two rows are 84 um high, which leaves 80.2 um below them for the
+  lanes, the sets and the mask RAM (46.8 um high).
 * West. The ``tone_*`` pins at mid height, with ingest and the Gold generator
   beside them. The tone bus runs east across the lanes on M4 and M6.
 * Centre. Lanes 0 to 3 side by side, west to east, directly below the
   estimate RAMs.
-* South. The accumulator sets, two under each lane, with the mask RAM on the
+* South. The accumulator sets, one under each lane, with the mask RAM on the
   south edge between them.
 * East. Combiner, filter and register logic, with the filter-state RAM flush
-  with the east edge and its pins facing west.
-* ``clk`` and ``rst_n`` enter on the north edge over the middle pin channel,
-  and the ``clock_stagger`` cell with its delay lines stands in that channel.
+  with the east edge at mid height and its pins facing west. It leaves a
+  channel of 22.1 um to the estimate RAMs.
+* ``clk`` and ``rst_n`` enter on the north edge over the middle pin channel of
+  the estimate RAMs, and the ``clock_stagger`` cell with its delay lines stands
+  in that channel. The stagger cells (41 in P4) are fenced into a region 12 um
+  high at the north end of the channel, which its soft blockage leaves open.
   This keeps the extra clock cells away from the lanes and sets, where the
   current density is highest.
 
@@ -564,7 +721,13 @@ Macro rules:
   and hold buffers and wrapper registers for the SRAM pins must be placed
   there.
 * Orientation is R0 or MY only.
-* Every macro has a halo, and the channels carry soft blockages.
+* Every macro has a halo of 1.08 um, and the pin channels carry soft
+  blockages.
+* Every macro stands on the M4 track pitch (0.048 um) in y. The RAM pins lie
+  on M4 at a multiple of that pitch from the macro's origin, and off it the
+  detailed router finds no track to a pin. The first routing run (R1, on the
+  eight-set netlist) stopped on 1,935 such pins. The floorplan stage now stops
+  if any macro signal pin lies off an M4 track.
 
 Pins
 ~~~~
@@ -591,12 +754,13 @@ Pins
      - ``rpt_*``, ``reg_*``
      - 148
    * - South
-     - Test
+     - Test, ``scan_out`` east of the mask RAM and the other test pins west
+       of it
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 34
 
 Pins are on M4 on the west and east edges and on M5 on the north and south
-edges. The busiest edge, the north, has 206 pins over about 152 um of estimate
+edges. The busiest edge, the north, has 206 pins over 152 um of estimate
 RAMs. That is about 0.74 um a pin, more than fifteen M5 tracks.
 
 Routing
@@ -621,7 +785,7 @@ Grid
 * M1 and M2 rails follow the rows.
 * M5 and M6 straps cover the core, and a macro grid reaches the macros' M4
   supply pins.
-* M8 horizontal and M9 vertical straps, about 1.6 um wide, are fed by the bump
+* M8 horizontal and M9 vertical straps, 1.6 um wide, are fed by the bump
   array. There are no M7 straps.
 * M6 reaches M8 through via stacks placed by script only on unreserved M7
   tracks, the two free tracks of every three.
@@ -640,9 +804,9 @@ The bumps form one 50 um array over the block, with the die origin at (0, 0):
 * It is VDD where i + j is even and VSS where i + j is odd, a checkerboard.
 * Pads are 16 um square.
 
-Each rail has one bump per 5,000 um2. At the estimated outline 15 pads lie
-over the die, 8 on VDD and 7 on VSS. The sign-off sources are the M9 straps
-under each pad, on the net of that bump.
+Each rail has one bump per 5,000 um2. Over the die of 234.14 x 168.48 um lie 15
+pads in 5 columns and 3 rows, 8 on VDD and 7 on VSS (power grid of P4). The
+sign-off sources are the M9 straps under each pad, on the net of that bump.
 
 IR budget
 ~~~~~~~~~
@@ -676,8 +840,9 @@ Power is taken at SS (0.63 V, 100 C), where leakage is about seven times TT and
 the targets are set. Both figures come from the sign-off command on the same
 final database:
 
-* Full rate. Back-to-back full-rate symbols with eight resources, macros at
-  1.5 mW each, in the main run.
+* Full rate. Back-to-back full-rate symbols with eight resources in a slot,
+  every set measuring in every window (four resources a symbol at
+  ``N_ACC`` = 4), macros at 1.5 mW each, in the main run.
 * Shift. Random-fill shift at 200 MHz, macros at 0.1 mW each, in a ``-D``
   variant of the same configuration with the power mode set to shift.
 
@@ -694,19 +859,24 @@ Current from M8 to M6 passes one V7 and one V6 cut in series, about 8.2 ohm
 each in the platform's parasitic settings (estimate), so about 16.4 ohm a cut
 pair. We give the stacks 1 mV of the 18.9 mV at 1.25 times power. At 110 mA a
 rail that needs at least 0.110 x 16.4 / 0.001 = 1,800 cut pairs in parallel a
-rail, spread so that every 50 um bump tile has about 250. A cut pair then
-carries about 0.06 mA.
+rail, spread so that every 50 um bump tile has about 250.
+
+The power grid of P4 has 644 stacks of four cuts on the 7 VDD straps of M8
+(2,576 cut pairs, 42.7 uA each at 110 mA) and 736 on the 8 VSS straps (2,944
+cut pairs, 37.4 uA each). Both rails are above the 1,800 needed. The power
+grid stage reports the current a cut carries at 110 mA a rail, and stops if
+fewer than 90% of the planned stacks find a free site.
 
 A 1.6 um M8 strap spans 25 M7 tracks, of which 16 or 17 are free, so sites
-are not short. The count is checked against the rail current. The kit's
-technology LEF gives no current-density limit, so electromigration is not
-judged.
+are not short. The kit's technology LEF gives no current-density limit, so
+electromigration is not judged.
 
 Timing and sign-off
 -------------------
 
-The block is flat, a single level with one configuration, so flat timing
-across a hierarchy does not apply and the whole IR limit belongs to this level.
+The block is flat. It is a single level with one configuration and no
+hardened partitions below it, so the check of flat timing across a hierarchy
+does not apply, and the whole IR limit belongs to this level.
 
 * Three modes (func, shift, capture) at SS and FF, with 5% OCV derate and
   extracted parasitics. Power and IR at SS only.
@@ -747,10 +917,10 @@ Budgets
    * - Throughput
      - 3,276 cycles a symbol, limit 3,300
    * - Latency
-     - 9 cycles, limit 12
+     - 10 cycles, limit 12
    * - Cells
-     - About 50,000 at ``N_ACC`` = 8 (lanes 16k, sets 22k, rest 12k),
-       ceiling 100,000
+     - 55,862 at ``N_ACC`` = 4 (lanes 16.7k, sets 10.1k, register file
+       7.7k, combiner 6.8k, rest 14.4k), ceiling 100,000
    * - Threshold voltage
      - SLVT at most 28% of cells
    * - Hold buffers
@@ -773,8 +943,49 @@ Risks
   ports.
 * The delay lines and stagger cells add clock power where IR is already worst.
 
+RTL freeze
+----------
+
+RTL freeze is declared at the commit that records the first full sign-off run
+(runs/README.rst).
+
 Measured results
 ----------------
 
-Figures above marked as estimates are planning figures. Measured results are
-recorded in ``runs/`` and in the README's table of targets.
+Figures above marked as estimates are planning figures. The measured figures
+that the sections above use are these. Every run is recorded in ``runs/``,
+and the README's table holds the targets against the latest results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Cells, registers
+     - 55,862 cells (14 macros), 14,631 registers
+     - Synthesis of the current RTL, the netlist of P4
+   * - Cell area
+     - 19,625 um2 with the macros at Liberty area (synthesis estimate)
+     - Same synthesis
+   * - Threshold voltage share of the cells
+     - SLVT 4.5%, LVT 9.5%, RVT 86.0%
+     - Same synthesis
+   * - Cells at other set counts
+     - 69,221 (6), 80,385 (8), 103,584 (12)
+     - Trial synthesis, ``runs/sizing.rst``
+   * - Core and die
+     - 229.82 x 164.16 um, 234.14 x 168.48 um
+     - Floorplan of P4
+   * - Utilization
+     - 52.6% at the floorplan, 56.6% after placement
+     - P4
+   * - Placed setup WNS
+     - -0.16 ps (flow constraints, SS, estimated wires, ideal clocks)
+     - P4
+   * - Chains
+     - 905 to 926 flops (2.3%), groups 24.4 to 25.4%
+     - Stitch of P4
+   * - Via stacks
+     - 2,576 cut pairs on VDD, 2,944 on VSS
+     - Power grid of P4
