@@ -2,13 +2,15 @@
 # Every macro is fixed, R0 or MY, inside the core on the manufacturing grid,
 # overlaps no other macro, and stands flush with the core edge and with its
 # neighbours or at least MIN_CHANNEL from them, so that every row beside it
-# is long enough for a tap.
+# is long enough for a tap. A gap narrower than two halos holds no row and
+# is only routing room.
 proc check_macros {} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
   set core [$block getCoreArea]
   set gap [expr {round($::env(MIN_CHANNEL) * $dbu)}]
+  set rowless [expr {round(2 * $::env(MACRO_HALO) * $dbu)}]
   set faults {}
   set boxes {}
   foreach inst [$block getInsts] {
@@ -49,9 +51,9 @@ proc check_macros {} {
       set dy [expr {max($by0 - $ay1, $ay0 - $by1)}]
       if {$dx < 0 && $dy < 0} {
         lappend faults "$name1 overlaps $name2"
-      } elseif {$dy < 0 && $dx > 0 && $dx < $gap} {
+      } elseif {$dy < 0 && $dx >= $rowless && $dx < $gap} {
         lappend faults "$name1 and $name2 leave a channel of [expr {$dx / double($dbu)}] um"
-      } elseif {$dx < 0 && $dy > 0 && $dy < $gap} {
+      } elseif {$dx < 0 && $dy >= $rowless && $dy < $gap} {
         lappend faults "$name1 and $name2 leave a channel of [expr {$dy / double($dbu)}] um"
       }
     }

@@ -28,6 +28,7 @@ export CORE_MARGIN = 2.16
 export MACRO_HALO = 1.08
 export PIN_CHANNEL = 17.28
 export MIN_CHANNEL = 14.0
+export RAM_ROW_GAP = 0.96
 export SIGNAL_LAYERS = M2-M7
 export M7_RESERVED_EVERY = 3
 export M7_RESERVED_PHASE = 0

@@ -83,6 +83,10 @@ if {$east_gap < $::env(MIN_CHANNEL)} {
 if {$bank_left - $core_left < $::env(MIN_CHANNEL)} {
   error "core of $core_width um is too narrow for the estimate RAMs and the filter RAM"
 }
+# The lowest pin of a page 0 RAM lies 48 nm above its bottom edge, too close
+# to the M4 obstruction of an abutting page 1 RAM for the wide-metal spacing,
+# so the two rows stand apart.
+set page_gap $::env(RAM_ROW_GAP)
 set estimate_rams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
@@ -94,7 +98,7 @@ foreach inst [$block getInsts] {
     error "estimate RAM $name: no page, bank and slice in its path"
   }
   set x [expr {$bank_left + $slice * $pair_width + $bank * ($ram_width + $channel)}]
-  set y [snap_down [expr {$core_top - ($page + 1) * $ram_height}] $m4_pitch]
+  set y [snap_down [expr {$core_top - ($page + 1) * $ram_height - $page * $page_gap}] $m4_pitch]
   set orientation [expr {$bank == 0 ? "MY" : "R0"}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   lappend estimate_rams $inst
@@ -102,7 +106,7 @@ foreach inst [$block getInsts] {
 if {[llength $estimate_rams] != 12} {
   error "found [llength $estimate_rams] estimate RAMs, expected 12"
 }
-set estimate_bottom [snap_down [expr {$core_top - 2 * $ram_height}] $m4_pitch]
+set estimate_bottom [snap_down [expr {$core_top - 2 * $ram_height - $page_gap}] $m4_pitch]
 
 # MASK RAM
 # On the south edge, centred between the accumulator sets.

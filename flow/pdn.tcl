@@ -92,7 +92,9 @@ foreach net_name {VDD VSS} phase {0 2} {
 # (i, j) stands at (25 + 50 i, 25 + 50 j) um, VDD where i + j is even. Under
 # each 16 um pad M9 straps of the bump's net run up and down to 1 um short of
 # halfway to the next bump of the column, or to the die edge past the last
-# one. The part under the pad is the block's supply pin.
+# one. The part under the pad is the block's supply pin. A strap that would
+# pass the end of the M8 straps is left out, because its via array would
+# leave a short step in the M8 strap end.
 set pitch $::env(BUMP_PITCH)
 set offset $::env(BUMP_OFFSET)
 set pad $::env(BUMP_PAD)
@@ -126,7 +128,7 @@ for {set i 0} {$i < $columns} {incr i} {
     for {set k 0} {$k < $straps_per_pad} {incr k} {
       set x0 [expr {$first + $k * $strap_pitch - $m9_width / 2}]
       set x1 [expr {$x0 + $m9_width}]
-      if {$x0 < 0 || $x1 > $die_width} {
+      if {$x0 < $core_left || $x1 > $core_right} {
         continue
       }
       odb::dbSBox_create $swire($net_name) $m9 $x0 $bottom $x1 $top STRIPE

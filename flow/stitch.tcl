@@ -92,60 +92,6 @@ proc take_nearest {pool_name point count} {
   return $taken
 }
 
-# CHAIN PLAN
-# Each group g takes chains 4g to 4g+3, one strip of its flops each. Every
-# chain starts and ends on G0 flops, so the scan ports meet G0 alone: the
-# G1 to G3 chains get a head and a tail of G0 flops near their ends, enough
-# to reach the common length. The G0 flops left over, with the reg_clk flops
-# as one segment each, fill chains 0 to 3. A group beyond a quarter of the
-# flops makes its chains longer than the rest, and the others share what is
-# left evenly.
-set band [expr {round(10.0 * $dbu)}]
-for {set g 1} {$g < $groups} {incr g} {
-  set strip_index 0
-  foreach strip [strips $members(G$g) $per_group] {
-    set chain [expr {$g * $per_group + $strip_index}]
-    set own($chain) [serpentine $strip $band]
-    set least($chain) [expr {[llength $own($chain)] + 2}]
-    incr strip_index
-  }
-}
-set length [expr {double($total) / $chain_count}]
-for {set round 0} {$round < $chain_count} {incr round} {
-  set fixed 0
-  set free $chain_count
-  foreach chain [array names least] {
-    if {$least($chain) > $length} {
-      incr fixed $least($chain)
-      incr free -1
-    }
-  }
-  set length [expr {double($total - $fixed) / $free}]
-}
-set length [expr {int(round($length))}]
-puts "scan chains: common length $length"
-set pool [serpentine $members(G0) $band]
-for {set chain $per_group} {$chain < $chain_count} {incr chain} {
-  set filler [expr {max(2, $length - [llength $own($chain)])}]
-  set head_count [expr {$filler / 2}]
-  set tail_count [expr {$filler - $head_count}]
-  if {[llength $pool] < $filler} {
-    error "too few G0 flops to head and tail chain $chain"
-  }
-  set head [serpentine [take_nearest pool [center [lindex $own($chain) 0]] $head_count] $band]
-  set tail [serpentine [take_nearest pool [center [lindex $own($chain) end]] $tail_count] $band]
-  set plan($chain) [list $head $own($chain) $tail]
-}
-set register_segments [strips [serpentine $members(R) $band] $per_group]
-set chain 0
-foreach strip [strips $pool $per_group] {
-  set ordered [serpentine $strip $band]
-  set segment [serpentine [lindex $register_segments $chain] $band]
-  set split [expr {[llength $ordered] / 2}]
-  set plan($chain) [list [lrange $ordered 0 [expr {$split - 1}]] $segment [lrange $ordered $split end]]
-  incr chain
-}
-
 # SYNCHRONIZERS
 # The first stage of a synchronizer is followed in its chain by its own
 # second stage, so that no chain ends on it and its output reaches no other
@@ -176,6 +122,9 @@ proc source_of {iterm} {
     set net [[$inst findITerm A] getNet]
   }
   return {}
+}
+proc group_of {inst} {
+  return [[odb::dbStringProperty_find $inst scan_group] getValue]
 }
 proc family {inst} {
   set property [odb::dbStringProperty_find $inst scan_group]
@@ -234,6 +183,72 @@ foreach group {G0 G1 G2 G3 R} {
   }
 }
 
+# CHAIN PLAN
+# Each group g takes chains 4g to 4g+3, one strip of its flops each. Every
+# chain starts and ends on G0 flops, so the scan ports meet G0 alone: the
+# G1 to G3 chains get a head and a tail of G0 flops near their ends, enough
+# to reach the common length. The G0 flops left over, with the reg_clk flops
+# as one segment each, fill chains 0 to 3. A group beyond a quarter of the
+# flops makes its chains longer than the rest, and the others share what is
+# left evenly.
+set band [expr {round(10.0 * $dbu)}]
+for {set g 1} {$g < $groups} {incr g} {
+  set strip_index 0
+  foreach strip [strips $members(G$g) $per_group] {
+    set chain [expr {$g * $per_group + $strip_index}]
+    set own($chain) [serpentine $strip $band]
+    set least($chain) [expr {[llength $own($chain)] + 2}]
+    incr strip_index
+  }
+}
+set length [expr {double($total) / $chain_count}]
+for {set round 0} {$round < $chain_count} {incr round} {
+  set fixed 0
+  set free $chain_count
+  foreach chain [array names least] {
+    if {$least($chain) > $length} {
+      incr fixed $least($chain)
+      incr free -1
+    }
+  }
+  set length [expr {double($total - $fixed) / $free}]
+}
+set length [expr {int(round($length))}]
+puts "scan chains: common length $length"
+# Second stages of synchronizers follow their first stages, so none of them
+# heads or tails a chain.
+set seconds {}
+dict for {first second} $follower {
+  dict set seconds [$second getName] 1
+}
+set pool {}
+foreach inst $members(G0) {
+  if {![dict exists $seconds [$inst getName]]} {
+    lappend pool $inst
+  }
+}
+set pool [serpentine $pool $band]
+for {set chain $per_group} {$chain < $chain_count} {incr chain} {
+  set filler [expr {max(2, $length - [llength $own($chain)])}]
+  set head_count [expr {$filler / 2}]
+  set tail_count [expr {$filler - $head_count}]
+  if {[llength $pool] < $filler} {
+    error "too few G0 flops to head and tail chain $chain"
+  }
+  set head [serpentine [take_nearest pool [center [lindex $own($chain) 0]] $head_count] $band]
+  set tail [serpentine [take_nearest pool [center [lindex $own($chain) end]] $tail_count] $band]
+  set plan($chain) [list $head $own($chain) $tail]
+}
+set register_segments [strips [serpentine $members(R) $band] $per_group]
+set chain 0
+foreach strip [strips $pool $per_group] {
+  set ordered [serpentine $strip $band]
+  set segment [serpentine [lindex $register_segments $chain] $band]
+  set split [expr {[llength $ordered] / 2}]
+  set plan($chain) [list [lrange $ordered 0 [expr {$split - 1}]] $segment [lrange $ordered $split end]]
+  incr chain
+}
+
 # CHAIN ORDER
 # Each plan is flattened; a second stage moves behind its first stage.
 set moved {}
@@ -273,9 +288,6 @@ set needs_lockup {G0-G1 R-G1 G2-G3 G0-R R-G0}
 # unloaded. A lockup latch cannot restore the cycle: a latch on G0 opens at
 # the G2 edge, which is a new hold race, and is already open at the G3 edge.
 set same_period {G0-G2 G0-G3 G1-G2 G1-G3 R-G2 R-G3}
-proc group_of {inst} {
-  return [[odb::dbStringProperty_find $inst scan_group] getValue]
-}
 proc output_net {inst} {
   set block [ord::get_db_block]
   set iterm [$inst findITerm [expr {[$inst findITerm QN] ne "NULL" ? "QN" : "Q"}]]
@@ -361,7 +373,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set group [expr {$chain / $per_group}]
   set flop_list [concat {*}$order($chain)]
   if {[group_of [lindex $flop_list 0]] ne "G0" || [group_of [lindex $flop_list end]] ne "G0"} {
-    error "chain $chain does not start and end on G0 flops"
+    set first [lindex $flop_list 0]
+    set last [lindex $flop_list end]
+    error "chain $chain runs from [$first getName] ([group_of $first]) to [$last getName] ([group_of $last]),\
+      not from G0 to G0"
   }
   if {[dict exists $follower [[lindex $flop_list end] getName]]} {
     error "chain $chain ends on the synchronizer stage [[lindex $flop_list end] getName]"

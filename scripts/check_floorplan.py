@@ -200,8 +200,10 @@ def main():
 
     # MACROS
     # R0 or MY only, flush with the core edge or MIN_CHANNEL from it and from
-    # each other, and each RAM's pins facing a channel of that width.
+    # each other, and each RAM's pins facing a channel of that width. A gap
+    # between macros narrower than two halos holds no row.
     gap = round(float(settings["MIN_CHANNEL"]) * unit)
+    rowless = round(2 * float(settings["MACRO_HALO"]) * unit)
     if len(macros) != 14:
         fault("%d macros, expected 14" % len(macros))
     for name, macro in macros.items():
@@ -220,7 +222,7 @@ def main():
             dx, dy = max(a0 - x1, x0 - a1), max(b0 - y1, y0 - b1)
             if dx < 0 and dy < 0:
                 fault("%s overlaps %s" % (name, other))
-            elif (dy < 0 < dx < gap) or (dx < 0 < dy < gap):
+            elif (dy < 0 and rowless <= dx < gap) or (dx < 0 and rowless <= dy < gap):
                 fault("%s and %s leave a channel of %.2f um" % (name, other, max(dx, dy) / unit))
         boxes = pin_boxes.get(macro["master"], [])
         if boxes:

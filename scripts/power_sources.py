@@ -47,6 +47,7 @@ def main():
         pad = float(settings['BUMP_PAD'])
         strap_width = float(settings['M9_STRAP_WIDTH'])
         straps = int(settings['M9_STRAPS_PER_PAD'])
+        margin = float(settings['CORE_MARGIN'])
     except KeyError as missing:
         sys.exit(f'{args.config}: no setting {missing}')
     dbu, die_width, die_height = read_die(args.def_file)
@@ -65,7 +66,9 @@ def main():
             first = x_center - round(pad * dbu / 2) + width // 2
             for strap in range(straps):
                 x = first + strap * strap_pitch
-                if x - width // 2 < 0 or x - width // 2 + width > die_width:
+                core_left = round(margin * dbu)
+                core_right = die_width - core_left
+                if x - width // 2 < core_left or x - width // 2 + width > core_right:
                     continue
                 for dy in (-(pad / 2 - 1), 0.0, pad / 2 - 1):
                     y = y_center + round(dy * dbu)
