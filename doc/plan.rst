@@ -478,9 +478,12 @@ Delay line bounds
 * Linking the corners. Delay cells are about 2.0 to 2.2 times slower at SS
   than at FF. At a ratio of 2.0, a line of 0.8 ns at FF reaches 1.6 ns at SS,
   inside the ceiling. At 2.2 it reaches 1.65 ns at SS from 0.75 ns at FF, so
-  such cells narrow the FF window to 0.65 to 0.75 ns. The line is 17 RVT
-  buffers (HB4xp67) with a ratio near 2.03, about 0.67 to 0.72 ns at FF and
-  1.36 to 1.47 ns at SS before wiring (Liberty estimate).
+  such cells narrow the FF window to 0.65 to 0.75 ns. Each line is 19 RVT
+  buffers (HB4xp67) and one shorter trim buffer, HB3xp67 for G1 and HB2xp67
+  for G3. With 17 buffers and no trim, the routed stagger check of R3 found
+  G1 560.6 ps and G3 526.0 ps after the group before at FF, against 875 ps to
+  spare at SS. The lines of R4 leave 680.2 and 645.2 ps at FF and 646.9 ps at
+  SS at the closest gaps (``runs/signoff-first.rst``).
 * G1 to G2 is not binding. At SS it is 2.5 ns plus the gate minus the derated
   d, at least about 0.8 ns.
 

@@ -9,15 +9,18 @@ module clock_stagger (
   output logic clk_g3
 );
 
-  // 17 HB4xp67 cells delay a rising edge by 0.67 to 0.72 ns at FF and 1.36 to 1.47 ns at SS before wiring.
-  localparam int DELAY_CELLS = 17;
+  // Each line is 19 HB4xp67 cells and one shorter trim cell, set from the routed stagger check at SS and FF, where
+  // the G1 line had 40 ps and the G3 line 74 ps too little at FF with 17 cells, and 330 and 275 ps to spare at SS.
+  localparam int DELAY_CELLS = 19;
 
   logic shift;
   logic shift_n;
   logic [DELAY_CELLS:0] g1_line;
+  logic g1_trimmed;
   logic g2_enable_n;
   logic g2_leg;
   logic [DELAY_CELLS:0] g3_line;
+  logic g3_trimmed;
 
   // SHIFT SELECT
   assign shift = test_mode & scan_en;
@@ -47,10 +50,15 @@ module clock_stagger (
     );
   end
 
+  HB3xp67_ASAP7_75t_R u_g1_trim (
+    .A(g1_line[DELAY_CELLS]),
+    .Y(g1_trimmed)
+  );
+
   AO22x2_ASAP7_75t_R u_g1_mux (
     .A1(clk),
     .A2(shift_n),
-    .B1(g1_line[DELAY_CELLS]),
+    .B1(g1_trimmed),
     .B2(shift),
     .Y(clk_g1)
   );
@@ -90,10 +98,15 @@ module clock_stagger (
     );
   end
 
+  HB2xp67_ASAP7_75t_R u_g3_trim (
+    .A(g3_line[DELAY_CELLS]),
+    .Y(g3_trimmed)
+  );
+
   AO22x2_ASAP7_75t_R u_g3_mux (
     .A1(clk),
     .A2(shift_n),
-    .B1(g3_line[DELAY_CELLS]),
+    .B1(g3_trimmed),
     .B2(shift),
     .Y(clk_g3)
   );
