@@ -39,9 +39,12 @@ foreach inst [$block getInsts] {
 puts "macro clock pins: [llength $macro_clocks] taken off their group roots"
 
 # CLOCK TREE
-# The net from the clock pin to the stagger is left as it is. It holds the
-# stagger's enable register and the heads of the delay lines, which the
-# builder would otherwise push back to the registers' latency.
+# The nets from the clock pin through its buffer to the stagger are left as
+# they are. They hold the stagger's enable register and the heads of the
+# delay lines, which the builder would otherwise push back to the registers'
+# latency.
+set clk_port_buffer [get_cells clk_port_buffer*]
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $clk_port_buffer -filter "direction == output"]]
 set_dont_touch [get_nets clk]
 set_cts_config -root_buf BUFx12_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
@@ -170,7 +173,8 @@ report_summary "after the tree"
 # their area can be counted after routing too.
 set setup_margin 10.0
 set hold_margin 10.0
-repair_design
+set slew_margin 15
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 puts "hold repair: [mark_new_cells {repair_timing -hold -hold_margin $hold_margin}] cells added"
 

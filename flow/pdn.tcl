@@ -40,47 +40,53 @@ add_pdn_connect -grid rams -layers {M4 M5}
 pdngen
 
 # M6 STRAPS
-# Straps that run the full core width, by net and height, for M8 to land on.
+# The M6 straps of each net by height, each with the pieces that the grid
+# left between the macros, for M8 to land on.
 set m6 [$tech findLayer M6]
 set m7 [$tech findLayer M7]
 set m8 [$tech findLayer M8]
 set m9 [$tech findLayer M9]
-set full_width [expr {[$core dx] - 2 * 5400}]
 foreach net_name {VDD VSS} {
-  set m6_straps($net_name) {}
+  set pieces [dict create]
   foreach grid_wire [[$block findNet $net_name] getSWires] {
     foreach sbox [$grid_wire getWires] {
-      if {![$sbox isVia] && [$sbox getTechLayer] eq $m6 && [$sbox getDX] > $full_width} {
-        lappend m6_straps($net_name) [list [$sbox yMin] [$sbox yMax] [$sbox xMin] [$sbox xMax]]
+      if {![$sbox isVia] && [$sbox getTechLayer] eq $m6} {
+        dict lappend pieces [list [$sbox yMin] [$sbox yMax]] [list [$sbox xMin] [$sbox xMax]]
       }
     }
   }
+  set m6_straps($net_name) {}
+  dict for {height spans} $pieces {
+    lappend m6_straps($net_name) [concat $height [list [lsort -integer -index 0 $spans]]]
+  }
   set m6_straps($net_name) [lsort -integer -index 0 $m6_straps($net_name)]
   if {[llength $m6_straps($net_name)] == 0} {
-    error "no full-width M6 strap on $net_name"
+    error "no M6 strap on $net_name"
   }
 }
 
 # M8 STRAPS
-# One M8 strap over every fourth M6 strap of each net, VSS half a step after
-# VDD, so that each M8 strap has an M6 strap of its own net under its middle.
+# One M8 strap across the core over every M8_STRAP_EVERY-th M6 strap of each
+# net, VSS half a step after VDD. The straps also cross the RAM rows, whose
+# obstructions end at M4, so the channels between the RAMs are fed from above.
 set m8_width [expr {round($::env(M8_STRAP_WIDTH) * $dbu)}]
 set core_left [$core xMin]
 set core_right [$core xMax]
 set m8_straps {}
-foreach net_name {VDD VSS} phase {0 2} {
+set every $::env(M8_STRAP_EVERY)
+foreach net_name {VDD VSS} phase [list 0 [expr {$every / 2}]] {
   set net [$block findNet $net_name]
   set swire($net_name) [odb::dbSWire_create $net ROUTED]
   set index 0
   foreach strap $m6_straps($net_name) {
-    if {$index % $::env(M8_STRAP_EVERY) == $phase} {
-      lassign $strap y0 y1 x0 x1
+    if {$index % $every == $phase} {
+      lassign $strap y0 y1 spans
       set middle [expr {($y0 + $y1) / 2}]
       set bottom [expr {$middle - $m8_width / 2}]
       set top [expr {$bottom + $m8_width}]
       if {$bottom >= [$core yMin] && $top <= [$core yMax]} {
         odb::dbSBox_create $swire($net_name) $m8 $core_left $bottom $core_right $top STRIPE
-        lappend m8_straps [list $net_name $bottom $top $y0 $y1 $x0 $x1]
+        lappend m8_straps [list $net_name $bottom $top $y0 $y1 $spans]
       }
     }
     incr index
@@ -188,50 +194,53 @@ set m7_tracks [$track_grid getGridX]
 set bar_class [expr {($::env(M7_RESERVED_PHASE) + 1) % $::env(M7_RESERVED_EVERY)}]
 set bar_width [$m7 getWidth]
 set v6_array [via_array stack_v6 $m6 [$tech findLayer V6] $m7 4 1 32 84 84 {11 0 0 11}]
-set v7_rows [expr {($m8_width - 32) / 78 + 1}]
+# The end cuts keep 11 nm of the M7 bar beyond them, because the bar is no
+# wider than a cut and the deck wants that enclosure on two opposite sides.
+set v7_rows [expr {($m8_width - 32 - 2 * 11) / 78 + 1}]
 set v7_array [via_array stack_v7 $m7 [$tech findLayer V7] $m8 $v7_rows 1 32 78 78 {0 0 11 0}]
 set spacing [expr {round($::env(STACK_SPACING) * $dbu)}]
 set bars_per_group $::env(STACK_BARS)
 array set bars {VDD 0 VSS 0}
+array set planned {VDD 0 VSS 0}
+array set strap_count {VDD 0 VSS 0}
 foreach m8_strap $m8_straps {
-  lassign $m8_strap net_name y0 y1 m6_y0 m6_y1 m6_x0 m6_x1
-  set next_group [expr {$m6_x0 + $spacing / 2}]
-  set in_group 0
-  set index 0
-  foreach x $m7_tracks {
-    if {$index % $::env(M7_RESERVED_EVERY) == $bar_class && $x >= $next_group && $x + $bar_width < $m6_x1} {
-      odb::dbSBox_create $swire($net_name) $m7 [expr {$x - $bar_width / 2}] $y0 [expr {$x + $bar_width / 2}] $y1 STRIPE
-      odb::dbSBox_create $swire($net_name) $v6_array $x [expr {($m6_y0 + $m6_y1) / 2}] STRIPE
-      odb::dbSBox_create $swire($net_name) $v7_array $x [expr {($y0 + $y1) / 2}] STRIPE
-      incr bars($net_name)
-      incr in_group
-      if {$in_group == $bars_per_group} {
-        set in_group 0
-        set next_group [expr {$next_group + $spacing}]
+  lassign $m8_strap net_name y0 y1 m6_y0 m6_y1 spans
+  incr strap_count($net_name)
+  foreach span $spans {
+    lassign $span m6_x0 m6_x1
+    incr planned($net_name) [expr {max(0, int(($m6_x1 - $m6_x0 - $spacing / 2) / $spacing)) * $bars_per_group}]
+    set next_group [expr {$m6_x0 + $spacing / 2}]
+    set in_group 0
+    set index 0
+    foreach x $m7_tracks {
+      if {$index % $::env(M7_RESERVED_EVERY) == $bar_class && $x >= $next_group && $x + $bar_width < $m6_x1} {
+        odb::dbSBox_create $swire($net_name) $m7 [expr {$x - $bar_width / 2}] $y0 [expr {$x + $bar_width / 2}] $y1 \
+          STRIPE
+        odb::dbSBox_create $swire($net_name) $v6_array $x [expr {($m6_y0 + $m6_y1) / 2}] STRIPE
+        odb::dbSBox_create $swire($net_name) $v7_array $x [expr {($y0 + $y1) / 2}] STRIPE
+        incr bars($net_name)
+        incr in_group
+        if {$in_group == $bars_per_group} {
+          set in_group 0
+          set next_group [expr {$next_group + $spacing}]
+        }
       }
+      incr index
     }
-    incr index
   }
 }
 
 # STACK COUNT
 # Each stack carries its share of the rail current through four V6 cuts in
 # parallel. The kit states no current limit for a cut, so the count is held
-# to the plan: a group of bars every STACK_SPACING along every M8 strap.
-set groups_per_strap [expr {int(([$core dx] - $spacing / 2) / $spacing)}]
+# to the plan: a group of bars every STACK_SPACING along every M6 piece under
+# an M8 strap.
 foreach net_name {VDD VSS} {
-  set straps 0
-  foreach m8_strap $m8_straps {
-    if {[lindex $m8_strap 0] eq $net_name} {
-      incr straps
-    }
-  }
-  set planned [expr {$straps * $groups_per_strap * $bars_per_group}]
   set per_cut [expr {$::env(RAIL_CURRENT_MA) * 1000.0 / (4 * max($bars($net_name), 1))}]
   puts [format "%s: %d stacks of %d planned on %d M8 straps, %.1f uA per V6 cut at %s mA" $net_name \
-    $bars($net_name) $planned $straps $per_cut $::env(RAIL_CURRENT_MA)]
-  if {$bars($net_name) < 0.9 * $planned} {
-    error "$net_name has $bars($net_name) M6-M8 stacks of $planned planned"
+    $bars($net_name) $planned($net_name) $strap_count($net_name) $per_cut $::env(RAIL_CURRENT_MA)]
+  if {$bars($net_name) < 0.9 * $planned($net_name)} {
+    error "$net_name has $bars($net_name) M6-M8 stacks of $planned($net_name) planned"
   }
 }
 

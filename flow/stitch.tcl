@@ -435,6 +435,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $handoff
 
+# PORT BUFFERS
+# Every port meets a buffer first, scan ports and the gated scan outputs too.
+# buffer_ports leaves out the clock inputs. reg_clk gets the root buffer of
+# its tree, and clk, whose net to the stagger the tree leaves alone, gets one
+# at its pin.
+buffer_ports
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -net [get_nets clk] -buffer_name clk_port_buffer \
+  -net_name clk_stagger
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
