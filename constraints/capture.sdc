@@ -61,11 +61,13 @@ set_input_delay {*}$register_outside -min 0.0 $register_inputs
 set_output_delay {*}$register_outside -max 1800.0 $register_outputs
 set_output_delay {*}$register_outside -min 0.0 $register_outputs
 
-# SCAN OUTPUTS
-# The chains are read only in shift. Here scan_out carries the tail flops' functional data and is only held to
-# nearly the whole cycle, so that its endpoints stay constrained.
+# SCAN PORTS
+# The chains are read only in shift. Here scan_out carries the tail flops' functional data, and scan_in reaches only
+# the disabled SI arcs. Both are only held to nearly the whole cycle, so that every port stays constrained.
 set_output_delay {*}$core_outside -max 100.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay {*}$core_outside -max 100.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*]}]
 
 # RESETS
 # In test mode the synchronizers are bypassed and the tester sets both resets between scan loads, never between the

@@ -59,11 +59,13 @@ set_input_delay {*}$register_outside -min 0.0 $register_inputs
 set_output_delay {*}$register_outside -max 1800.0 $register_outputs
 set_output_delay {*}$register_outside -min 0.0 $register_outputs
 
-# SCAN OUTPUTS
-# The chains are read only in shift. Here scan_out carries the tail flops' functional data and is only held to
-# nearly the whole cycle, so that its endpoints stay constrained.
+# SCAN PORTS
+# The chains are used only in test mode. Here test_mode holds scan_out at 0, and scan_in reaches only the SI arcs
+# disabled above. Both get the budgets of the other test pins, so that every port stays constrained.
 set_output_delay {*}$core_outside -max 100.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay {*}$core_outside -max 100.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*]}]
 
 # RESETS
 # Both resets assert asynchronously and are released through two-stage synchronizers, so each is bounded to one

@@ -75,6 +75,31 @@ name = "scan_out*"
 modes = ["func", "capture"]
 output_ns = [0.0, 0.1]
 
+# The core outputs in shift are timed against the clk pin, because their registers lie in all four stagger groups.
+[[timing.port]]
+name = "tone_tready"
+modes = ["shift"]
+output_ns = [0.0, 0.1]
+against = "pin"
+
+[[timing.port]]
+name = "est_ready"
+modes = ["shift"]
+output_ns = [0.0, 0.1]
+against = "pin"
+
+[[timing.port]]
+name = "rpt_valid"
+modes = ["shift"]
+output_ns = [0.0, 0.1]
+against = "pin"
+
+[[timing.port]]
+name = "rpt_data*"
+modes = ["shift"]
+output_ns = [0.0, 0.1]
+against = "pin"
+
 [[timing.port]]
 name = "tone_*"
 modes = ["shift"]
@@ -98,6 +123,68 @@ name = "reg_*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 0.1]
+
+# STRUCTURE
+
+[[allow]]
+what = "latch"
+names = ["*.u_latch", "scan_lockup_*"]
+reason = "each clock_gate holds its enable in a latch ahead of an AND cell, and the chains cross from G0 to G1, from G2 to G3 and between clk and reg_clk through lockup latches"
+
+[[allow]]
+what = "constant_output"
+names = ["rpt_data[48]", "rpt_data[49]", "rpt_data[50]", "rpt_data[51]", "rpt_data[52]", "rpt_data[53]"]
+reason = "bits 53 to 48 of a report are zero by the report format"
+
+[[allow]]
+what = "unread_input"
+names = ["tone_tuser[21]", "tone_tuser[22]", "tone_tuser[23]"]
+reason = "bits 23 to 21 of tone_tuser are zero by the stream format and are not read"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["capture"]
+reason = "in test mode both reset synchronizers pass their pin straight through, so the tester holds every register in reset directly; it changes rst_n and reg_rst_n only while the clocks are stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.port_req", "u_regs.core_ack", "u_regs.core_idle"]
+reason = "four-phase handshake of the register port: the request into clk and the acknowledge and core-idle flag into reg_clk, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.port_we", "u_regs.port_addr", "u_regs.port_wdata"]
+to = ["u_regs.access_we", "u_regs.access_addr", "u_regs.access_wdata"]
+reason = "the access is held from before the request rises until the acknowledge falls, and the core takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata", "u_regs.core_err"]
+to = ["u_regs.rdata_q", "u_regs.err_q"]
+reason = "read data and error are held from before the acknowledge rises until the request falls, and the register side takes them on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_regs.u_core_reset.stage1", "u_regs.u_core_reset.stage2"]
+modes = ["func"]
+reason = "the core reset is synchronized into clk, and into reg_clk for the register port's view of the core"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_regs.u_reg_reset.stage1", "u_regs.u_reg_reset.stage2"]
+modes = ["func"]
+reason = "the register-port reset is synchronized into reg_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset synchronizer clears its output as soon as its pin falls, so the registers and handshake gates behind it see an asynchronous edge only while their domain enters reset; the release comes from the synchronizer's clocked second stage"
 
 # MUTANTS
 

@@ -1,7 +1,10 @@
 # SHIFT WORKLOAD
-# Random fill through every chain at 200 MHz, the RAMs idle.
+# Random fill through every chain at 200 MHz, the RAMs idle. Power is averaged from the moment every chain is full
+# to the end of shift.
 
 [power]
 mode = "shift"
 workload = "+test=shift_power +period_ns=5"
 macro_mw = { fakeram_256x64 = 0.1, fakeram7_64x256 = 0.1, fakeram_256x128 = 0.1 }
+from_ns = "shift_filled_ns"
+to_ns = "shift_end_ns"
