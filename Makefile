@@ -5,8 +5,9 @@ include tools/sim.mk
 
 .DEFAULT_GOAL := flow-place
 .DELETE_ON_ERROR:
-.PHONY: power-sources ci floorplan pdn place stitch cts route gds final flow-place check-floorplan check-floorplan-chains \
-  check-floorplan-bad check-stagger check-stagger-bad picture early FORCE
+.PHONY: signoff power-sources ci floorplan pdn place stitch cts route gds final flow-place check-floorplan check-floorplan-chains \
+  check-floorplan-bad check-stagger check-stagger-bad check-stagger-final check-stagger-final-bad check-vt-final \
+  check-vt-final-bad ir-maps check-ir-map-bad picture early FORCE
 
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -106,6 +107,70 @@ check-stagger-bad: $(FLOW_DIR)/place.odb
 	  $(STA) -no_splash -exit -threads $(THREADS) scripts/check_stagger.tcl >$(FLOW_DIR)/stagger_bad.log 2>&1
 	grep -E '^(group|Error)' $(FLOW_DIR)/stagger_bad.log
 
+# STAGGER AFTER THE TREE
+# In shift the groups must rise in the order G0 to G3, each at least 0.6 ns after the one before and G3 at least
+# 0.6 ns ahead of the next G0, at the slow and the fast corner, on the routed netlist with its parasitics.
+check-stagger-final: $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef
+	status=0; \
+	for corner in SS FF; do \
+	  CORNER=$$corner STAGGER_ORDER=1 STAGGER_NETLIST=$(FLOW_DIR)/final.v STAGGER_SPEF=$(FLOW_DIR)/final.spef \
+	    STAGGER_SDC=constraints/shift.sdc $(STA) -no_splash -exit -threads $(THREADS) scripts/check_stagger.tcl \
+	    >$(FLOW_DIR)/stagger_final_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(parasitics|no parasitics|group|stagger|Error)' $(FLOW_DIR)/stagger_final_$$corner.log \
+	    || tail -n 20 $(FLOW_DIR)/stagger_final_$$corner.log; \
+	done; \
+	exit $$status
+
+# The check must fail on a copy of the routed netlist whose G3 delay line is built from plain buffers.
+$(FLOW_DIR)/final_fast_g3.v: $(FLOW_DIR)/final.v scripts/netlist_fault.py
+	$(PYTHON) scripts/netlist_fault.py fast-delay-line $(FLOW_DIR)/final.v --group 3 -o $@
+
+check-stagger-final-bad: $(FLOW_DIR)/final_fast_g3.v $(FLOW_DIR)/final.spef
+	! CORNER=SS STAGGER_ORDER=1 STAGGER_NETLIST=$(FLOW_DIR)/final_fast_g3.v STAGGER_SPEF=$(FLOW_DIR)/final.spef \
+	  STAGGER_SDC=constraints/shift.sdc $(STA) -no_splash -exit -threads $(THREADS) scripts/check_stagger.tcl \
+	  >$(FLOW_DIR)/stagger_final_bad.log 2>&1
+	grep -E '^(group G3|stagger order|Error)' $(FLOW_DIR)/stagger_final_bad.log
+	grep -q '^group G3 at SS: .* short$$' $(FLOW_DIR)/stagger_final_bad.log
+
+# THRESHOLD SHARE OF THE ROUTED NETLIST
+check-vt-final: $(FLOW_DIR)/final.v
+	$(PYTHON) scripts/check_vt.py --max-slvt $(SLVT_MAX_PCT) $(FLOW_DIR)/final.v
+
+# The small netlist is over the limit once its fillers, taps and decaps are left out, and under it otherwise.
+check-vt-final-bad:
+	@mkdir -p $(FLOW_DIR)
+	! $(PYTHON) scripts/check_vt.py --max-slvt $(SLVT_MAX_PCT) tests/cases/vt_slvt_heavy.v >$(FLOW_DIR)/vt_bad.log 2>&1
+	cat $(FLOW_DIR)/vt_bad.log
+	grep -q '^vt share: SLVT 60.00% of the cells, over' $(FLOW_DIR)/vt_bad.log
+
+# IR MAPS
+# Each rail's static drop from the voltage files of one sign-off run, drawn as runs/ir_NET_VARIANT.png. The shift
+# workload's run is the configuration's power=shift variant in its own output folder.
+SIGNOFF_OUT ?= build/signoff/gorzowa_cli
+IR_VARIANT ?= func
+IR_SUPPLY_V ?= 0.63
+IR_TEST_DIR ?= build/ir
+ir_workload_func := back-to-back full-rate symbols, eight resources
+ir_workload_shift := random-fill shift at 200 MHz
+
+ir-maps:
+	$(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv --net VDD --supply $(IR_SUPPLY_V) \
+	  --workload '$(ir_workload_$(IR_VARIANT))' -o runs/ir_VDD_$(IR_VARIANT).png
+	$(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT)/ir/VSS.voltage.csv --net VSS --ground --supply $(IR_SUPPLY_V) \
+	  --workload '$(ir_workload_$(IR_VARIANT))' -o runs/ir_VSS_$(IR_VARIANT).png
+
+# The map is drawn from the small voltage file and refused for the one with a short row.
+check-ir-map-bad:
+	@mkdir -p $(IR_TEST_DIR)
+	rm -f $(IR_TEST_DIR)/ir_small.png $(IR_TEST_DIR)/ir_malformed.png
+	$(PYTHON) scripts/ir_map.py tests/cases/ir_small.voltage.csv --net VDD --supply $(IR_SUPPLY_V) \
+	  --workload 'small test case' -o $(IR_TEST_DIR)/ir_small.png
+	! $(PYTHON) scripts/ir_map.py tests/cases/ir_malformed.voltage.csv --net VDD --supply $(IR_SUPPLY_V) \
+	  --workload 'malformed test case' -o $(IR_TEST_DIR)/ir_malformed.png 2>$(IR_TEST_DIR)/ir_malformed.log
+	cat $(IR_TEST_DIR)/ir_malformed.log
+	grep -q 'line 4: 5 fields, the header has 6' $(IR_TEST_DIR)/ir_malformed.log
+	test ! -e $(IR_TEST_DIR)/ir_malformed.png
+
 # PICTURE
 picture: $(FLOW_DIR)/place.png
 
@@ -127,7 +192,18 @@ early: $(FLOW_DIR)/place.odb
 
 # CI
 ci: flow-place check-floorplan-bad check-stagger check-stagger-bad early flow-equivalence
-	$(SIGNOFF) run signoff/gorzowa_cli.toml --only lock,design,bench,mutants,coverage
+	$(SIGNOFF) run signoff/gorzowa_cli.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+
+# SIGN-OFF
+# Every stage to the GDS, the project's own checks on the layout and its netlists, then the whole sign-off run and
+# the shift workload's power and IR as the configuration's power=shift variant.
+OWN_CHECKS := check-floorplan-chains check-stagger-final check-stagger-final-bad check-vt-final check-vt-final-bad \
+  check-ir-map-bad netlist-checks
+signoff: final $(OWN_CHECKS)
+	$(SIGNOFF) run signoff/gorzowa_cli.toml
+	$(SIGNOFF) run signoff/gorzowa_cli.toml -D power=shift --only power,ir --out build/signoff/shift
+	$(MAKE) ir-maps IR_VARIANT=func SIGNOFF_OUT=build/signoff/gorzowa_cli
+	$(MAKE) ir-maps IR_VARIANT=shift SIGNOFF_OUT=build/signoff/shift
 
 # SIGN-OFF FEED POINTS
 # The bump feed points in signoff/power_sources.toml follow the die; regenerate and commit after an outline change.

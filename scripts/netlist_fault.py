@@ -88,6 +88,17 @@ def open_g2_gate(text):
     return text
 
 
+# DELAY LINE OF PLAIN BUFFERS
+# Every cell of the group's delay line becomes a BUFx2, as a sizing repair would leave it, so the group rises only
+# about a quarter of the intended delay after the group before it (G1 after G0, G3 after G2).
+def fast_delay_line(text, group):
+    for name in matching_instances(text, rf"(.*\.)?u_clock_stagger\.g{group}_delay\[\d+\]\.u_cell"):
+        start, end = instance_span(text, name)
+        text = text[:start] + re.sub(r"^(\s*)\w+", r"\1BUFx2_ASAP7_75t_R", text[start:end], count=1) + text[end:]
+    print(f"netlist fault: G{group} delay line made of BUFx2_ASAP7_75t_R")
+    return text
+
+
 # CORE RESET WITHOUT ASYNCHRONOUS ASSERTION
 # The core reset synchronizer loses its asynchronous clear, so the core reset waits for clk edges.
 def synchronous_core_reset(text):
@@ -99,12 +110,14 @@ def synchronous_core_reset(text):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["skip-flop", "bypass-lockup", "open-g2-gate", "synchronous-core-reset"])
+    parser.add_argument("kind", choices=["skip-flop", "bypass-lockup", "open-g2-gate", "fast-delay-line",
+                                         "synchronous-core-reset"])
     parser.add_argument("netlist")
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--chains", help="chain definitions, for skip-flop and bypass-lockup")
     parser.add_argument("--chain", type=int, default=12)
     parser.add_argument("--position", type=int)
+    parser.add_argument("--group", type=int, choices=[1, 3], default=3, help="delay line, for fast-delay-line")
     args = parser.parse_args()
 
     text = pathlib.Path(args.netlist).read_text()
@@ -116,6 +129,8 @@ def main():
         text = bypass_lockup(text, args.chains, args.chain)
     elif args.kind == "open-g2-gate":
         text = open_g2_gate(text)
+    elif args.kind == "fast-delay-line":
+        text = fast_delay_line(text, args.group)
     else:
         text = synchronous_core_reset(text)
     output = pathlib.Path(args.output)
