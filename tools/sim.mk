@@ -97,13 +97,13 @@ define ungate
 endef
 
 $(NETCHECK_DIR)/ungated_core/cli_ingest.sv: rtl/cli_ingest.sv
-	$(call ungate,$<,s/assign tone_tready = rst_n && /assign tone_tready = /)
+	$(call ungate,$<,s/assign tone_tready = port_rst_n && tready;/assign tone_tready = tready;/)
 
 $(NETCHECK_DIR)/ungated_core/cli_estimate.sv: rtl/cli_estimate.sv
-	$(call ungate,$<,s/assign est_ready = ready && rst_n;/assign est_ready = ready;/)
+	$(call ungate,$<,s/assign est_ready = ready_q && !bist_busy && port_rst_n;/assign est_ready = ready_q \&\& !bist_busy;/)
 
 $(NETCHECK_DIR)/ungated_core/cli_filter.sv: rtl/cli_filter.sv
-	$(call ungate,$<,s/assign rpt_valid = not_empty && rst_n;/assign rpt_valid = not_empty;/)
+	$(call ungate,$<,s/assign rpt_valid = not_empty && port_rst_n;/assign rpt_valid = not_empty;/)
 
 $(NETCHECK_DIR)/ungated_reg/cli_regs.sv: rtl/cli_regs.sv
 	$(call ungate,$<,s/assign reg_ack = ack_q & reg_reset_n;/assign reg_ack = ack_q;/)
