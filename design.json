@@ -46,7 +46,8 @@
       "+test=backpressure",
       "+test=regs",
       "+test=stream +seed=2",
-      "+test=reset_core +seed=3"
+      "+test=reset_core +seed=3",
+      "+test=shift_power +period_ns=5"
     ]
   },
   "spec": "doc/interface.rst",

@@ -86,6 +86,7 @@ module gorzowa_cli_tb;
   logic reg_clk = 1'b0;
   logic rst_n = 1'b1;
   logic reg_rst_n = 1'b1;
+  bit clocks_run = 1;                               // cleared, both clocks stop low
 
   // DUT PORTS
   // Stimulus threads set the *_drive variables, and one process per clock copies
@@ -135,6 +136,8 @@ module gorzowa_cli_tb;
   logic test_mode = 1'b0;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
+  bit scan_fill = 0;                                // a new random word on scan_in every clk cycle
+  tb_random scan_random;
 
   // Payload signals carry random values while their valid or request is low.
   bit [63:0] junk_state = 64'h5DEE_CE66_D1CE_4E5B;
@@ -156,6 +159,7 @@ module gorzowa_cli_tb;
     est_prb = est_valid_drive ? est_prb_drive : 9'(junk() % 273);
     est_last = est_valid_drive ? est_last_drive : junk_state[1];
     rpt_ready = rpt_ready_drive;
+    scan_in = scan_fill ? 16'(scan_random.next()) : 16'd0;
   end
 
   always @(posedge reg_clk) begin
@@ -240,6 +244,8 @@ module gorzowa_cli_tb;
   realtime est_ready_first_high = 0.0;
   realtime tone_ready_first_high = 0.0;
   bit watch_ready = 0;
+  bit functional_checks = 1;                        // off from shift until the next reset
+  bit scan_watch = 0;                               // scan_out must be known
   int core_reset_falls = 0;
   realtime core_release_time = -1000.0;
   int reg_reset_epoch = 0;
@@ -318,18 +324,44 @@ module gorzowa_cli_tb;
     tone_random = new(seed + 101);
     est_random = new(seed + 202);
     rpt_random = new(seed + 303);
+    scan_random = new(seed + 404);
     reg_phase = 0.7 + 0.001 * stimulus.range(0, 2500);
+    // The tester drives both clocks from one edge in shift.
+    if (test_name == "shift_power") begin
+      reg_period = clk_period;
+      reg_phase = 0.0;
+    end
     // a real falling edge, so that the asynchronous reset acts from the start
     #0.05;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     fork
-      forever #(clk_period / 2.0) clk = ~clk;
+      forever begin
+        #(clk_period / 2.0);
+        if (clocks_run || clk) clk = ~clk;
+      end
       begin
         #(reg_phase);
-        forever #(reg_period / 2.0) reg_clk = ~reg_clk;
+        forever begin
+          #(reg_period / 2.0);
+          if (clocks_run || reg_clk) reg_clk = ~reg_clk;
+        end
       end
     join_none
+  end
+
+  // MODE CHANGES
+  localparam realtime MODE_GAP = 5.0;               // clk low before test_mode or scan_en may change
+  realtime last_clk_fall = -1000.0;
+
+  always @(negedge clk) begin
+    last_clk_fall = $realtime;
+  end
+
+  always @(test_mode or scan_en) begin
+    if (clk !== 1'b0 || $realtime - last_clk_fall < MODE_GAP) begin
+      fail($sformatf("bench: test pins changed %0.3f ns after the last clk fall", $realtime - last_clk_fall));
+    end
   end
 
   // WATCHDOG
@@ -529,6 +561,9 @@ module gorzowa_cli_tb;
     if (test_mode === 1'b0 && scan_out !== 16'd0) begin
       fail($sformatf("scan_out is %h in functional mode", scan_out));
     end
+    if (scan_watch && $isunknown(scan_out)) begin
+      fail($sformatf("scan_out is %b in shift", scan_out));
+    end
     if (rst_n !== 1'b1) begin
       if (tone_tready !== 1'b0) begin
         fail("tone_tready high during core reset");
@@ -542,7 +577,7 @@ module gorzowa_cli_tb;
       previous_rpt_valid = 0;
       tone_was_valid = 0;
       est_ready_lag = 0;
-    end else begin
+    end else if (functional_checks) begin
       monitor_reports();
       monitor_estimates();
       monitor_tones();
@@ -563,7 +598,7 @@ module gorzowa_cli_tb;
       end
       previous_ack = 0;
       previous_req = 0;
-    end else begin
+    end else if (functional_checks) begin
       if (reg_ack === 1'b1 && !previous_ack && !previous_req) begin
         fail("reg_ack rose without a request");
       end
@@ -1454,6 +1489,7 @@ module gorzowa_cli_tb;
       "mbist_stuck": run.test_mbist_stuck();
       "backpressure": run.test_backpressure();
       "regs": run.test_regs();
+      "shift_power": run.test_shift_power();
       default: fail({"unknown test ", test_name});
     endcase
     finish_test();

@@ -1218,3 +1218,87 @@
       check_idle_registers();
       check(REG_STATUS);
     endtask
+
+    // SCAN SHIFT WORKLOAD
+    // Both clocks stop low for the mode rule and start again on one edge.
+    task automatic stop_clocks();
+      clocks_run = 0;
+      wait (clk === 1'b0 && reg_clk === 1'b0);
+      #(MODE_GAP + 0.3);
+    endtask
+
+    task automatic start_clocks();
+      #(MODE_GAP + 0.3);
+      clocks_run = 1;
+      @(posedge clk);
+    endtask
+
+    // Random fill through every chain at the shift period, then functional mode and both resets. In a netlist the
+    // outputs carry chain contents from the first shift edge until the resets, so nothing judges them there.
+    task automatic test_shift_power();
+      int cycles;
+      int filled;
+      cycles = 2000;
+      void'($value$plusargs("shift_cycles=%d", cycles));
+      filled = 1000;                                // beyond the longest chain of 926 flops
+      start_up();
+      wait_clk(16);
+
+      // shift
+      stop_clocks();
+      functional_checks = 0;
+      test_mode = 1'b1;
+      #(0.5);
+      scan_en = 1'b1;
+      scan_fill = 1;
+      start_clocks();
+      wait_clk(filled);
+      scan_watch = 1;
+      $display("FIGURE shift_filled_ns %0d", longint'($realtime));
+      wait_clk(cycles - filled);
+      $display("FIGURE shift_end_ns %0d", longint'($realtime));
+      stop_clocks();
+      scan_watch = 0;
+      if ($isunknown(scan_out)) begin
+        fail($sformatf("scan_out is %b after the last shift edge", scan_out));
+      end
+      $display("%0d shift cycles at %0.3f ns, scan_out checked from cycle %0d", cycles, clk_period, filled);
+
+      // functional mode, then both resets before any clock edge
+      scan_fill = 0;
+      scan_in = '0;
+      scan_en = 1'b0;
+      #(0.5);
+      test_mode = 1'b0;
+      #(1.0);
+      rst_n = 1'b0;
+      reg_rst_n = 1'b0;
+      functional_checks = 1;
+      start_clocks();
+      start_up();
+
+      // reset values
+      for (int a = 0; a < 12'h032; a++) begin
+        if (model.mapped(a)) begin
+          check(a);
+        end
+      end
+      for (int w = 0; w < SYMBOLS; w++) begin
+        check(REG_SCHED + 12'(16 * w + stimulus.below(N_ACC)));
+      end
+      for (int i = 0; i < 4; i++) begin
+        check(REG_SNAP + 12'(stimulus.below(16 * N_ACC)));
+      end
+      check_idle_registers();
+
+      // idle outputs
+      repeat (32) begin
+        @(posedge clk);
+        if (tone_tready !== 1'b0 || est_ready !== 1'b1 || rpt_valid !== 1'b0 || reg_ack !== 1'b0
+            || scan_out !== 16'd0) begin
+          fail($sformatf("outputs after reset: tone_tready %b est_ready %b rpt_valid %b reg_ack %b scan_out %h",
+                         tone_tready, est_ready, rpt_valid, reg_ack, scan_out));
+          break;
+        end
+      end
+    endtask
