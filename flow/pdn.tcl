@@ -146,6 +146,39 @@ for {set i 0} {$i < $columns} {incr i} {
 }
 puts "bumps over the die: $bumps ($columns columns, $rows rows)"
 
+# M9 MESH
+# Between the columns of pads, where no bump stands, M9 straps of both nets
+# run the height of the core and cross every M8 strap, so that current also
+# spreads north and south on M9 and not only along M8.
+set mesh_pitch [expr {round($::env(M9_MESH_PITCH) * $dbu)}]
+set clearance [expr {round(1.0 * $dbu)}]
+set half_pad [expr {round($pad * $dbu / 2)}]
+set band_edges [list [expr {$core_left - $clearance}]]
+for {set i 0} {$i < $columns} {incr i} {
+  set x_center [expr {round(($offset + $i * $pitch) * $dbu)}]
+  lappend band_edges [expr {$x_center - $half_pad}] [expr {$x_center + $half_pad}]
+}
+lappend band_edges [expr {$core_right + $clearance}]
+set mesh_straps 0
+foreach {band_left band_right} $band_edges {
+  set left [expr {$band_left + $clearance}]
+  set right [expr {$band_right - $clearance}]
+  set count [expr {min($::env(M9_MESH_MAX), ($right - $left - $m9_width) / $mesh_pitch + 1)}]
+  if {$count < 2} {
+    continue
+  }
+  set first [expr {($left + $right) / 2 - ($count - 1) * $mesh_pitch / 2}]
+  for {set k 0} {$k < $count} {incr k} {
+    set net_name [expr {$k % 2 == 0 ? "VDD" : "VSS"}]
+    set x0 [expr {$first + $k * $mesh_pitch - $m9_width / 2}]
+    set x1 [expr {$x0 + $m9_width}]
+    odb::dbSBox_create $swire($net_name) $m9 $x0 [$core yMin] $x1 [$core yMax] STRIPE
+    lappend m9_straps [list $net_name $x0 $x1 [$core yMin] [$core yMax]]
+    incr mesh_straps
+  }
+}
+puts "M9 mesh: $mesh_straps straps between the pad columns"
+
 # M8 TO M9 VIAS
 # Cut pitch 0.114 um: the default array of V8 fails the deck's wire checks.
 proc via_array {name bottom cut top rows columns cut_size pitch_x pitch_y enclosures} {
