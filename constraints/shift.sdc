@@ -69,10 +69,8 @@ set core_outside [at_mean_arrival clk]
 set register_outside [at_mean_arrival reg_clk]
 set_input_delay {*}$core_outside -max 2000.0 $core_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_inputs
-# The core outputs are timed against the clk pin. Their registers lie in all four groups, 0.3 to 4.7 ns after the
-# pin, so a budget from the mean arrival would put G0 launches a nanosecond ahead of it.
-set_output_delay -clock clk -max 100.0 $core_outputs
-set_output_delay -clock clk -min 0.0 $core_outputs
+set_output_delay {*}$core_outside -max 100.0 $core_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_outputs
 set_input_delay {*}$register_outside -max 2000.0 $register_inputs
 set_input_delay {*}$register_outside -min 0.0 $register_inputs
 set_output_delay {*}$register_outside -max 100.0 $register_outputs

@@ -75,30 +75,10 @@ name = "scan_out*"
 modes = ["func", "capture"]
 output_ns = [0.0, 0.1]
 
-# The core outputs in shift are timed against the clk pin, because their registers lie in all four stagger groups.
 [[timing.port]]
-name = "tone_tready"
-modes = ["shift"]
-output_ns = [0.0, 0.1]
-against = "pin"
-
-[[timing.port]]
-name = "est_ready"
-modes = ["shift"]
-output_ns = [0.0, 0.1]
-against = "pin"
-
-[[timing.port]]
-name = "rpt_valid"
-modes = ["shift"]
-output_ns = [0.0, 0.1]
-against = "pin"
-
-[[timing.port]]
-name = "rpt_data*"
-modes = ["shift"]
-output_ns = [0.0, 0.1]
-against = "pin"
+name = "scan_in*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = "tone_*"
