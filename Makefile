@@ -198,7 +198,7 @@ ci: flow-place check-floorplan-bad check-stagger check-stagger-bad early flow-eq
 # Every stage to the GDS, the project's own checks on the layout and its netlists, then the whole sign-off run and
 # the shift workload's power and IR as the configuration's power=shift variant.
 OWN_CHECKS := check-floorplan-chains check-stagger-final check-stagger-final-bad check-vt-final check-vt-final-bad \
-  check-ir-map-bad netlist-checks
+  check-ir-map-bad check-shift-final check-shift-final-bad netlist-checks
 signoff: final $(OWN_CHECKS)
 	$(SIGNOFF) run signoff/gorzowa_cli.toml
 	$(SIGNOFF) run signoff/gorzowa_cli.toml -D power=shift --only power,ir --out build/signoff/shift

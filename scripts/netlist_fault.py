@@ -108,10 +108,22 @@ def synchronous_core_reset(text):
     return text
 
 
+# SCAN OUTPUTS WITHOUT THEIR GATE
+# Every scan_out AND gate takes a constant 1 for test_mode, so the chain tails reach the pins in functional mode.
+def ungated_scan_out(text):
+    names = matching_instances(text, r"scan_out_gate_\d+")
+    if not names:
+        sys.exit("netlist fault: no scan_out gate")
+    for name in names:
+        text = connect(text, name, "B", "1'b1")
+    print(f"netlist fault: {len(names)} scan_out gates held open")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("kind", choices=["skip-flop", "bypass-lockup", "open-g2-gate", "fast-delay-line",
-                                         "synchronous-core-reset"])
+                                         "synchronous-core-reset", "ungated-scan-out"])
     parser.add_argument("netlist")
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--chains", help="chain definitions, for skip-flop and bypass-lockup")
@@ -131,6 +143,8 @@ def main():
         text = open_g2_gate(text)
     elif args.kind == "fast-delay-line":
         text = fast_delay_line(text, args.group)
+    elif args.kind == "ungated-scan-out":
+        text = ungated_scan_out(text)
     else:
         text = synchronous_core_reset(text)
     output = pathlib.Path(args.output)
