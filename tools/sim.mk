@@ -134,3 +134,23 @@ check-bist-stitched: $(NETCHECK_DIR)/cells_ff.v $(FLOW_DIR)/stitch.odb
 # fail on those 13 macros.
 check-bist-netlist-bad: $(NETCHECK_DIR)/cells_ff.v $(SYNTH_NETLIST)
 	$(call sim_fail,$(NETCHECK_DIR)/bist_kit_models.log,fail mask 2fff$(tools_comma) expected 0000,$(KIT_MODELS)/fakeram_256x64.v model/fakeram7_64x256.sv $(KIT_MODELS)/fakeram_256x128.v $(SYNTH_NETLIST) $(BIST_SOURCES))
+
+# SHIFT WORKLOAD ON THE ROUTED NETLIST
+# The bench's shift power run on the final netlist, four-state with zero-delay cells, and on a copy whose scan_out
+# gates are held open, which must fail.
+FINAL_NETLIST := $(FLOW_DIR)/final.v
+GATESIM_SOURCES = $(SIM_FLAGS) $(NETCHECK_DIR)/cells_zero.v $(MACRO_MODELS) rtl/cli_pkg.sv model/cli_model_pkg.sv +incdir+tb \
+  tb/gorzowa_cli_tb.sv --top gorzowa_cli_tb +test=shift_power +period_ns=5
+
+$(NETCHECK_DIR)/cells_zero.v: scripts/cell_models.py
+	python3 scripts/cell_models.py --kit $(KIT_MODELS)/stdcell --clock-to-q-ps 0 --delay-cell-ps 0 -o $@
+
+$(NETCHECK_DIR)/final_ungated_scan_out.v: $(FINAL_NETLIST) scripts/netlist_fault.py
+	python3 scripts/netlist_fault.py ungated-scan-out $(FINAL_NETLIST) -o $@
+
+.PHONY: check-shift-final check-shift-final-bad
+check-shift-final: $(NETCHECK_DIR)/cells_zero.v $(FINAL_NETLIST)
+	$(call sim_pass,$(NETCHECK_DIR)/shift_final.log,BENCH PASS,$(FINAL_NETLIST) $(GATESIM_SOURCES))
+
+check-shift-final-bad: $(NETCHECK_DIR)/cells_zero.v $(NETCHECK_DIR)/final_ungated_scan_out.v
+	$(call sim_fail,$(NETCHECK_DIR)/shift_final_bad.log,scan_out is [0-9a-f]+ in functional mode,$(NETCHECK_DIR)/final_ungated_scan_out.v $(GATESIM_SOURCES))
