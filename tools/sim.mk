@@ -153,4 +153,4 @@ check-shift-final: $(NETCHECK_DIR)/cells_zero.v $(FINAL_NETLIST)
 	$(call sim_pass,$(NETCHECK_DIR)/shift_final.log,BENCH PASS,$(FINAL_NETLIST) $(GATESIM_SOURCES))
 
 check-shift-final-bad: $(NETCHECK_DIR)/cells_zero.v $(NETCHECK_DIR)/final_ungated_scan_out.v
-	$(call sim_fail,$(NETCHECK_DIR)/shift_final_bad.log,scan_out is [0-9a-f]+ in functional mode,$(NETCHECK_DIR)/final_ungated_scan_out.v $(GATESIM_SOURCES))
+	$(call sim_fail,$(NETCHECK_DIR)/shift_final_bad.log,scan_out is [0-9a-fxzXZ]+ in functional mode,$(NETCHECK_DIR)/final_ungated_scan_out.v $(GATESIM_SOURCES))
