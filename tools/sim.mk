@@ -137,7 +137,8 @@ check-bist-netlist-bad: $(NETCHECK_DIR)/cells_ff.v $(SYNTH_NETLIST)
 
 # SHIFT WORKLOAD ON THE ROUTED NETLIST
 # The bench's shift power run on the final netlist, four-state with zero-delay cells, and on a copy whose scan_out
-# gates are held open, which must fail.
+# gates are held open, which must fail. The bench may end that run with a finish after its error limit, so the bad
+# case is judged by its BENCH FAIL line and the expected fault, not by the exit status.
 FINAL_NETLIST := $(FLOW_DIR)/final.v
 GATESIM_SOURCES = $(SIM_FLAGS) $(NETCHECK_DIR)/cells_zero.v $(MACRO_MODELS) rtl/cli_pkg.sv model/cli_model_pkg.sv +incdir+tb \
   tb/gorzowa_cli_tb.sv --top gorzowa_cli_tb +test=shift_power +period_ns=5
@@ -153,4 +154,7 @@ check-shift-final: $(NETCHECK_DIR)/cells_zero.v $(FINAL_NETLIST)
 	$(call sim_pass,$(NETCHECK_DIR)/shift_final.log,BENCH PASS,$(FINAL_NETLIST) $(GATESIM_SOURCES))
 
 check-shift-final-bad: $(NETCHECK_DIR)/cells_zero.v $(NETCHECK_DIR)/final_ungated_scan_out.v
-	$(call sim_fail,$(NETCHECK_DIR)/shift_final_bad.log,scan_out is [0-9a-fxzXZ]+ in functional mode,$(NETCHECK_DIR)/final_ungated_scan_out.v $(GATESIM_SOURCES))
+	@mkdir -p $(NETCHECK_DIR)
+	$(SIM) $(NETCHECK_DIR)/final_ungated_scan_out.v $(GATESIM_SOURCES) >$(NETCHECK_DIR)/shift_final_bad.log 2>&1 || true
+	grep -q '^BENCH FAIL' $(NETCHECK_DIR)/shift_final_bad.log
+	grep -E -m 1 'scan_out is [0-9a-fxzXZ]+ in functional mode' $(NETCHECK_DIR)/shift_final_bad.log
