@@ -9,7 +9,7 @@ sums total and residual energy per resource and antenna, weights each symbol
 over the two FFT windows that an aggressor's uplink symbol straddles, and
 filters the result into 64-bit reports.
 
-The block is one flat level in ASAP7 with four accumulator sets, 55,862 cells
+The block is one flat level in ASAP7 with four accumulator sets, 55,919 cells
 after synthesis (14 of them SRAM macros) and 14,631 registers. The core clock
 ``clk`` runs at 1.125 GHz and the register port clock ``reg_clk`` at 250 MHz.
 Behaviour at the ports and registers is specified in ``interface.rst``, which
@@ -140,8 +140,8 @@ in its partial sums in the combiner and 1,500 in its schedule entries in the
 register file. We set ``N_ACC`` to 4, the count nearest 50,000 cells. The
 engine then measures up to four resources in any one symbol, and a slot can
 still hold more on different symbols through the schedule table. After the
-later timing and reset changes to the RTL, synthesis of the current RTL gives
-55,862 cells.
+later timing and reset changes to the RTL, synthesis of the frozen RTL gives
+55,919 cells.
 
 Legal stream
 ~~~~~~~~~~~~
@@ -654,7 +654,7 @@ from the synthesized netlist, with the LEF size of every cell.
      - 1,404
      - LEF, 16.72 x 84.0
    * - Standard cells
-     - 8,476
+     - 8,475
      - Synthesis of the current RTL, 55,848 cells (floorplan of P4)
    * - Total
      - 19,863
@@ -663,9 +663,9 @@ from the synthesized netlist, with the LEF size of every cell.
      - 38,198
      - 19,863 / 0.52
 
-Synthesis itself reports 19,625 um2, because it counts the macros at their
+Synthesis itself reports 19,624 um2, because it counts the macros at their
 Liberty area (11,149 um2) and not at their LEF size. Both figures give the same
-8,476 um2 of standard cells.
+8,475 um2 of standard cells.
 
 A 1.4:1 core of 38,198 um2 is sqrt(38,198 / 1.4) = 165.2 um high. The height
 is rounded to a multiple of 2.16 um, the least common multiple of the row pair
@@ -679,7 +679,7 @@ The first plan estimated 7,500 um2 of cells, which gave a core of
 225.5 x 161.1 um. The measured cells are 13% more, and the width moved by 2%,
 because the macros are 57% of the area.
 
-Outside the macros the rows are about 32% full at the floorplan (8,476 um2 of
+Outside the macros the rows are about 32% full at the floorplan (8,475 um2 of
 cells in 26,341 um2) and 38% after placement (9,949 um2, with the SDFH scan
 flops, taps, stagger cells and repair buffers), before halos and channels are
 taken out. Placement run P4 reports 21,336 um2 of cells and macros, 56.6% of
@@ -922,7 +922,7 @@ Budgets
    * - Latency
      - 10 cycles, limit 12
    * - Cells
-     - 55,862 at ``N_ACC`` = 4 (lanes 16.7k, sets 10.1k, register file
+     - 55,919 at ``N_ACC`` = 4 (lanes 16.7k, sets 10.1k, register file
        7.7k, combiner 6.8k, rest 14.4k), ceiling 100,000
    * - Threshold voltage
      - SLVT at most 28% of cells
@@ -949,8 +949,16 @@ Risks
 RTL freeze
 ----------
 
-RTL freeze is declared at the commit that records the first full sign-off run
-(runs/README.rst).
+The RTL is frozen at commit a9c4679, whose last change set the length of the
+stagger delay lines from the routed stagger check. Sign-off run S3
+(``runs/signoff-first.rst``) ran on the layout of this RTL. From here on an
+RTL change needs a reason from a report, a review or a failing test, and its
+commit names that reason.
+
+At freeze the synthesized netlist holds 8,475 um2 of standard cells and
+11,387 um2 of macros. At 52% utilization and 1.4:1 this gives a core of
+229.82 x 164.16 um and a die of 234.14 x 168.48 um, which is the outline to be
+added to the limits.
 
 Measured results
 ----------------
@@ -966,16 +974,18 @@ and the README's table holds the targets against the latest results.
      - Value
      - Source
    * - Cells, registers
-     - 55,862 cells (14 macros), 14,631 registers
-     - Synthesis of the current RTL, the netlist of P4
+     - 55,919 cells (14 macros), 14,631 registers
+     - Synthesis of the frozen RTL (a9c4679), the netlist of R4 to R6
    * - Cell area
-     - 19,625 um2 with the macros at Liberty area (synthesis estimate)
-     - Same synthesis
+     - 19,624 um2 with the macros at Liberty area (synthesis estimate);
+       8,475 um2 of standard cells and 11,387 um2 of macros by their LEF
+     - Same synthesis, floorplan of R6
    * - Threshold voltage share of the cells
-     - SLVT 4.5%, LVT 9.5%, RVT 86.0%
-     - Same synthesis
+     - SLVT 5.4%, LVT 9.2%, RVT 85.4% (synthesis); SLVT 12.0% after
+       routing
+     - Same synthesis; R4 routed netlist
    * - Cells at other set counts
-     - 69,221 (6), 80,385 (8), 103,584 (12)
+     - 57,686 (4, first synthesis), 69,221 (6), 80,385 (8), 103,584 (12)
      - Trial synthesis, ``runs/sizing.rst``
    * - Core and die
      - 229.82 x 164.16 um, 234.14 x 168.48 um
