@@ -1264,6 +1264,11 @@
       end
       $display("%0d shift cycles at %0.3f ns, scan_out checked from cycle %0d", cycles, clk_period, filled);
 
+      // The power workload ends here, with the chains full and the clocks stopped.
+      if ($test$plusargs("shift_only")) begin
+        return;
+      end
+
       // functional mode, then both resets before any clock edge
       scan_fill = 0;
       scan_in = '0;
