@@ -167,3 +167,22 @@ The project's own checks on R6 (``make netlist-checks``,
 scan shift passes through all 16 chains at FF, at SS and with reg_clk 1 ns
 early or late; the stagger's closest gaps are 646.7 ps at SS and 645.1 ps at
 FF; SLVT is 6.5% of the routed cells.
+
+Shift workload
+--------------
+
+The same configuration with ``-D power=shift``, run with ``--only power,ir``
+on R6, took the bench's shift run with random fill at 200 MHz (RAMs at
+0.1 mW), averaged from the filled chains to the end of shift:
+
+::
+
+  PASS  power        4 of 4 items passed
+  figures: power_mw=20.634
+  VDD worst drop 2.79 mV (0.44%), VSS worst drop 3.54 mV (0.56%)
+
+Its ir check reports only that the pending rows of the functional drop cover
+nothing in this variant; both drops are within 2.4%. The IR maps of the
+functional workload of S3 and of this run are ``ir_VDD_func.png``,
+``ir_VSS_func.png``, ``ir_VDD_shift.png`` and ``ir_VSS_shift.png``, drawn by
+``make ir-maps`` from the command's voltage files.
