@@ -32,11 +32,11 @@ estimate_parasitics -global_routing
 report_summary "at global route"
 
 # REPAIR ON GLOBAL ROUTES
-# Slews keep 15% in hand, because routed wires load the drivers more than
+# Slews keep 25% in hand, because routed wires load the drivers more than
 # the global routes do, and setup repair's new buffers are checked again.
 set setup_margin 5.0
 set hold_margin 5.0
-set slew_margin 15
+set slew_margin 25
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
