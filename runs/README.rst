@@ -106,7 +106,7 @@ Runs
      - 21,895
    * - R7
      - R6 with twice the M6 to M8 stacks and 25% slew margin at global route
-     - detailed route, fill, GDS; sign-off S4 started
+     - detailed route, fill, GDS; sign-off S4
      - 0.0 all modes (flow extraction)
      - 0.0
      - 0.0
@@ -120,5 +120,5 @@ flow's own extraction in all three modes at SS and FF, before sign-off.
 
 Records: ``sizing.rst`` (accumulator set count), ``placement-first.rst``
 (P1 to P3), ``route-first.rst`` (R1 to R3), ``signoff-first.rst``
-(sign-off runs S1 to S3 on R3, R4 and R6). The layout pictures are
+(sign-off runs S1 to S4 on R3, R4, R6 and R7). The layout pictures are
 ``place.png`` (placement of P4) and ``final.png`` (R7).

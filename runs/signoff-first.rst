@@ -3,7 +3,7 @@ First sign-off run
 
 S1 to S3 are whole runs of ``signoff run signoff/gorzowa_cli.toml`` (1.6d) in
 all three modes at SS, TT and FF, with the functional workload for power and
-IR: S1 on R3, S2 on R4 and S3 on R6. Each took 38 to 48 minutes.
+IR: S1 on R3, S2 on R4, S3 on R6 and S4 on R7. Each took 38 to 48 minutes.
 
 S1
 --
@@ -186,3 +186,39 @@ nothing in this variant; both drops are within 2.4%. The IR maps of the
 functional workload of S3 and of this run are ``ir_VDD_func.png``,
 ``ir_VSS_func.png``, ``ir_VDD_shift.png`` and ``ir_VSS_shift.png``, drawn by
 ``make ir-maps`` from the command's voltage files.
+
+S4
+--
+
+S4 ran on R7 (stacks every 5 um, 25% slew margin at global route), with the
+pending list of S3 in place:
+
+::
+
+  SIGNOFF OPEN gorzowa_cli (not signed off): 23 passed; open: gatesim, ir,
+  slack, clocks, electrical
+  figures: cell_area_um2=10366 wire_length_um=4.7756e+05 power_mw=88.225
+  setup_slack_ns=0 hold_slack_ns=-1.2826
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S3 (R6)
+     - S4 (R7)
+   * - Drop VDD, VSS
+     - 2.55%, 2.72%
+     - 2.44%, 2.73%
+   * - Slew misses at SS
+     - 25 pins, worst 0.345 ns
+     - 18 pins, worst 0.367 ns
+   * - Output hold in shift at SS
+     - -1.279 ns
+     - -1.283 ns
+
+Doubling the stacks took VDD within 0.04 points of the limit and left VSS
+where it was, so the VSS drop at the middle channel is set by the distance to
+its pads rather than by the stacks. The larger slew margin removed seven
+misses but the worst grew; the remaining pins are on setup-repair buffers and
+need a repair after detailed routing. S4 recorded its figures in
+``runs/signoff.csv``.
