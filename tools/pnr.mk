@@ -22,7 +22,9 @@ $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/fi
 
 .PRECIOUS: $(FLOW_DIR)/%.odb $(FLOW_DIR)/final.odb
 
-# EQUIVALENCE OF THE PLACED NETLIST
+# EQUIVALENCE OF THE PLACED AND STITCHED NETLIST
+# The scan inputs of the flops are open until the chains are stitched, and an open input that is compared is
+# refused, so the check runs on the stitched netlist.
 .PHONY: flow-equivalence
-flow-equivalence: $(FLOW_DIR)/place.odb
-	$(MAKE) eqcheck EQ_NETLIST=$(FLOW_DIR)/place.v
+flow-equivalence: $(FLOW_DIR)/stitch.odb
+	$(MAKE) eqcheck EQ_NETLIST=$(FLOW_DIR)/stitch.v
