@@ -5,7 +5,7 @@ include tools/sim.mk
 
 .DEFAULT_GOAL := flow-place
 .DELETE_ON_ERROR:
-.PHONY: signoff power-sources ci floorplan pdn place stitch cts route gds final flow-place check-floorplan check-floorplan-chains \
+.PHONY: signoff power-sources ci floorplan pdn place stitch cts route eco gds final flow-place check-floorplan check-floorplan-chains \
   check-floorplan-bad check-stagger check-stagger-bad check-stagger-final check-stagger-final-bad check-vt-final \
   check-vt-final-bad ir-maps check-ir-map-bad picture early FORCE
 
@@ -31,6 +31,7 @@ INPUTS_stitch := $(COMMON_SCRIPTS) flow/stitch.tcl $(FLOW_DIR)/place.odb $(FLOW_
 MODE_SDCS := constraints/func.sdc constraints/capture.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
 INPUTS_cts := $(COMMON_SCRIPTS) flow/timing.tcl flow/cts.tcl $(FLOW_DIR)/stitch.odb $(MODE_SDCS)
 INPUTS_route := $(COMMON_SCRIPTS) flow/timing.tcl flow/route.tcl $(FLOW_DIR)/cts.odb $(MODE_SDCS)
+INPUTS_eco := $(COMMON_SCRIPTS) flow/timing.tcl flow/eco.tcl $(FLOW_DIR)/route.odb $(MODE_SDCS)
 INPUTS_gds := scripts/gds_merge.py $(FLOW_DIR)/final.def
 INPUTS_picture_final := flow/picture.tcl $(FLOW_DIR)/final.def
 
@@ -42,6 +43,7 @@ $(FLOW_DIR)/place.inputs: $(FLOW_DIR)/stagger.odb
 $(FLOW_DIR)/stitch.inputs: $(FLOW_DIR)/place.odb
 $(FLOW_DIR)/cts.inputs: $(FLOW_DIR)/stitch.odb
 $(FLOW_DIR)/route.inputs: $(FLOW_DIR)/cts.odb
+$(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/route.odb
 $(FLOW_DIR)/gds.inputs: $(FLOW_DIR)/final.def
 $(FLOW_DIR)/picture_final.inputs: $(FLOW_DIR)/final.def
 
@@ -58,7 +60,8 @@ pdn: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/place.odb
 stitch: $(FLOW_DIR)/stitch.odb check-floorplan-chains
 cts: $(FLOW_DIR)/cts.odb
-route: $(FLOW_DIR)/final.odb
+route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 final: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 

@@ -34,13 +34,18 @@ report_summary "at global route"
 # REPAIR ON GLOBAL ROUTES
 # Slews keep 25% in hand, because routed wires load the drivers more than
 # the global routes do, and setup repair's new buffers are checked again.
+# Design repair sees the scan enable's tree with the test pins free.
 set setup_margin 5.0
 set hold_margin 5.0
 set slew_margin 25
 global_route -start_incremental
+free_test_pins
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+read_modes {func}
 repair_timing -setup -setup_margin $setup_margin
+free_test_pins
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+read_modes {func}
 puts "hold repair: [mark_new_cells {repair_timing -hold -hold_margin $hold_margin}] cells added"
 detailed_placement
 check_placement -verbose
@@ -75,16 +80,14 @@ check_placement -verbose
 check_macros
 
 # CHECKPOINT
-# The database and DEF are written before extraction, which drops the
-# router's patches.
-write_def $::env(FLOW_DIR)/final.def
-write_verilog -remove_cells {TAPCELL* FILLER*} $::env(FLOW_DIR)/final.v
-write_db $::env(FLOW_DIR)/final.odb
+# The database is written before extraction, which drops the router's
+# patches. The ECO stage makes the final layout from it.
+write_db $::env(FLOW_DIR)/route.odb
 
 # EXTRACTED TIMING
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(FLOW_DIR)/final.spef
-read_spef $::env(FLOW_DIR)/final.spef
+write_spef $::env(FLOW_DIR)/route.spef
+read_spef $::env(FLOW_DIR)/route.spef
 report_summary "after routing"
 report_hold_buffers
 report_paths route

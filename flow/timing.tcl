@@ -29,6 +29,33 @@ proc leave_shift_outputs {} {
   set_mode func
 }
 
+# TEST PINS FREE
+# Sign-off judges slew and load on every net, the scan enable's tree too,
+# which case analysis holds constant in every mode and so hides from the
+# timer. Design repair runs with the test pins free in func, and the modes
+# are read again after it.
+proc free_test_pins {} {
+  set_mode func
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
+# SLEW AND LOAD LIMITS
+# Pins over Liberty's slew or capacitance limit in the slow functional
+# scene, counted from the checker's violator report.
+proc count_limit_violations {title} {
+  set count 0
+  foreach check {-max_slew -max_capacitance} {
+    with_output_to_variable text {report_check_types $check -violators -scene func_SS}
+    foreach line [split $text "\n"] {
+      if {[regexp {\(VIOLATED\)} $line]} {
+        incr count
+      }
+    }
+  }
+  puts "limits $title: $count pins over the slew or capacitance limit at SS"
+  return $count
+}
+
 # SLACK BY SCENE
 # Worst and total negative slack of setup and hold in each scene, with the
 # count of failing endpoints, on one line each.

@@ -1,0 +1,109 @@
+# LIBRARIES
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+foreach lib [lsort -unique [concat $::env(SS_LIBS) $::env(FF_LIBS)]] {
+  read_liberty $lib
+}
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+read_db $::env(FLOW_DIR)/route.odb
+source [file join [file dirname [info script]] wires.tcl]
+set_wire_rc -clock -layer M5
+
+# MODES
+# The routed wires come from the route stage's extraction, read again after
+# the second reading of the modes, as set_load needs.
+read_modes {func capture}
+read_spef $::env(FLOW_DIR)/route.spef
+set ::clock_tree_built 1
+read_modes {func capture shift}
+leave_shift_outputs
+read_spef $::env(FLOW_DIR)/route.spef
+report_summary "routed, before the ECO"
+
+# SLEW AND LOAD LIMITS
+free_test_pins
+count_limit_violations "before the ECO"
+
+# REPAIR
+# Every cell that stands now is locked, so that legalization moves only the
+# buffers and resized cells that the repair brings. Slews keep 10% in hand
+# against the routed wires, with the test pins free.
+foreach inst [[ord::get_db_block] getInsts] {
+  set master_before([$inst getName]) [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+set block [ord::get_db_block]
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists master_before($name)] || $master_before($name) ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+puts "eco: [llength $changed] cells added or resized"
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The nets of every added or resized cell lose their wires and are routed
+# again.
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# DETAILED ROUTE
+detailed_route -output_drc $::env(FLOW_DIR)/eco_drc.rpt -droute_end_iter 64 -droute_time_limit 3600 -verbose 1
+set violations [detailed_route_num_drvs]
+puts "drc: $violations violations after the ECO route"
+
+# FILL
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_supply_pins
+check_placement -verbose
+check_macros
+
+# CHECKPOINT
+write_def $::env(FLOW_DIR)/final.def
+write_verilog -remove_cells {TAPCELL* FILLER*} $::env(FLOW_DIR)/final.v
+write_db $::env(FLOW_DIR)/final.odb
+
+# EXTRACTED TIMING
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(FLOW_DIR)/final.spef
+read_spef $::env(FLOW_DIR)/final.spef
+count_limit_violations "after the ECO"
+read_modes {func capture shift}
+leave_shift_outputs
+read_spef $::env(FLOW_DIR)/final.spef
+report_summary "after the ECO"
+report_hold_buffers
+report_paths eco
+check_hold_buffers
