@@ -131,9 +131,10 @@ the test or run planned to cover each case.
        50 um is the array pitch, each rail has half the bumps and the drop
        roughly doubles to about 2.5%.
      - Medium
-     - One 50 um checkerboard with bump (i, j) at x = 25 + 50 i um and
-       y = 25 + 50 j um from the die origin, VDD where i + j is even, 16 um
-       pads, sources on the M9 straps under each pad.
+     - One 50 um checkerboard, registered to the die centre, with bump
+       (i, j) at x = 17.07 + 50 i um and y = 9.24 + 50 j um from the die
+       origin, VDD where i + j is even, 16 um pads, sources on the M9 straps
+       under each pad.
      - Sign-off IR runs of both workloads.
    * - 13
      - A 44-bit add with its resource select maps to about 1.2 ns in RVT and

@@ -210,11 +210,12 @@ Power
 * M8 (horizontal) and M9 (vertical) over the block hold the block's own
   power straps. Chip signals cross the block on the free M7 tracks, not on M8
   or M9.
-* The straps are fed by one 50 um bump array. With the die origin at (0, 0),
-  bump (i, j) is at x = 25 + 50 i um and y = 25 + 50 j um, on VDD where
-  i + j is even and on VSS where it is odd. Pads are 16 um square, and each
-  lands on the M9 straps of its own net. Over the die of run P4 these are 15
-  pads, 8 on VDD and 7 on VSS.
+* The straps are fed by one 50 um bump array, registered to the die centre.
+  With the die origin at (0, 0), bump (i, j) is at x = 17.07 + 50 i um and
+  y = 9.24 + 50 j um, on VDD where i + j is even and on VSS where it is odd.
+  Pads are 16 um square, and each lands on the M9 straps of its own net. Over
+  the die these are 20 pads, 10 on each rail. The chip places the block so
+  that its bumps fall there.
 * The supply current at SS is about 87 mA a rail for back-to-back full-rate
   symbols (estimate), about 11 mA a VDD bump.
 * The block's static drop is at most 3% of the supply per rail at 1.25 times

@@ -788,8 +788,10 @@ Grid
 * M1 and M2 rails follow the rows.
 * M5 and M6 straps cover the core, and a macro grid reaches the macros' M4
   supply pins.
-* M8 horizontal and M9 vertical straps, 1.6 um wide, are fed by the bump
-  array. There are no M7 straps.
+* M8 horizontal straps, 2.0 um wide (the layer's widest), cross the core over
+  every second M6 strap pair, VDD and VSS in turn. M9 vertical straps, 2.4 um
+  wide, run four under each pad and a mesh of four between the pad columns.
+  There are no M7 straps.
 * M6 reaches M8 through via stacks placed by script only on unreserved M7
   tracks, the two free tracks of every three.
 
@@ -801,15 +803,25 @@ pitch from the first IR run.
 Bump array
 ~~~~~~~~~~
 
-The bumps form one 50 um array over the block, with the die origin at (0, 0):
+The bumps form one 50 um array over the block, registered to the die centre.
+With the die origin at (0, 0):
 
-* Bump (i, j) is at x = 25 + 50 i um and y = 25 + 50 j um.
+* Bump (i, j) is at x = 17.07 + 50 i um and y = 9.24 + 50 j um, so that the
+  outer columns stand 17.07 um from the west and east edges and the outer rows
+  9.24 um from the south and north edges.
 * It is VDD where i + j is even and VSS where i + j is odd, a checkerboard.
 * Pads are 16 um square.
 
-Each rail has one bump per 5,000 um2. Over the die of 234.14 x 168.48 um lie 15
-pads in 5 columns and 3 rows, 8 on VDD and 7 on VSS (power grid of P4). The
-sign-off sources are the M9 straps under each pad, on the net of that bump.
+Each rail has one bump per 5,000 um2. Over the die of 234.14 x 168.48 um lie 20
+pads in 5 columns and 4 rows, 10 on each rail. The sign-off sources are the M9
+straps under each pad, on the net of that bump.
+
+We first placed the array at x = 25 + 50 i um and y = 25 + 50 j um. Three rows
+then fell on the die and the north 43 um lay beyond the last one, and the
+full-rate drop peaked there, over the top row of estimate RAMs and in the
+channel between them (2.44% on VDD and 2.73% on VSS in sign-off S4, against
+2.4%). Registered to the centre, the array puts a fourth row over the RAMs, and
+no cell lies more than 25 um north or south of a row.
 
 IR budget
 ~~~~~~~~~
@@ -864,13 +876,12 @@ pair. We give the stacks 1 mV of the 18.9 mV at 1.25 times power. At 110 mA a
 rail that needs at least 0.110 x 16.4 / 0.001 = 1,800 cut pairs in parallel a
 rail, spread so that every 50 um bump tile has about 250.
 
-The power grid of P4 has 644 stacks of four cuts on the 7 VDD straps of M8
-(2,576 cut pairs, 42.7 uA each at 110 mA) and 736 on the 8 VSS straps (2,944
-cut pairs, 37.4 uA each). Both rails are above the 1,800 needed. The power
-grid stage reports the current a cut carries at 110 mA a rail, and stops if
-fewer than 90% of the planned stacks find a free site.
+The power grid of R8 has 2,700 stacks of four cuts on the 15 M8 straps of
+each rail (10,800 cut pairs, 10.2 uA each at 110 mA), well above the 1,800
+needed. The power grid stage reports the current a cut carries at 110 mA a
+rail, and stops if fewer than 90% of the planned stacks find a free site.
 
-A 1.6 um M8 strap spans 25 M7 tracks, of which 16 or 17 are free, so sites
+A 2.0 um M8 strap spans 31 M7 tracks, of which 20 or 21 are free, so sites
 are not short. The kit's technology LEF gives no current-density limit, so
 electromigration is not judged.
 

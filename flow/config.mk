@@ -36,7 +36,8 @@ export ROUTING_ADJUSTMENT = 0.25
 
 # POWER
 export BUMP_PITCH = 50.0
-export BUMP_OFFSET = 25.0
+export BUMP_ORIGIN_X = 17.07
+export BUMP_ORIGIN_Y = 9.24
 export BUMP_PAD = 16.0
 export M8_STRAP_WIDTH = 2.0
 export M9_STRAP_WIDTH = 2.4

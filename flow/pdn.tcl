@@ -94,23 +94,25 @@ foreach net_name {VDD VSS} phase [list 0 [expr {$every / 2}]] {
 }
 
 # BUMP STRAPS
-# The chip's bumps form one checkerboard array from the die origin: bump
-# (i, j) stands at (25 + 50 i, 25 + 50 j) um, VDD where i + j is even. Under
+# The chip's bumps form one checkerboard array, registered to the die
+# centre: bump (i, j) stands at (BUMP_ORIGIN_X + 50 i, BUMP_ORIGIN_Y + 50 j)
+# um from the die origin, VDD where i + j is even. Under
 # each 16 um pad M9 straps of the bump's net run up and down to 1 um short of
 # halfway to the next bump of the column, or to the die edge past the last
 # one. The part under the pad is the block's supply pin. A strap that would
 # pass the end of the M8 straps is left out, because its via array would
 # leave a short step in the M8 strap end.
 set pitch $::env(BUMP_PITCH)
-set offset $::env(BUMP_OFFSET)
+set offset_x $::env(BUMP_ORIGIN_X)
+set offset_y $::env(BUMP_ORIGIN_Y)
 set pad $::env(BUMP_PAD)
 set m9_width [expr {round($::env(M9_STRAP_WIDTH) * $dbu)}]
 set straps_per_pad $::env(M9_STRAPS_PER_PAD)
 set strap_pitch [expr {round(($pad * $dbu - $m9_width) / ($straps_per_pad - 1))}]
 set die_width [$die xMax]
 set die_height [$die yMax]
-set columns [expr {int(floor(($die_width / double($dbu) - $offset) / $pitch)) + 1}]
-set rows [expr {int(floor(($die_height / double($dbu) - $offset) / $pitch)) + 1}]
+set columns [expr {int(floor(($die_width / double($dbu) - $offset_x) / $pitch)) + 1}]
+set rows [expr {int(floor(($die_height / double($dbu) - $offset_y) / $pitch)) + 1}]
 foreach net_name {VDD VSS} {
   set bterm [odb::dbBTerm_create [$block findNet $net_name] $net_name]
   $bterm setIoType INOUT
@@ -123,8 +125,8 @@ set bumps 0
 for {set i 0} {$i < $columns} {incr i} {
   for {set j 0} {$j < $rows} {incr j} {
     set net_name [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
-    set x_center [expr {round(($offset + $i * $pitch) * $dbu)}]
-    set y_center [expr {round(($offset + $j * $pitch) * $dbu)}]
+    set x_center [expr {round(($offset_x + $i * $pitch) * $dbu)}]
+    set y_center [expr {round(($offset_y + $j * $pitch) * $dbu)}]
     set half_pitch [expr {round($pitch * $dbu / 2)}]
     set bottom [expr {$j == 0 ? 0 : $y_center - $half_pitch + 1000}]
     set top [expr {$j == $rows - 1 ? $die_height : $y_center + $half_pitch - 1000}]
@@ -155,7 +157,7 @@ set clearance [expr {round(1.0 * $dbu)}]
 set half_pad [expr {round($pad * $dbu / 2)}]
 set band_edges [list [expr {$core_left - $clearance}]]
 for {set i 0} {$i < $columns} {incr i} {
-  set x_center [expr {round(($offset + $i * $pitch) * $dbu)}]
+  set x_center [expr {round(($offset_x + $i * $pitch) * $dbu)}]
   lappend band_edges [expr {$x_center - $half_pad}] [expr {$x_center + $half_pad}]
 }
 lappend band_edges [expr {$core_right + $clearance}]
