@@ -2,10 +2,11 @@ include flow/config.mk
 include tools/tools.mk
 include tools/pnr.mk
 include tools/sim.mk
+include tools/views.mk
 
 .DEFAULT_GOAL := flow-place
 .DELETE_ON_ERROR:
-.PHONY: signoff power-sources ci floorplan pdn place stitch cts route eco gds final flow-place check-floorplan check-floorplan-chains \
+.PHONY: signoff power-sources ci floorplan pdn place stitch cts route eco gds final views flow-place check-floorplan check-floorplan-chains \
   check-floorplan-bad check-stagger check-stagger-bad check-stagger-final check-stagger-final-bad check-vt-final \
   check-vt-final-bad ir-maps check-ir-map-bad picture early FORCE
 

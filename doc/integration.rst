@@ -229,8 +229,17 @@ Hand-off views
 --------------
 
 The views come from the final routed database, and the table gives the make
-target that builds each one. The LEF and Liberty views and the IR maps are
-not built yet.
+target that builds each one. ``make views`` gathers them in ``build/views``.
+
+Each Liberty view is written in a session that loads only its own corner's
+libraries and the extracted parasitics, because with both corners loaded the
+fast view can take the slow corner's clock-to-output. The views time the
+functional mode from a copy of ``func.sdc`` without its driving cell, which
+would otherwise add its delay to every arc. Their delays carry no derates, and
+the chip applies its own. The test ports are held by case analysis in this
+mode and carry no arcs, so the chip times shift and capture from the netlist
+and SPEF. The abstract's M7 obstruction is a set of bars that leaves every
+free track open with one spacing on each side.
 
 .. list-table::
    :header-rows: 1
@@ -243,14 +252,14 @@ not built yet.
        layout of the fakeram macros, so they stay empty cells.
      - ``make gds``
    * - DEF
-     - Routed layout, ``build/flow/final.def``
-     - ``make route``
+     - Routed layout after the ECO stage, ``build/flow/final.def``
+     - ``make eco``
    * - Netlist
      - Scan-inserted gate-level netlist, ``build/flow/final.v``
-     - ``make route``
+     - ``make eco``
    * - SPEF
      - Extracted parasitics, ``build/flow/final.spef``
-     - ``make route``
+     - ``make eco``
    * - SDC
      - Constraints for func, shift and capture, ``constraints/``
      - In the repository
@@ -260,11 +269,13 @@ not built yet.
      - ``make stitch``
    * - LEF
      - Outline, pins, M7 obstructions with the free tracks open, supply pins
-       on M9
-     - Not built yet
+       on M9, ``build/views/gorzowa_cli.lef``
+     - ``make views``
    * - Liberty
-     - Timing views of the block in func at SS and FF
-     - Not built yet
+     - Timing views of the block in func at SS and FF,
+       ``build/views/gorzowa_cli_SS.lib`` and ``gorzowa_cli_FF.lib``
+     - ``make views``
    * - IR maps
-     - Static drop of both rails for the full-rate and shift workloads
-     - Not built yet
+     - Static drop of both rails for the full-rate and shift workloads,
+       pictures in ``runs/``
+     - ``make signoff``
