@@ -900,6 +900,12 @@ does not apply, and the whole IR limit belongs to this level.
   and every scan flop, have a clock arrival in shift at both corners.
 * The SRAM inputs need about 50 ps of hold at every corner. We clock the macros
   ahead of their drivers after the tree instead of buffering every pin.
+* Sign-off judges slew and load on every net, the scan enable's tree too,
+  which case analysis holds constant in every mode. Design repair at global
+  route and after routing therefore runs with the test pins free in func.
+* A scripted ECO stage follows detailed routing. It reads the routed database
+  and its extraction, repairs slew and load with 10% in hand, legalizes only
+  the new and resized cells, and routes again only the nets that they touch.
 
 The project's own scripts measure what the sign-off command does not:
 utilization, SLVT share, hold-buffer area, chain lengths and group shares, the
@@ -1011,5 +1017,11 @@ and the README's table holds the targets against the latest results.
      - 905 to 926 flops (2.3%), groups 24.4 to 25.4%
      - Stitch of P4
    * - Via stacks
-     - 2,576 cut pairs on VDD, 2,944 on VSS
-     - Power grid of P4
+     - 10,800 cut pairs on each rail
+     - Power grid of R8
+   * - Static IR drop, full-rate workload
+     - VDD 2.24%, VSS 2.29% (limit 2.4%)
+     - Sign-off S5 on R8
+   * - Static IR drop, shift workload
+     - VDD 0.43%, VSS 0.46%, 20.7 mW
+     - Shift variant on R8

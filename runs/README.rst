@@ -113,12 +113,37 @@ Runs
      - none
      - 0 (router)
      - 21,909
+   * - E7
+     - ECO stage on the routed database of R7, in a scratch folder
+     - ECO repair and route
+     - 0.0 all modes (flow extraction)
+     - 0.0
+     - 0.0
+     - none
+     - 0 (router)
+     - 21,909
+   * - R8
+     - R7 with design repair on the scan enable tree (test pins free), the
+       ECO stage, bumps registered to the die centre
+     - detailed route, ECO, fill, GDS; sign-off S5
+     - 0.0 all modes (flow extraction)
+     - 0.0
+     - 0.0
+     - none
+     - 0 (router)
+     - 21,912
 
 Area is the placed design area with the macros (11,387 um2). Timing of the
 placements is at SS with estimated wires and 5% derates; routed timing is the
 flow's own extraction in all three modes at SS and FF, before sign-off.
 
+E7 counted 25 pins over Liberty's slew limit at SS on the scan enable tree
+with the test pins free, repaired them with 3 cells and rerouted 6 nets, and
+left none. R8 had none to repair, since design repair at global route now
+sees that tree.
+
 Records: ``sizing.rst`` (accumulator set count), ``placement-first.rst``
 (P1 to P3), ``route-first.rst`` (R1 to R3), ``signoff-first.rst``
-(sign-off runs S1 to S4 on R3, R4, R6 and R7). The layout pictures are
-``place.png`` (placement of P4) and ``final.png`` (R7).
+(sign-off runs S1 to S4 on R3, R4, R6 and R7), ``signoff-second.rst`` (S5 on
+R8). The layout pictures are ``place.png`` (placement of P4) and
+``final.png`` (R8).
