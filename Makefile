@@ -8,7 +8,7 @@ include tools/views.mk
 .DELETE_ON_ERROR:
 .PHONY: signoff power-sources ci floorplan pdn place stitch cts route eco gds final views flow-place check-floorplan check-floorplan-chains \
   check-floorplan-bad check-stagger check-stagger-bad check-stagger-final check-stagger-final-bad check-vt-final \
-  check-vt-final-bad ir-maps check-ir-map-bad picture early FORCE
+  check-vt-final-bad check-hold-buffers-bad ir-maps check-ir-map-bad picture early FORCE
 
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -147,6 +147,14 @@ check-vt-final-bad:
 	cat $(FLOW_DIR)/vt_bad.log
 	grep -q '^vt share: SLVT 60.00% of the cells, over' $(FLOW_DIR)/vt_bad.log
 
+# The hold buffer share check of the route stage, on the final layout with every buffer, delay cell and inverter
+# marked as a hold buffer.
+check-hold-buffers-bad: $(FLOW_DIR)/final.def
+	! $(OPENROAD) -no_splash -exit -threads $(THREADS) tests/cases/hold_buffers_bad.tcl >$(FLOW_DIR)/hold_buffers_bad.log 2>&1
+	grep -E '^(marked|hold buffers)' $(FLOW_DIR)/hold_buffers_bad.log
+	grep -q 'hold buffers take .* of the cell area' $(FLOW_DIR)/hold_buffers_bad.log
+	! grep -q '^hold buffer check passed' $(FLOW_DIR)/hold_buffers_bad.log
+
 # IR MAPS
 # Each rail's static drop from the voltage files of one sign-off run, drawn as runs/ir_NET_VARIANT.png. The shift
 # workload's run is the configuration's power=shift variant in its own output folder.
@@ -202,7 +210,7 @@ ci: flow-place check-floorplan-bad check-stagger check-stagger-bad early flow-eq
 # Every stage to the GDS, the project's own checks on the layout and its netlists, then the whole sign-off run and
 # the shift workload's power and IR as the configuration's power=shift variant.
 OWN_CHECKS := check-floorplan-chains check-stagger-final check-stagger-final-bad check-vt-final check-vt-final-bad \
-  check-ir-map-bad check-shift-final check-shift-final-bad netlist-checks
+  check-hold-buffers-bad check-ir-map-bad check-shift-final check-shift-final-bad netlist-checks
 signoff: final $(OWN_CHECKS)
 	$(SIGNOFF) run signoff/gorzowa_cli.toml
 	$(SIGNOFF) run signoff/gorzowa_cli.toml -D power=shift --only power,ir --out build/signoff/shift
