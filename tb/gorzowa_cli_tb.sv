@@ -71,6 +71,7 @@ module gorzowa_cli_tb;
     bit core_reset;                                 // the access met a core reset
     int latency;                                    // reg_clk cycles from request to acknowledge
     realtime request_time;
+    longint request_cycle;                          // clk edges counted when the request was driven
     realtime ack_time;
   } reg_result_t;
 
@@ -254,6 +255,7 @@ module gorzowa_cli_tb;
   int snapshot_checks = 0;
   int snapshot_skips = 0;
   int snapshot_values = 0;
+  int snapshot_bounds = 0;                          // SNAP_LATENCY values bounded by an early SNAP read
   int latency_max = -1;
   realtime window_end_time [SLOTS * SYMBOLS];
 
@@ -543,9 +545,14 @@ module gorzowa_cli_tb;
   endfunction
 
   // The core leaves reset on the second clk edge after rst_n rises, so no handshake
-  // output may be high at the first two edges.
+  // output may be high at the first two edges. A pulse between two edges counts too.
   int release_edges = 0;
+  int release_falls = 0;
   always @(posedge clk) begin
+    if (core_reset_falls != release_falls) begin
+      release_falls = core_reset_falls;
+      release_edges = 0;
+    end
     if (rst_n !== 1'b1) begin
       release_edges = 0;
     end else if (release_edges < 3) begin
@@ -722,6 +729,7 @@ module gorzowa_cli_tb;
       reg_addr_drive = address;
       reg_wdata_drive = data;
       result.request_time = $realtime;
+      result.request_cycle = cycle;
       waited = 0;
       forever begin
         @(posedge reg_clk);
@@ -1059,6 +1067,45 @@ module gorzowa_cli_tb;
       send_page(words, est_random.chance(50), gate_last, -1, aborted);
     endtask
 
+    // Two pages with est_valid held high throughout, so that the first word of the
+    // second page is offered in the cycle after the last word of the first.
+    task automatic send_pages_joined(input page_t first, input page_t second);
+      int order [2 * PRBS];
+      int swap_with;
+      int keep;
+      int prb;
+      est_running = 1;
+      @(posedge clk);
+      for (int half = 0; half < 2; half++) begin
+        for (int i = 0; i < PRBS; i++) begin
+          order[half * PRBS + i] = i;
+        end
+        for (int i = PRBS - 1; i > 0; i--) begin
+          swap_with = est_random.below(i + 1);
+          keep = order[half * PRBS + i];
+          order[half * PRBS + i] = order[half * PRBS + swap_with];
+          order[half * PRBS + swap_with] = keep;
+        end
+      end
+      for (int n = 0; n < 2 * PRBS; n++) begin
+        prb = order[n];
+        est_valid_drive = 1'b1;
+        est_data_drive = (n < PRBS) ? first[prb] : second[prb];
+        est_prb_drive = 9'(prb);
+        est_last_drive = n % PRBS == PRBS - 1;
+        do begin
+          @(posedge clk);
+        end while (!(est_valid === 1'b1 && est_ready === 1'b1));
+        if (n == PRBS) begin
+          @(monitor_done);
+          $display("second page started %0d cycles after the first completed", cycle - est_last_cycle);
+        end
+      end
+      est_valid_drive = 1'b0;
+      @(monitor_done);
+      est_running = 0;
+    endtask
+
     // Pages one after another until est_stop; after a core reset the next page
     // starts in the first cycle after the release.
     task automatic run_estimates();
@@ -1349,6 +1396,58 @@ module gorzowa_cli_tb;
           seen = model.window_count;
           repeat (16) @(posedge clk);
           check_snapshot(reads);
+        end
+      end
+    endtask
+
+    // A SNAP read raised next to a symbol's last tone that still returns the window
+    // before shows that the snapshot came after the read was sampled, at least one
+    // reg_clk period after the request rose, so SNAP_LATENCY reads at least the clk
+    // edges from the last tone to that sample.
+    task automatic time_snapshots();
+      int seen;
+      int bound;
+      int j;
+      int e;
+      bit [11:0] address;
+      bit [31:0] old_value;
+      bit [31:0] new_value;
+      bit [31:0] value;
+      reg_result_t result;
+      cli_window window;
+      while (!watch_stop) begin
+        @(monitor_done);
+        if (!(model.in_symbol() && model.next_tone == LAST_TONE)) begin
+          continue;
+        end
+        seen = model.legal_count;
+        j = stimulus.below(N_ACC);
+        e = stimulus.below(4);
+        address = REG_SNAP + 12'(16 * j + 2 * e);
+        reg_access(0, address, 0, result);
+        if (model.legal_count != seen + 1 || result.aborted || result.err || result.core_reset) begin
+          continue;
+        end
+        window = model.windows[$];
+        old_value = model.windows.size() > 1 ? model.windows[model.windows.size() - 2].energy[j][e][31:0] : 32'd0;
+        new_value = window.energy[j][e][31:0];
+        if (old_value == new_value || result.rdata == new_value) begin
+          continue;
+        end
+        if (result.rdata != old_value) begin
+          fail($sformatf("SNAP read at %h returned %h, neither the window before (%h) nor the new one (%h)", address,
+                         result.rdata, old_value, new_value));
+          continue;
+        end
+        bound = int'(result.request_cycle - last_legal_end_cycle) + $rtoi(reg_period / clk_period);
+        read(REG_SNAP_LATENCY, value);
+        if (model.legal_count != seen + 1) begin
+          continue;
+        end
+        snapshot_bounds++;
+        if (int'(value[7:0]) < bound) begin
+          fail($sformatf("SNAP_LATENCY reads %0d, but SNAP still held the window before %0d cycles after the last tone",
+                         value[7:0], bound));
         end
       end
     endtask

@@ -117,14 +117,15 @@
         end
         run_estimates();
         watch_snapshots(12);
+        time_snapshots();
         check_busy_in_symbol();
       join
       check_prep_gap = 0;
       wait_quiet();
       check_snapshot(0, 1);
       check_idle_registers();
-      $display("longest wait before tone 0: %0d cycles, symbol period %0d cycles, est_ready lag %0d cycles",
-               prep_wait_max, symbol_period_max, est_ready_lag_max);
+      $display("longest wait before tone 0: %0d cycles, symbol period %0d cycles, est_ready lag %0d cycles, %0d latencies bounded by an early read",
+               prep_wait_max, symbol_period_max, est_ready_lag_max, snapshot_bounds);
       if (legal_symbols != symbols) begin
         fail($sformatf("%0d of %0d symbols ended legally", legal_symbols, symbols));
       end
@@ -323,6 +324,26 @@
       wait_quiet();
       check_snapshot(0, 1);
       check_idle_registers();
+
+      // a core reset pulse between two clk edges, with est_ready high before it
+      core_reset_pulse(20.0);
+      wait_clk(12);
+      if (est_ready !== 1'b1) begin
+        fail("est_ready low after a core reset with both pages free");
+      end
+      @(posedge clk);
+      #(clk_period * 0.05 * stimulus.range(2, 6));
+      rst_n = 1'b0;
+      #(clk_period * 0.05 * stimulus.range(2, 6));
+      rst_n = 1'b1;
+      wait_clk(12);
+      if (est_ready !== 1'b1) begin
+        fail("est_ready low after a short core reset");
+      end
+      wait_reg(4);
+      check(REG_CTRL);
+      check(REG_SCRAMBLING_ID);
+      check(REG_STATUS);
     endtask
 
     // REGISTER PORT RESET
@@ -672,6 +693,10 @@
       // one idle cycle after the offending tone keeps the next tone 0
       plans.push_back(ending(plan(7, 13, FAULT_EARLY_LAST, stimulus.range(1, 1500)), 2));
       plans.push_back(joined(plan(8, 0), stimulus.range(1, 3)));
+      // a tone 0 with a bad slot right behind the offending tone is dropped with it, uncounted
+      plans.push_back(ending(plan(8, 1, FAULT_EARLY_LAST, stimulus.range(1, 1500)), 1));
+      plans.push_back(joined(plan(8, 2, FAULT_BAD_SLOT, 0, 0, 30)));
+      plans.push_back(plan(8, 2));
 
       rpt_mode = 1;
       n = 0;
@@ -820,7 +845,15 @@
       plans.delete();
       sequence_plans(plans, 0, 6, 1);
       run_stream(plans);
-      send_random_page(1, 0);
+      // both pages free: the second page follows the first with no idle cycle
+      write(REG_RS_SYMBOLS, 14'h3FFF);
+      begin
+        page_t first;
+        page_t second;
+        random_page(first, 0);
+        random_page(second, 0);
+        send_pages_joined(first, second);
+      end
       plans.delete();
       sequence_plans(plans, 0, 7, 2);
       run_stream(plans);
@@ -992,6 +1025,88 @@
       end
       check_snapshot(0, 1);
       check_idle_registers();
+
+      // one set on page 0: two occasions fill the report queue, a non-successor start
+      // closes the third while the queue is full, and the set measures on meanwhile
+      begin
+        int set;
+        int closes;
+        set = stimulus.below(N_ACC);
+        foreach (entries[w, j]) begin
+          entries[w][j] = 0;
+        end
+        entries[0][set] = sched_entry(1, 1, 50, set, stimulus.range(1, 256), 0);
+        entries[1][set] = sched_entry(1, 1, 51, set, stimulus.range(1, 256), 0);
+        entries[2][set] = sched_entry(1, 0, 52, set, stimulus.range(1, 256), 0);
+        entries[5][set] = sched_entry(1, 0, 53, set, stimulus.range(1, 256), 0);
+        entries[6][set] = sched_entry(1, 1, 54, set, stimulus.range(1, 256), 0);
+        write_schedule(entries);
+        plans.delete();
+        sequence_plans(plans, 2, 0, 3);
+        sequence_plans(plans, 2, 5, 2);
+        closes = model.invalid_close_count;
+        rpt_mode = 2;
+        run_stream(plans);
+        wait_clk(100);
+        if (model.invalid_close_count != closes + 1 || model.reports.size() < 24) begin
+          fail($sformatf("bench: %0d invalid closes and %0d report words pending with the queue held",
+                         model.invalid_close_count - closes, model.reports.size()));
+        end
+        rpt_mode = 1;
+        wait_quiet();
+        check_snapshot(0, 1);
+        check_idle_registers();
+      end
+
+      // a page completes 1 to 4 cycles after a tone 0 is offered to the waiting engine
+      write(REG_RS_SYMBOLS, 14'h3FFF);
+      for (int w = 0; w < SYMBOLS; w++) begin
+        for (int j = 0; j < N_ACC; j++) begin
+          entries[w][j] = sched_entry(1, 1, 20 + j, j, 256, 0);
+        end
+      end
+      write_schedule(entries);
+      if (!model.est_free()) begin
+        send_one(plan(3, 0));
+      end
+      for (int offset = 1; offset <= 4; offset++) begin
+        page_after_tone0(3, offset, offset);
+      end
+      wait_quiet();
+      check_snapshot(0, 1);
+      check_idle_registers();
+    endtask
+
+    // Sends all but the last word of a page, then offers tone 0 of (slot, symbol) and the
+    // last word offset cycles later, so that the page completes while the engine prepares.
+    task automatic page_after_tone0(input int slot, input int symbol, input int offset);
+      page_t words;
+      random_page(words, 0);
+      est_running = 1;
+      @(posedge clk);
+      for (int p = 0; p < PRBS; p++) begin
+        if (p == PRBS - 1) begin
+          est_valid_drive = 1'b0;
+          fork
+            send_one(plan(slot, symbol));
+            begin
+              repeat (offset + 1) @(posedge clk);
+            end
+          join_any
+        end
+        est_valid_drive = 1'b1;
+        est_data_drive = words[p];
+        est_prb_drive = 9'(p);
+        est_last_drive = p == PRBS - 1;
+        do begin
+          @(posedge clk);
+        end while (!(est_valid === 1'b1 && est_ready === 1'b1));
+      end
+      est_valid_drive = 1'b0;
+      @(monitor_done);
+      est_running = 0;
+      wait (stream_parked);
+      $display("page completed %0d cycles before tone 0 was taken", symbol_start_cycle - est_last_cycle);
     endtask
 
     // REGISTER MAP
