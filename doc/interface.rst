@@ -111,8 +111,9 @@ Flow control
   tone, as long as the reports are taken.
 * ``tone_tready`` is also low while ``CTRL.ENABLE`` is 0, while memory BIST
   runs, while the core is in reset, and before tone 0 for as long as the
-  combiner still holds the snapshot of the symbol before the previous one
-  (which only happens when ``rpt_ready`` has been held low).
+  combiner still holds the snapshot of the symbol before the previous one,
+  or while occasions that the previous symbol's start closed still wait for
+  the filter (both only happen when ``rpt_ready`` has been held low).
 * The engine never drops a tone of a legal stream that it has accepted.
 * ``CTRL.ENABLE`` is sampled before each tone 0: clearing it lets a symbol
   in progress finish, and setting it during BIST has effect only after BIST
