@@ -100,3 +100,26 @@ Shift workload
 ``drop/VSS: 0.45714 %``, 2.88 mV at the west edge at mid height (R6: 0.44% and
 0.56%). The maps are ``ir_VDD_shift.png`` and ``ir_VSS_shift.png``. With no
 IR row left in ``signoff/pending``, the variant's ir check now passes.
+
+Mutants after S5
+----------------
+
+S5 ran the bench before its directed checks for surviving mutants. After them,
+``--only mutants`` with the default seed caught 29 of 30 sampled mutants
+(96.7%, 4 more proved equivalent) and 17 of 20 control mutants (85%), where
+S5 had 86.7% and 70%. The bench's twelve runs took 18.9 s together. Four
+survive:
+
+* ``rtl/cli_mbist.sv:49``, the drain count end: a BIST run two clk cycles
+  shorter. The specification states no BIST duration, and the macro models
+  can plant only a stuck bit in every word, which the first read finds.
+* ``rtl/cli_ingest.sv:231``, stop on ``!enabled``: leftover mask fetches
+  finish instead of being cancelled when ENABLE falls during preparation, and
+  the next preparation fetches them again. No port or register differs.
+* ``rtl/cli_combiner.sv:192``, ``closeall_pending``: the next window is
+  acknowledged earlier while the last set's invalid close waits for the
+  filter. Order and data are the same, and the specification leaves that
+  timing open.
+* ``rtl/cli_regs.sv:254``, the ``CORE_EXEC`` read: the value is taken a few
+  clk cycles later, still between the sampled request and ``reg_ack``, an
+  instant that the specification does not fix.
