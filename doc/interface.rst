@@ -574,11 +574,12 @@ up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0), with
 all-zero and all-one words. It is refused, setting ``BIST_STATUS.REFUSED``
 and ``STATUS.BIST_REFUSED``, unless ``CTRL.ENABLE`` = 0 and
 ``STATUS.BUSY`` = 0. While it runs ``BIST_STATUS.BUSY`` = 1, and
-``tone_tready`` and ``est_ready`` are low; a mask commit waits for it. At
-the end, DONE = 1, PASS = 1 when the fail mask is zero. An accepted start
-clears DONE, PASS, REFUSED and the mask. A refused start only sets REFUSED,
-and a start while BIST runs is ignored. Afterwards the estimate pages are free,
-the filter state is invalid, and the mask RAM contents are undefined.
+``tone_tready`` and ``est_ready`` are low; a mask commit waits for it. A run
+lasts exactly 2,564 ``clk`` cycles. At the end, DONE = 1, PASS = 1 when the
+fail mask is zero. An accepted start clears DONE, PASS, REFUSED and the
+mask. A refused start only sets REFUSED, and a start while BIST runs is
+ignored. Afterwards the estimate pages are free, the filter state is
+invalid, and the mask RAM contents are undefined.
 
 .. list-table::
    :header-rows: 1

@@ -245,6 +245,10 @@ module gorzowa_cli_tb;
   realtime est_ready_first_high = 0.0;
   realtime tone_ready_first_high = 0.0;
   bit watch_ready = 0;
+  localparam int BIST_CYCLES = 2564;                // clk cycles of a BIST run
+  longint est_high_cycle = -1;                      // last clk edge with est_ready high, -1 from reset
+  longint est_fall_cycle = -1;                      // first edge of the last low run
+  int est_low_edges = 0;                            // length of the last ended low run
   bit functional_checks = 1;                        // off from shift until the next reset
   bit scan_watch = 0;                               // scan_out must be known
   int core_reset_falls = 0;
@@ -440,6 +444,13 @@ module gorzowa_cli_tb;
     if (est_ready === 1'b1 && watch_ready && est_ready_first_high == 0.0) begin
       est_ready_first_high = $realtime;
     end
+    if (est_ready === 1'b1) begin
+      if (est_high_cycle >= 0 && cycle - est_high_cycle > 1) begin
+        est_fall_cycle = est_high_cycle + 1;
+        est_low_edges = int'(cycle - est_high_cycle - 1);
+      end
+      est_high_cycle = cycle;
+    end
     if (est_valid === 1'b1 && est_ready === 1'b1) begin
       if (!model.est_free()) begin
         fail($sformatf("estimate word for PRB %0d accepted with no free page", est_prb));
@@ -584,6 +595,7 @@ module gorzowa_cli_tb;
       previous_rpt_valid = 0;
       tone_was_valid = 0;
       est_ready_lag = 0;
+      est_high_cycle = -1;
     end else if (functional_checks) begin
       monitor_reports();
       monitor_estimates();
@@ -1510,7 +1522,13 @@ module gorzowa_cli_tb;
       reg_result_t result;
       int polls;
       bit busy_seen;
+      bit timed;
+      longint start_cycle;
       est_port_blocked = 1;
+
+      // With a free page and no estimate traffic, est_ready is low exactly while BIST runs.
+      timed = est_ready === 1'b1 && !est_running;
+      start_cycle = cycle;
       reg_write(REG_BIST_CTRL, 1, result);
       start_ack = $realtime;
       est_ready_first_high = 0.0;
@@ -1559,10 +1577,18 @@ module gorzowa_cli_tb;
       if (tone_ready_first_high != 0.0 && tone_ready_first_high < busy_request) begin
         fail($sformatf("tone_tready high at %0t while BIST ran", tone_ready_first_high));
       end
+      if (timed) begin
+        if (est_fall_cycle <= start_cycle || est_high_cycle <= est_fall_cycle) begin
+          fail("est_ready did not fall and rise again around BIST");
+        end else if (est_low_edges != BIST_CYCLES) begin
+          fail($sformatf("BIST ran for %0d clk cycles, expected %0d", est_low_edges, BIST_CYCLES));
+        end
+      end
       watch_ready = 0;
       model.bist_finish(expected_fail);
       check(REG_BIST_STATUS);
-      $display("BIST done after %0d polls, status %h", polls, status);
+      $display("BIST done after %0d polls, status %h, est_ready low for %0d clk cycles", polls, status,
+               timed ? est_low_edges : -1);
       est_port_blocked = 0;
     endtask
 
