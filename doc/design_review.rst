@@ -205,6 +205,22 @@ the test or run planned to cover each case.
        finishes the abandoned access without acknowledging it.
      - Bench run ``test=reset_reg``, with the reset during a waiting mask
        commit and a request in the first cycle after release.
+   * - g
+     - ``rpt_ready`` is held low across a window boundary, so the reports of
+       the previous window's closes cannot drain. The window's sums are final
+       9 cycles after its last tone, but the snapshot that makes them visible
+       waits until the combiner takes the window, which waits for the filter
+       and so for the reports. Its totals become valid hundreds of cycles
+       after the last tone (``SNAP_LATENCY`` reads 255), against 12.
+     - Medium
+     - Open. Show a window's totals, ``SNAP_INFO`` and ``SNAP_LATENCY`` once
+       its sums are final, whatever the combiner is doing, with the
+       combiner's own copy taken later. This is an RTL change after freeze,
+       with this failing test as its reason, and it needs a new layout and
+       sign-off.
+     - ``make check-snap-held`` (the bench's ``snap_held`` test, not among
+       the sign-off runs): fails on the frozen RTL, ``SNAP_LATENCY`` 255 for
+       the window whose reports were held. A listed miss.
 
 The review also recomputed these and found them sound: the core of about
 36,000 um2 (225 x 161 um), the pin counts per edge, the data and energy

@@ -1615,6 +1615,7 @@ module gorzowa_cli_tb;
       "backpressure": run.test_backpressure();
       "regs": run.test_regs();
       "shift_power": run.test_shift_power();
+      "snap_held": run.test_snap_held();
       default: fail({"unknown test ", test_name});
     endcase
     finish_test();

@@ -1422,3 +1422,86 @@
         end
       end
     endtask
+
+    // SNAPSHOT LATENCY UNDER HELD REPORTS
+    // Not among the sign-off runs: a listed miss. Full-rate symbols with every set
+    // closing an occasion in every window, and rpt_ready held low until tone 0 has
+    // waited hold_cycles cycles. Every legal window's snapshot must still come within
+    // 12 cycles of its last tone, as SNAP_LATENCY reports it.
+    task automatic snap_latency_watch(input int windows);
+      int seen;
+      bit [31:0] info;
+      bit [31:0] latency;
+      cli_window window;
+      seen = 0;
+      while (seen < windows) begin
+        @(monitor_done);
+        if (model.legal_count == seen) begin
+          continue;
+        end
+        seen = model.legal_count;
+        window = model.windows[$];
+        do begin
+          read(REG_SNAP_INFO, info);
+        end while (!(info[31] && info[4:0] == window.slot && info[11:8] == window.symbol));
+        read(REG_SNAP_LATENCY, latency);
+        $display("window %0d slot %0d symbol %0d: SNAP_LATENCY %0d", seen - 1, window.slot, window.symbol,
+                 latency[7:0]);
+        if (latency[7:0] > 12) begin
+          fail($sformatf("snapshot of slot %0d symbol %0d came %0d cycles after its last tone, limit 12",
+                         window.slot, window.symbol, latency[7:0]));
+        end
+      end
+    endtask
+
+    task automatic test_snap_held();
+      schedule_t entries;
+      mask_set_t masks0;
+      mask_set_t masks1;
+      symbol_plan_t plans [$];
+      int symbols;
+      int hold_cycles;
+      symbols = 6;
+      hold_cycles = 300;
+      void'($value$plusargs("hold_cycles=%d", hold_cycles));
+      start_up();
+      configure_random();
+      random_masks(masks0);
+      random_masks(masks1);
+      for (int m = 0; m < N_ACC; m++) begin
+        masks0[m] = random_mask(stimulus.range(60, 100));
+        masks1[m] = random_mask(stimulus.range(60, 100));
+      end
+      load_masks(0, masks0, 0, 1);
+      load_masks(1, masks1, 0, 1);
+      for (int w = 0; w < SYMBOLS; w++) begin
+        for (int j = 0; j < N_ACC; j++) begin
+          entries[w][j] = sched_entry(1, 1, 10 + j, j, random_weight(), stimulus.below(4));
+        end
+      end
+      write_schedule(entries);
+      stream_parked = 1;
+      send_random_page(0, 0);
+      write(REG_CTRL, 1);
+      sequence_plans(plans, 0, 0, symbols);
+      rpt_mode = 2;
+      stream_parked = 0;
+      fork
+        run_stream(plans);
+        snap_latency_watch(symbols);
+        begin
+          while (tone0_wait < hold_cycles) begin
+            @(posedge clk);
+          end
+          $display("rpt_ready released at cycle %0d after tone 0 waited %0d cycles", cycle, tone0_wait);
+          rpt_mode = 0;
+        end
+      join
+      wait_quiet();
+      check_snapshot(0, 1);
+      check_idle_registers();
+      if (legal_symbols != symbols || tones_accepted != symbols * TONES) begin
+        fail($sformatf("%0d of %0d symbols legal, %0d tones accepted", legal_symbols, symbols, tones_accepted));
+      end
+    endtask
+
