@@ -158,3 +158,14 @@ check-shift-final-bad: $(NETCHECK_DIR)/cells_zero.v $(NETCHECK_DIR)/final_ungate
 	$(SIM) $(NETCHECK_DIR)/final_ungated_scan_out.v $(GATESIM_SOURCES) >$(NETCHECK_DIR)/shift_final_bad.log 2>&1 || true
 	grep -q '^BENCH FAIL' $(NETCHECK_DIR)/shift_final_bad.log
 	grep -E -m 1 'scan_out is [0-9a-fxzXZ]+ in functional mode' $(NETCHECK_DIR)/shift_final_bad.log
+
+# SNAPSHOT LATENCY UNDER HELD REPORTS
+# The RTL bench's snap_held test, which is not among the sign-off's runs: full-rate symbols with rpt_ready held low
+# until tone 0 has waited 300 cycles, and every snapshot due within 12 cycles of its window's last tone. It fails on
+# the frozen RTL and is a listed miss.
+SNAP_SOURCES = $(SIM_FLAGS) $(NETCHECK_DIR)/cells_zero.v $(MACRO_MODELS) $(RTL_FILES) model/cli_model_pkg.sv +incdir+tb tb/gorzowa_cli_tb.sv \
+  --top gorzowa_cli_tb +test=snap_held
+
+.PHONY: check-snap-held
+check-snap-held: $(NETCHECK_DIR)/cells_zero.v
+	$(call sim_pass,$(NETCHECK_DIR)/snap_held.log,BENCH PASS,$(SNAP_SOURCES))
