@@ -125,7 +125,7 @@ Runs
    * - R8
      - R7 with design repair on the scan enable tree (test pins free), the
        ECO stage, bumps registered to the die centre
-     - detailed route, ECO, fill, GDS; sign-off S5
+     - detailed route, ECO, fill, GDS; sign-off S5, S6
      - 0.0 all modes (flow extraction)
      - 0.0
      - 0.0
@@ -144,6 +144,6 @@ sees that tree.
 
 Records: ``sizing.rst`` (accumulator set count), ``placement-first.rst``
 (P1 to P3), ``route-first.rst`` (R1 to R3), ``signoff-first.rst``
-(sign-off runs S1 to S4 on R3, R4, R6 and R7), ``signoff-second.rst`` (S5 on
-R8). The layout pictures are ``place.png`` (placement of P4) and
+(sign-off runs S1 to S4 on R3, R4, R6 and R7), ``signoff-second.rst`` (S5 and
+S6 on R8). The layout pictures are ``place.png`` (placement of P4) and
 ``final.png`` (R8).

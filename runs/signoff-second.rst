@@ -1,5 +1,5 @@
-Second sign-off run
-===================
+Second sign-off runs
+====================
 
 S5 is a whole run of ``signoff run signoff/gorzowa_cli.toml --record`` (1.6d)
 on R8, in all three modes at SS, TT and FF, with the functional workload for
@@ -123,3 +123,27 @@ survive:
 * ``rtl/cli_regs.sv:254``, the ``CORE_EXEC`` read: the value is taken a few
   clk cycles later, still between the sampled request and ``reg_ack``, an
   instant that the specification does not fix.
+
+S6
+--
+
+S6 is a whole run with ``--record`` on the same layout R8, after the bench's
+directed checks for surviving mutants, the stated BIST run length and the
+unlisted ``snap_held`` test. It took 61 minutes beside a CI run.
+
+::
+
+  SIGNOFF OPEN gorzowa_cli (not signed off): 25 passed; open: gatesim, slack,
+  clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  figures: bench_symbol_cycles=3276 bench_totals_latency_cycles=10
+  bench_shift_filled_ns=5228 bench_shift_end_ns=10228 synth_cells=55905
+  die_area_um2=39449 core_area_um2=37728 cell_area_um2=10369
+  wire_length_um=4.775e+05 power_mw=88.333 period_ns=0.8888 setup_slack_ns=0
+  hold_slack_ns=-1.2718 timed_endpoints=47575 exceptions=24
+  excepted_endpoints=2154 max_delays_ns=9.8888
+
+The passed and open checks are those of S5. Mutants: ``all 100 % (at least
+85), 30 of 30 caught (4 others proved equivalent)``, ``control 85 % (at least
+70), 17 of 20 caught``; the survivors are the ingest stop, the combiner's
+``closeall_pending`` and the ``CORE_EXEC`` read above. IR: ``drop/VDD: 2.24
+%``, ``drop/VSS: 2.2875 %``. ``runs/signoff.csv`` holds S6.

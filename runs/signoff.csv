@@ -11,7 +11,7 @@ gorzowa_cli,exceptions,24
 gorzowa_cli,hold_slack_ns,-1.27185
 gorzowa_cli,max_delays_ns,9.8888
 gorzowa_cli,period_ns,0.8888
-gorzowa_cli,power_mw,88.3383
+gorzowa_cli,power_mw,88.3327
 gorzowa_cli,setup_slack_ns,0
 gorzowa_cli,synth_cells,55905
 gorzowa_cli,timed_endpoints,47575
