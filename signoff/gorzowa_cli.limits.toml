@@ -104,6 +104,44 @@ modes = ["shift"]
 output_ns = [0.0, 2.0]
 against = "pin"
 
+# FUNCTIONAL PORTS IN SHIFT
+# The stagger spreads the clock arrivals over the groups by design, so no mean arrival stands for the chip's edge.
+# These ports are timed at the pin, as the scan ports are. Functional outputs are not strobed in shift.
+
+[[timing.port]]
+name = "tone_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 0.1]
+against = "pin"
+
+[[timing.port]]
+name = "est_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 0.1]
+against = "pin"
+
+[[timing.port]]
+name = "rpt_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 0.1]
+against = "pin"
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 0.1]
+against = "pin"
+
+# OUTLINE
+
+[[goal]]
+figure = "die_area_um2"              # 1.4:1, fixed at RTL freeze from 52% starting utilization
+max = 39500
+
 # THROUGHPUT AND LATENCY
 
 [[goal]]
