@@ -386,12 +386,13 @@ Register map
      - ``SNAP_INFO``
      - RO
      - Last ended window: [4:0] slot, [11:8] symbol, [16] discarded,
-       [31] valid (a window has ended since reset)
+       [31] valid (a window has ended since reset). A legal window is shown
+       once its sums are final
    * - 0x031
      - ``SNAP_LATENCY``
      - RO
-     - [7:0] cycles from the acceptance of the last tone to the snapshot of
-       the last ended legal window
+     - [7:0] cycles from the acceptance of the last tone to the cycle in
+       which the sums of the last ended legal window were final (at most 12)
    * - 0x100 + 16w + j
      - ``SCHED[w][j]``
      - RW
@@ -517,9 +518,17 @@ For each window (symbol) the engine reads the schedule entries of its
 symbol index. Set j with EN = 1 and mask m accumulates, for each antenna,
 the tone energy of every tone of every PRB whose mask bit is set (total,
 kind 0), and the residual energy of the RS tones of those PRBs (residual,
-kind 1). The sums are 44 bits. They are snapshotted at the end of a legal
-symbol, within 12 cycles of the last tone's acceptance, and the sets start
-again from zero for the next symbol. Sets without EN sum nothing.
+kind 1). The sums are 44 bits. They are final within 12 cycles of the
+acceptance of a legal symbol's last tone, and the sets start again from zero
+for the next symbol. Sets without EN sum nothing.
+
+The window status (``SNAP_INFO``, ``SNAP_LATENCY`` and ``SNAP[j][e]``) shows
+a legal window from the cycle its sums are final, whatever the combiner, the
+filter or the report queue are doing, so ``SNAP_LATENCY`` is at most 12 in
+every case. A discarded window is shown at its end, but never ahead of the
+legal window before it. The combiner takes its own copy of the sums when it
+takes the window, which can be much later while reports are held (see
+`Filter and reports`_).
 
 Occasions and the combiner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -563,8 +572,12 @@ S is 64 bits. The state of all resources is invalid after reset, BIST and
 ``FILTER_CLEAR``.
 
 The engine has room for 16 report words beyond the one on the port. When
-the queue is full the filter waits, then the combiner, and the next symbol
-start waits (``tone_tready`` low before tone 0), so no report is lost.
+the queue is full the filter waits, then the combiner. The window status is
+not held up by this (see Accumulation). The combiner holds one window and
+the sums hold the next one, so while the combiner still holds the window
+before the previous one, the next symbol start waits (``tone_tready`` low
+before tone 0) until the combiner takes the previous window. Reports are
+never lost or reordered, however long ``rpt_ready`` stays low.
 
 Memory BIST
 -----------

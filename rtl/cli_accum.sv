@@ -18,6 +18,7 @@ module cli_accum (
 
   // SNAPSHOT
   input  logic snap_load,                   // the sums of a legal symbol are final
+  output logic [7:0][43:0] sums,            // shown until the combiner takes its snapshot
   output logic [7:0][43:0] snapshot);       // energy e = 4 x kind + antenna
 
   logic low_clk;
@@ -102,6 +103,10 @@ module cli_accum (
 
   always_ff @(posedge high_clk) begin
     high_sum <= high_next;
+  end
+
+  for (genvar e = 0; e < 8; e++) begin : g_sums
+    assign sums[e] = {high_sum[e], low_sum[e]};
   end
 
   // SNAPSHOT

@@ -13,12 +13,14 @@ module cli_combiner
   input  logic window_discard,
   input  logic [3:0] window_symbol,
   input  logic [4:0] window_slot,
+  input  logic window_closed,                  // one cycle after a window ended
   input  logic last_seen,                      // the expected last tone, accepted one edge before this one
   input  sched_entry_t [N_ACC-1:0] row,
   input  logic closeall_request,
   input  logic sums_final,                     // the last tone of a legal symbol has left the high half
 
   // SNAPSHOTS
+  input  logic [N_ACC-1:0][7:0][43:0] set_sums,
   input  logic [N_ACC-1:0][7:0][43:0] snapshot,
   output logic snap_load,
   input  logic [3:0][16:0] cfg_recip,
@@ -79,7 +81,16 @@ module cli_combiner
   logic final_seen;
   logic closeall_pending;
   logic [7:0] latency;
-  logic snapshot_written;
+
+  // window status
+  logic legal_due;
+  logic [3:0] legal_symbol;
+  logic [4:0] legal_slot;
+  logic discard_due;
+  logic [3:0] discard_symbol;
+  logic [4:0] discard_slot;
+  logic show_discard;
+  logic totals_written;
 
   // occasions
   logic [N_ACC-1:0] open;
@@ -166,12 +177,6 @@ module cli_combiner
       final_seen <= 1'b0;
       closeall_pending <= 1'b0;
       latency <= 8'd0;
-      snapshot_written <= 1'b0;
-      snap_valid <= 1'b0;
-      snap_slot <= 5'd0;
-      snap_symbol <= 4'd0;
-      snap_discarded <= 1'b0;
-      snap_latency <= 8'd0;
     end else begin
       if (window_ack) begin
         slot_full <= 1'b1;
@@ -197,17 +202,54 @@ module cli_combiner
       end else if (latency != 8'hFF) begin
         latency <= latency + 8'd1;
       end
-      if (snap_take) begin
-        snapshot_written <= 1'b1;
+    end
+  end
+
+  // WINDOW STATUS
+  // A legal window is shown as soon as its sums are final, whatever the combiner waits for. A discarded window is
+  // shown at its end, but after the legal window before it, whose sums can still be in the pipeline then.
+  assign show_discard = discard_due && !legal_due;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      legal_due <= 1'b0;
+      legal_symbol <= 4'd0;
+      legal_slot <= 5'd0;
+      discard_due <= 1'b0;
+      discard_symbol <= 4'd0;
+      discard_slot <= 5'd0;
+      totals_written <= 1'b0;
+      snap_valid <= 1'b0;
+      snap_slot <= 5'd0;
+      snap_symbol <= 4'd0;
+      snap_discarded <= 1'b0;
+      snap_latency <= 8'd0;
+    end else begin
+      if (window_closed && !window_discard) begin
+        legal_due <= 1'b1;
+        legal_symbol <= window_symbol;
+        legal_slot <= window_slot;
+      end else if (sums_final) begin
+        legal_due <= 1'b0;
+      end
+      if (window_closed && window_discard) begin
+        discard_due <= 1'b1;
+        discard_symbol <= window_symbol;
+        discard_slot <= window_slot;
+      end else if (show_discard) begin
+        discard_due <= 1'b0;
+      end
+      if (sums_final) begin
+        totals_written <= 1'b1;
         snap_valid <= 1'b1;
-        snap_slot <= slot_slot;
-        snap_symbol <= slot_symbol;
+        snap_slot <= legal_slot;
+        snap_symbol <= legal_symbol;
         snap_discarded <= 1'b0;
         snap_latency <= latency;
-      end else if (window_ack && window_discard) begin
+      end else if (show_discard) begin
         snap_valid <= 1'b1;
-        snap_slot <= window_slot;
-        snap_symbol <= window_symbol;
+        snap_slot <= discard_slot;
+        snap_symbol <= discard_symbol;
         snap_discarded <= 1'b1;
       end
     end
@@ -407,14 +449,16 @@ module cli_combiner
 
   assign partial_data = ring[partial_set][0];
 
-  // SNAPSHOT READBACK
+  // TOTALS READBACK
+  // Until the combiner takes its snapshot, the totals are read from the sums themselves, which stay as they are
+  // because the next symbol waits for this window to be taken.
   assign read_set = snap_index[7:4];
   assign read_energy = snap_index[3:1];
 
   always_comb begin
     logic [43:0] value;
-    value = snapshot[read_set[SET_W-1:0]][read_energy];
-    if (!snapshot_written || (read_set >= 4'(N_ACC))) begin
+    value = final_seen ? set_sums[read_set[SET_W-1:0]][read_energy] : snapshot[read_set[SET_W-1:0]][read_energy];
+    if (!totals_written || (read_set >= 4'(N_ACC))) begin
       snap_rdata = 32'b0;
     end else if (snap_index[0]) begin
       snap_rdata = {20'b0, value[43:32]};

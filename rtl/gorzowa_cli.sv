@@ -164,6 +164,7 @@ module gorzowa_cli
   logic [3:0][21:0] energy_resid;
   logic [3:0][9:0] energy_total_high;
   logic [3:0][10:0] energy_resid_high;
+  logic [N_ACC-1:0][7:0][43:0] sums;
   logic [N_ACC-1:0][7:0][43:0] snapshot;
   logic snap_load;
 
@@ -473,6 +474,7 @@ module gorzowa_cli
       .energy_total_high(energy_total_high),
       .energy_resid_high(energy_resid_high),
       .snap_load(snap_load),
+      .sums(sums[j]),
       .snapshot(snapshot[j]));
   end
 
@@ -487,10 +489,12 @@ module gorzowa_cli
     .window_discard(window_discard),
     .window_symbol(window_symbol),
     .window_slot(window_slot),
+    .window_closed(window_closed),
     .last_seen(last_seen),
     .row(row),
     .closeall_request(closeall_request),
     .sums_final(sums_final),
+    .set_sums(sums),
     .snapshot(snapshot),
     .snap_load(snap_load),
     .cfg_recip(cfg_recip),
