@@ -15,6 +15,9 @@ package cli_model_pkg;
   localparam int GOLD_OFFSET = 1600;                              // Nc
   localparam int GOLD_BITS = 4 * PRBS;
   localparam int HISTORY = 16;
+  localparam int TOTALS_LATENCY = 12;                             // cycles from a legal symbol's last tone to final sums
+  localparam int REPORT_ROOM = 17;                                // 16 queued report words and the one on the port
+  localparam int FILTER_WORDS = 8;                                // the occasion that the filter waits with
 
   // REGISTER MAP
   localparam bit [11:0] REG_ID = 12'h000;
@@ -110,6 +113,9 @@ package cli_model_pkg;
     int symbol;
     bit discarded;
     bit [43:0] energy [N_ACC][8];                 // snapshot registers after this window
+    longint end_cycle;
+    longint shown_cycle;                          // the window status shows this window from here on
+    int words_before;                             // report words of occasions closed before this window's end
   endclass
 
   // ENGINE MODEL
@@ -187,6 +193,11 @@ package cli_model_pkg;
 
     // RESULTS
     bit [63:0] reports [$];
+    int produced_count;                           // report words since the last core reset
+    int taken_count;
+    int produced_at_start;                        // report words closed up to the last symbol start
+    longint legal_shown_cycle;
+    int reset_window_count;                       // windows ended before the last core reset
     cli_window windows [$];
     int window_count;
     int legal_count;
@@ -262,6 +273,11 @@ package cli_model_pkg;
       error_cycle = -2;
       have_previous = 0;
       reports.delete();
+      produced_count = 0;
+      taken_count = 0;
+      produced_at_start = 0;
+      legal_shown_cycle = -1;
+      reset_window_count = window_count;
     endfunction
 
     function void pages_free();
@@ -295,6 +311,40 @@ package cli_model_pkg;
 
     function bit in_symbol();
       return stream == STREAM_SYMBOL;
+    endfunction
+
+    // REPORT QUEUE
+    // Reports leave in the order their occasions closed, and none is lost while rpt_ready is low.
+    function bit [63:0] take_report();
+      taken_count++;
+      return reports.pop_front();
+    endfunction
+
+    // The combiner holds one window and the sums the next, so a symbol start needs every occasion closed up to
+    // the previous start to have left the combiner. Beyond it there is room for REPORT_ROOM words in the queue and
+    // the occasion the filter works on.
+    function bit start_blocked();
+      return produced_at_start - taken_count > REPORT_ROOM + FILTER_WORDS;
+    endfunction
+
+    // Closed occasions whose words cannot all have left the combiner, so that it still holds a window that
+    // ended before the given one.
+    function bit combiner_holds_before(cli_window window);
+      return window.words_before - taken_count > REPORT_ROOM + FILTER_WORDS;
+    endfunction
+
+    // A legal window is shown once its sums are final, and a discarded one at its end, but never ahead of the
+    // legal window before it. Returns the number of the newest window that must be shown at the cycle.
+    function int shown_floor(longint at_cycle);
+      for (int i = windows.size() - 1; i >= 0; i--) begin
+        if (windows[i].number <= reset_window_count) begin
+          break;
+        end
+        if (windows[i].shown_cycle <= at_cycle) begin
+          return windows[i].number;
+        end
+      end
+      return 0;
     endfunction
 
     // REGISTER PORT
@@ -559,6 +609,7 @@ package cli_model_pkg;
           value = state_valid[r] ? state[r][e][63:16] : 48'd0;
         end
         reports.push_back({r[5:0], 2'(i / 2), 1'(i % 2), invalid, 6'd0, value});
+        produced_count++;
       end
       if (!invalid) begin
         state_valid[r] = 1;
@@ -575,10 +626,12 @@ package cli_model_pkg;
     endfunction
 
     // COMBINER
-    function void window_end(bit legal);
+    function void window_end(bit legal, longint at_cycle);
       cli_window record;
       bit [63:0] sum;
       bit [23:0] entry;
+      int words_before;
+      words_before = produced_count;
       for (int j = 0; j < N_ACC; j++) begin
         entry = row[j];
         if (!entry[0]) begin
@@ -618,6 +671,15 @@ package cli_model_pkg;
       record.symbol = symbol;
       record.discarded = !legal;
       record.energy = snap;
+      record.words_before = words_before;
+      if (legal) begin
+        record.end_cycle = at_cycle;
+        record.shown_cycle = at_cycle + TOTALS_LATENCY;
+        legal_shown_cycle = record.shown_cycle;
+      end else begin
+        record.end_cycle = at_cycle + 1;
+        record.shown_cycle = (legal_shown_cycle > record.end_cycle) ? legal_shown_cycle : record.end_cycle;
+      end
       windows.push_back(record);
       if (windows.size() > HISTORY) begin
         void'(windows.pop_front());
@@ -633,7 +695,7 @@ package cli_model_pkg;
 
     function void discard(longint at_cycle);
       count_stream_error();
-      window_end(0);
+      window_end(0, at_cycle);
       stream = STREAM_DROP;
       error_cycle = at_cycle;
     endfunction
@@ -655,6 +717,10 @@ package cli_model_pkg;
         bad_field_count++;
         return;
       end
+      if (start_blocked()) begin
+        complain($sformatf("slot %0d symbol %0d started with %0d report words of occasions closed up to the previous start not taken, so the combiner still held the window before the previous one",
+                           slot_index, symbol_index, produced_at_start - taken_count));
+      end
       if (have_previous && !successor(slot_index, symbol_index)) begin
         for (int j = 0; j < N_ACC; j++) begin
           if (occ_open[j]) begin
@@ -662,6 +728,7 @@ package cli_model_pkg;
           end
         end
       end
+      produced_at_start = produced_count;
       have_previous = 1;
       previous_slot = slot_index;
       previous_symbol = symbol_index;
@@ -828,7 +895,7 @@ package cli_model_pkg;
       end
       accumulate(data, index);
       if (index == LAST_TONE) begin
-        window_end(1);
+        window_end(1, at_cycle);
         stream = STREAM_IDLE;
       end else begin
         next_tone++;

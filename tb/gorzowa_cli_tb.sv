@@ -62,6 +62,7 @@ module gorzowa_cli_tb;
     int lead_idle;                                  // idle cycles before the first tone
     int rs_k0;                                      // RS_K0 written before the plan, unless negative
     int windows;                                    // windows that the group from this plan ends, unless negative
+    bit poll_status;                                // SNAP_INFO polled from the group's first last tone
   } symbol_plan_t;
 
   typedef struct {
@@ -261,6 +262,9 @@ module gorzowa_cli_tb;
   int snapshot_values = 0;
   int snapshot_bounds = 0;                          // SNAP_LATENCY values bounded by an early SNAP read
   int latency_max = -1;
+  int status_checks = 0;                            // window status read from the cycle it must be shown
+  int status_held = 0;                              // of these, with the combiner holding an earlier window
+  bit status_stop = 1;
   realtime window_end_time [SLOTS * SYMBOLS];
 
   // background control
@@ -307,9 +311,10 @@ module gorzowa_cli_tb;
       fail($sformatf("%0d expected report words never arrived, next %s", model.reports.size(),
                      report_text(model.reports[0])));
     end
-    $display("summary: test %s seed %0d, %0d tones, %0d symbol starts, %0d legal, %0d windows, %0d reports, %0d closes (%0d invalid), %0d estimate words, %0d snapshot checks (%0d values, %0d skipped)",
+    $display("summary: test %s seed %0d, %0d tones, %0d symbol starts, %0d legal, %0d windows, %0d reports, %0d closes (%0d invalid), %0d estimate words, %0d snapshot checks (%0d values, %0d skipped), %0d status checks (%0d held)",
              test_name, seed, tones_accepted, symbol_starts, legal_symbols, model.window_count, reports_taken,
-             model.close_count, model.invalid_close_count, est_words, snapshot_checks, snapshot_values, snapshot_skips);
+             model.close_count, model.invalid_close_count, est_words, snapshot_checks, snapshot_values, snapshot_skips,
+             status_checks, status_held);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -429,7 +434,7 @@ module gorzowa_cli_tb;
       if (model.reports.size() == 0) begin
         fail($sformatf("unexpected report %s", report_text(rpt_data)));
       end else begin
-        expected = model.reports.pop_front();
+        expected = model.take_report();
         if (rpt_data !== expected) begin
           fail($sformatf("report %0d is %s, expected %s", reports_taken, report_text(rpt_data), report_text(expected)));
         end
@@ -1168,6 +1173,7 @@ module gorzowa_cli_tb;
       result.lead_idle = 0;
       result.rs_k0 = -1;
       result.windows = -1;
+      result.poll_status = 0;
       return result;
     endfunction
 
@@ -1184,6 +1190,11 @@ module gorzowa_cli_tb;
 
     function automatic symbol_plan_t ending(symbol_plan_t item, int windows);
       item.windows = windows;
+      return item;
+    endfunction
+
+    function automatic symbol_plan_t polled(symbol_plan_t item);
+      item.poll_status = 1;
       return item;
     endfunction
 
@@ -1349,9 +1360,15 @@ module gorzowa_cli_tb;
       int j;
       int e;
       int h;
+      reg_result_t result;
       cli_window window;
-      window_floor = model.window_count - 1;
-      read(REG_SNAP_INFO, info_first);
+      reg_access(0, REG_SNAP_INFO, 0, result);
+      if (result.aborted || result.core_reset || result.err) begin
+        snapshot_skips++;
+        return;
+      end
+      info_first = result.rdata;
+      window_floor = model.shown_floor(result.request_cycle);
       if (all_registers) begin
         reads = 16 * N_ACC;
       end
@@ -1383,7 +1400,8 @@ module gorzowa_cli_tb;
         return;
       end
       if (window.number < window_floor) begin
-        fail($sformatf("SNAP_INFO %h is stale: window %0d, model at %0d", info_first, window.number, window_floor + 1));
+        fail($sformatf("SNAP_INFO %h is stale: window %0d, but window %0d must be shown", info_first, window.number,
+                       window_floor));
       end
       foreach (addresses[n]) begin
         j = (addresses[n] - REG_SNAP) / 16;
@@ -1410,6 +1428,178 @@ module gorzowa_cli_tb;
           check_snapshot(reads);
         end
       end
+    endtask
+
+    // WINDOW STATUS
+    // Reads SNAP_INFO, SNAP_LATENCY and a few SNAP registers from the cycle in which the model requires the window
+    // to be shown, and compares them with the window that SNAP_INFO names. Counts the checks made while the
+    // combiner still held an earlier window through all the reads.
+    task automatic check_window_status(input cli_window window, input int reads);
+      reg_result_t result;
+      bit [31:0] info_first;
+      bit [31:0] info_second;
+      bit [31:0] latency;
+      bit [31:0] value;
+      bit [31:0] values [$];
+      bit [11:0] addresses [$];
+      bit [31:0] expected;
+      int window_floor;
+      longint request_cycle;
+      bit held;
+      int j;
+      int e;
+      cli_window shown;
+      while (cycle < window.shown_cycle) @(posedge clk);
+      reg_access(0, REG_SNAP_INFO, 0, result);
+      if (result.aborted || result.core_reset) begin
+        return;
+      end
+      info_first = result.rdata;
+      request_cycle = result.request_cycle;
+      window_floor = model.shown_floor(request_cycle);
+      read(REG_SNAP_LATENCY, latency);
+      for (int n = 0; n < reads; n++) begin
+        j = stimulus.below(N_ACC);
+        e = stimulus.below(8);
+        addresses.push_back(REG_SNAP + 12'(16 * j + 2 * e + stimulus.below(2)));
+        read(addresses[$], value);
+        values.push_back(value);
+      end
+      read(REG_SNAP_INFO, info_second);
+      held = model.combiner_holds_before(window);
+      shown = info_first[31] ? model.find_window(info_first[4:0], info_first[11:8], info_first[16]) : null;
+      if (shown == null) begin
+        fail($sformatf("SNAP_INFO reads %h %0d cycles after slot %0d symbol %0d ended, which names no ended window",
+                       info_first, request_cycle - window.end_cycle, window.slot, window.symbol));
+        return;
+      end
+      if (shown.number < window_floor) begin
+        fail($sformatf("SNAP_INFO names slot %0d symbol %0d%s %0d cycles after slot %0d symbol %0d%s ended%s",
+                       shown.slot, shown.symbol, shown.discarded ? " (discarded)" : "", request_cycle - window.end_cycle,
+                       window.slot, window.symbol, window.discarded ? " (discarded)" : "",
+                       held ? ", with the combiner holding an earlier window" : ""));
+
+        // a late window still gets its SNAP_LATENCY checked once it shows
+        for (int polls = 0; polls < 200 && shown != null && shown.number < window.number; polls++) begin
+          reg_access(0, REG_SNAP_INFO, 0, result);
+          shown = result.rdata[31] ? model.find_window(result.rdata[4:0], result.rdata[11:8], result.rdata[16]) : null;
+        end
+        read(REG_SNAP_LATENCY, latency);
+        if (!window.discarded && (latency < 1 || latency > TOTALS_LATENCY)) begin
+          fail($sformatf("SNAP_LATENCY reads %0d once slot %0d symbol %0d is shown, %0d cycles after its last tone",
+                         latency, window.slot, window.symbol, cycle - window.end_cycle));
+        end
+        return;
+      end
+      if (model.latency_cleared ? latency != 0 : (latency < 1 || latency > TOTALS_LATENCY)) begin
+        fail($sformatf("SNAP_LATENCY reads %0d after slot %0d symbol %0d ended%s", latency, window.slot, window.symbol,
+                       held ? ", with the combiner holding an earlier window" : ""));
+      end else if (!model.latency_cleared && int'(latency) > latency_max) begin
+        latency_max = latency;
+      end
+      if (info_first != info_second) begin
+        return;
+      end
+      foreach (addresses[n]) begin
+        j = (addresses[n] - REG_SNAP) / 16;
+        e = addresses[n][3:1];
+        expected = addresses[n][0] ? {20'd0, shown.energy[j][e][43:32]} : shown.energy[j][e][31:0];
+        snapshot_values++;
+        if (values[n] !== expected) begin
+          fail($sformatf("SNAP[%0d][%0d] half %0d after slot %0d symbol %0d ended reads %h, expected %h%s", j, e,
+                         addresses[n][0], shown.slot, shown.symbol, values[n], expected,
+                         held ? ", with the combiner holding an earlier window" : ""));
+        end
+      end
+      status_checks++;
+      note($sformatf("status of slot %0d symbol %0d read from %0d cycles after its end, words before %0d, taken %0d, held %0d",
+                     window.slot, window.symbol, request_cycle - window.end_cycle, window.words_before, model.taken_count,
+                     held));
+      if (held) begin
+        status_held++;
+      end
+    endtask
+
+    // Window status after every window until status_stop.
+    task automatic watch_status(input int reads);
+      int seen;
+      seen = model.window_count;
+      while (!status_stop) begin
+        @(monitor_done);
+        if (model.window_count != seen && model.windows.size() != 0) begin
+          seen = model.window_count;
+          check_window_status(model.windows[$], reads);
+        end
+      end
+    endtask
+
+    // Polls SNAP_INFO from the last tone of the legal window (slot, symbol) until the discarded window right behind
+    // it is shown. The legal window is shown first, so SNAP_INFO never goes back to it once the discarded one shows,
+    // and SNAP and SNAP_LATENCY keep the legal window's values.
+    task automatic poll_legal_then_discard(input int slot, input int symbol);
+      reg_result_t result;
+      cli_window legal;
+      cli_window shown;
+      bit [31:0] latency;
+      int legal_before;
+      int last_number;
+      int window_floor;
+      int polls;
+      int guard;
+      legal_before = model.legal_count;
+      guard = 0;
+      while (!(model.legal_count != legal_before && model.windows[$].slot == slot
+               && model.windows[$].symbol == symbol)) begin
+        @(monitor_done);
+        guard++;
+        if (guard > 20000) begin
+          fail($sformatf("bench: slot %0d symbol %0d never ended legally", slot, symbol));
+          return;
+        end
+      end
+      legal = model.windows[$];
+      last_number = 0;
+      polls = 0;
+      forever begin
+        reg_access(0, REG_SNAP_INFO, 0, result);
+        polls++;
+        window_floor = model.shown_floor(result.request_cycle);
+        shown = result.rdata[31] ? model.find_window(result.rdata[4:0], result.rdata[11:8], result.rdata[16]) : null;
+        if (shown == null || shown.number > legal.number + 1) begin
+          fail($sformatf("SNAP_INFO reads %h next to slot %0d symbol %0d", result.rdata, slot, symbol));
+          return;
+        end
+        if (shown.number < last_number) begin
+          fail($sformatf("SNAP_INFO went back to slot %0d symbol %0d%s %0d cycles after the last tone of slot %0d symbol %0d",
+                         shown.slot, shown.symbol, shown.discarded ? " (discarded)" : "",
+                         result.request_cycle - legal.end_cycle, slot, symbol));
+        end
+        if (shown.number < window_floor) begin
+          fail($sformatf("SNAP_INFO names slot %0d symbol %0d%s %0d cycles after the last tone of slot %0d symbol %0d, with the discarded window behind it ended %0d cycles after that tone",
+                         shown.slot, shown.symbol, shown.discarded ? " (discarded)" : "",
+                         result.request_cycle - legal.end_cycle, slot, symbol,
+                         model.windows[$].end_cycle - legal.end_cycle));
+          return;
+        end
+        last_number = shown.number;
+        if (shown.number == legal.number + 1) begin
+          break;
+        end
+        if (polls == 40) begin
+          fail($sformatf("the discarded window behind slot %0d symbol %0d was never shown", slot, symbol));
+          return;
+        end
+      end
+      if (!shown.discarded) begin
+        fail("bench: the window behind the polled one was not discarded");
+      end
+      read(REG_SNAP_LATENCY, latency);
+      if (latency < 1 || latency > TOTALS_LATENCY) begin
+        fail($sformatf("SNAP_LATENCY reads %0d with a discarded window behind a legal one", latency));
+      end
+      check_snapshot(0, 1);
+      $display("slot %0d symbol %0d and the discarded window behind it shown in order after %0d polls, SNAP_LATENCY %0d",
+               slot, symbol, polls, latency);
     endtask
 
     // A SNAP read raised next to a symbol's last tone that still returns the window

@@ -697,6 +697,9 @@
       plans.push_back(ending(plan(8, 1, FAULT_EARLY_LAST, stimulus.range(1, 1500)), 1));
       plans.push_back(joined(plan(8, 2, FAULT_BAD_SLOT, 0, 0, 30)));
       plans.push_back(plan(8, 2));
+      // an early tone_tlast on the tone 0 right behind a legal symbol, whose sums are not final yet
+      plans.push_back(polled(ending(with_k0(plan(8, 3), 4), 2)));
+      plans.push_back(joined(plan(8, 4, FAULT_EARLY_LAST, 0)));
 
       rpt_mode = 1;
       n = 0;
@@ -713,7 +716,14 @@
         end
         errors_before = model.stream_errors;
         windows_before = model.window_count;
-        run_stream(group);
+        if (group[0].poll_status) begin
+          fork
+            run_stream(group);
+            poll_legal_then_discard(group[0].slot, group[0].symbol);
+          join
+        end else begin
+          run_stream(group);
+        end
         wait_clk(40);
         note($sformatf("group from slot %0d symbol %0d: %0d errors, %0d windows, %0d tones dropped", group[0].slot,
                        group[0].symbol, model.stream_errors - errors_before, model.window_count - windows_before,
@@ -926,6 +936,10 @@
       rpt_mode = 0;
       est_stop = 0;
       stream_parked = 0;
+      status_stop = 0;
+      fork
+        watch_status(4);
+      join_none
       fork
         begin
           wait_clk(300);
@@ -1075,6 +1089,65 @@
       wait_quiet();
       check_snapshot(0, 1);
       check_idle_registers();
+
+      // reports held from idle across two window ends at full rate
+      plans.delete();
+      sequence_plans(plans, 3, 5, 3);
+      run_held(plans, 400);
+      wait_quiet();
+
+      // With reports held, three occasions closed at a window end fill the queue and the filter. The next symbol
+      // is no successor, and the close of the last set's open occasion waits for the filter, so the start after
+      // it must wait too.
+      foreach (entries[w, j]) begin
+        entries[w][j] = 0;
+      end
+      for (int j = 0; j < 3; j++) begin
+        entries[4][j] = sched_entry(1, 1, 24 + j, j, stimulus.range(1, 256), 0);
+      end
+      entries[4][N_ACC - 1] = sched_entry(1, 0, 27, N_ACC - 1, stimulus.range(1, 256), 0);
+      write_schedule(entries);
+      plans.delete();
+      plans.push_back(plan(4, 4));
+      plans.push_back(plan(4, 7));
+      plans.push_back(plan(4, 8));
+      run_held(plans, 400);
+      wait_quiet();
+      status_stop = 1;
+      check_snapshot(0, 1);
+      check_idle_registers();
+      $display("%0d window status checks, %0d with the combiner holding an earlier window, SNAP_LATENCY at most %0d",
+               status_checks, status_held, latency_max);
+      if (status_held == 0) begin
+        fail("bench: no window status read while the combiner held an earlier window");
+      end
+    endtask
+
+    // Full-rate symbols with rpt_ready low from before the first one until a tone 0 has waited hold_cycles. With
+    // every set closing an occasion in every window, the first window's reports fill the queue and the filter, so
+    // the combiner holds that window while the next one ends, and the third tone 0 must wait.
+    task automatic run_held(input symbol_plan_t plans [$], input int hold_cycles);
+      int guard;
+      bit waited;
+      rpt_mode = 2;
+      waited = 0;
+      fork
+        run_stream(plans);
+        begin
+          guard = 0;
+          while (tone0_wait < hold_cycles && guard < 40000) begin
+            @(posedge clk);
+            guard++;
+          end
+          waited = tone0_wait >= hold_cycles;
+          $display("rpt_ready released at cycle %0d after tone 0 waited %0d cycles, %0d report words pending", cycle,
+                   tone0_wait, model.reports.size());
+          rpt_mode = 0;
+        end
+      join
+      if (!waited) begin
+        fail("tone 0 never held back while rpt_ready was low");
+      end
     endtask
 
     // Sends all but the last word of a page, then offers tone 0 of (slot, symbol) and the
@@ -1423,37 +1496,9 @@
       end
     endtask
 
-    // SNAPSHOT LATENCY UNDER HELD REPORTS
-    // Not among the sign-off runs: a listed miss. Full-rate symbols with every set
-    // closing an occasion in every window, and rpt_ready held low until tone 0 has
-    // waited hold_cycles cycles. Every legal window's snapshot must still come within
-    // 12 cycles of its last tone, as SNAP_LATENCY reports it.
-    task automatic snap_latency_watch(input int windows);
-      int seen;
-      bit [31:0] info;
-      bit [31:0] latency;
-      cli_window window;
-      seen = 0;
-      while (seen < windows) begin
-        @(monitor_done);
-        if (model.legal_count == seen) begin
-          continue;
-        end
-        seen = model.legal_count;
-        window = model.windows[$];
-        do begin
-          read(REG_SNAP_INFO, info);
-        end while (!(info[31] && info[4:0] == window.slot && info[11:8] == window.symbol));
-        read(REG_SNAP_LATENCY, latency);
-        $display("window %0d slot %0d symbol %0d: SNAP_LATENCY %0d", seen - 1, window.slot, window.symbol,
-                 latency[7:0]);
-        if (latency[7:0] > 12) begin
-          fail($sformatf("snapshot of slot %0d symbol %0d came %0d cycles after its last tone, limit 12",
-                         window.slot, window.symbol, latency[7:0]));
-        end
-      end
-    endtask
-
+    // WINDOW STATUS UNDER HELD REPORTS
+    // Full-rate symbols with every set closing an occasion in every window and rpt_ready held low until tone 0 has
+    // waited hold_cycles. Every window's status is read from the cycle its sums are final.
     task automatic test_snap_held();
       schedule_t entries;
       mask_set_t masks0;
@@ -1462,7 +1507,7 @@
       int symbols;
       int hold_cycles;
       symbols = 6;
-      hold_cycles = 300;
+      hold_cycles = 600;
       void'($value$plusargs("hold_cycles=%d", hold_cycles));
       start_up();
       configure_random();
@@ -1484,24 +1529,20 @@
       send_random_page(0, 0);
       write(REG_CTRL, 1);
       sequence_plans(plans, 0, 0, symbols);
-      rpt_mode = 2;
-      stream_parked = 0;
+      status_stop = 0;
       fork
-        run_stream(plans);
-        snap_latency_watch(symbols);
-        begin
-          while (tone0_wait < hold_cycles) begin
-            @(posedge clk);
-          end
-          $display("rpt_ready released at cycle %0d after tone 0 waited %0d cycles", cycle, tone0_wait);
-          rpt_mode = 0;
-        end
-      join
+        watch_status(2 * N_ACC);
+      join_none
+      run_held(plans, hold_cycles);
       wait_quiet();
+      status_stop = 1;
       check_snapshot(0, 1);
       check_idle_registers();
       if (legal_symbols != symbols || tones_accepted != symbols * TONES) begin
         fail($sformatf("%0d of %0d symbols legal, %0d tones accepted", legal_symbols, symbols, tones_accepted));
       end
+      if (status_checks != symbols || status_held == 0) begin
+        fail($sformatf("bench: %0d window status checks for %0d windows, %0d with the combiner held", status_checks,
+                       symbols, status_held));
+      end
     endtask
-
