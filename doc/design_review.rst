@@ -132,7 +132,7 @@ the test or run planned to cover each case.
        roughly doubles to about 2.5%.
      - Medium
      - One 50 um checkerboard, registered to the die centre, with bump
-       (i, j) at x = 17.07 + 50 i um and y = 9.24 + 50 j um from the die
+       (i, j) at x = 17.558 + 50 i um and y = 8.97 + 50 j um from the die
        origin, VDD where i + j is even, 16 um pads, sources on the M9 straps
        under each pad.
      - Sign-off IR runs of both workloads.
@@ -213,14 +213,16 @@ the test or run planned to cover each case.
        and so for the reports. Its totals become valid hundreds of cycles
        after the last tone (``SNAP_LATENCY`` reads 255), against 12.
      - Medium
-     - Open. Show a window's totals, ``SNAP_INFO`` and ``SNAP_LATENCY`` once
-       its sums are final, whatever the combiner is doing, with the
-       combiner's own copy taken later. This is an RTL change after freeze,
-       with this failing test as its reason, and it needs a new layout and
-       sign-off.
-     - ``make check-snap-held`` (the bench's ``snap_held`` test, not among
-       the sign-off runs): fails on the frozen RTL, ``SNAP_LATENCY`` 255 for
-       the window whose reports were held. A listed miss.
+     - The window status (``SNAP_INFO``, ``SNAP_LATENCY`` and the totals)
+       is shown when the sums are final, whatever the combiner, the filter or
+       the report queue are doing, and the combiner takes its own copy later.
+       While the combiner still holds the window before the previous one, the
+       next tone 0 waits, and no report is lost or reordered. An RTL change
+       after freeze (commit 630be45).
+     - Bench run ``test=backpressure``, which holds ``rpt_ready`` low across
+       window ends at full rate and checks every window's status against the
+       model, ``SNAP_LATENCY`` at most 12. ``make check-snap-held``. Both fail
+       on the earlier RTL (``SNAP_LATENCY`` 255).
 
 The review also recomputed these and found them sound: the core of about
 36,000 um2 (225 x 161 um), the pin counts per edge, the data and energy

@@ -634,9 +634,12 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is a 1.4:1 rectangle at 52% starting utilization, counting
-standard cells and macros against the core area. The floorplan stage sizes it
-from the synthesized netlist, with the LEF size of every cell.
+The outline is a 1.4:1 die at 52% starting utilization, counting standard
+cells and macros against the core area. It is fixed as constants in the flow
+settings (``DIE_WIDTH``, ``DIE_HEIGHT``, ``CORE_MARGIN_X``,
+``CORE_MARGIN_Y``), derived once from the synthesized netlist of the frozen
+RTL with the LEF size of every cell. The floorplan stage stops if a later
+netlist fills more than 52% of the fixed core.
 
 .. list-table::
    :header-rows: 1
@@ -654,26 +657,43 @@ from the synthesized netlist, with the LEF size of every cell.
      - 1,404
      - LEF, 16.72 x 84.0
    * - Standard cells
-     - 8,475
-     - Synthesis of the current RTL, 55,848 cells (floorplan of P4)
+     - 8,669
+     - Synthesis of the frozen RTL, 57,856 cells
    * - Total
-     - 19,863
+     - 20,056
      -
    * - Core at 52%
-     - 38,198
-     - 19,863 / 0.52
+     - 38,570
+     - 20,056 / 0.52
 
-Synthesis itself reports 19,624 um2, because it counts the macros at their
-Liberty area (11,149 um2) and not at their LEF size. Both figures give the same
-8,475 um2 of standard cells.
+Synthesis itself reports 19,818 um2, because it counts the macros at their
+Liberty area and not at their LEF size.
 
-A 1.4:1 core of 38,198 um2 is sqrt(38,198 / 1.4) = 165.2 um high. The height
-is rounded to a multiple of 2.16 um, the least common multiple of the row pair
-(0.54 um) and the M4 track pitch (0.048 um), so that the RAMs flush with the
-north edge keep their pins on M4 tracks. That gives 164.16 um, and 1.4 times
-that, on the 0.054 um site, gives 229.82 um. The core is 229.82 x 164.16 um
-(37,728 um2), and the utilization at the floorplan is 52.6%. A margin of
-2.16 um on every side makes the die 234.14 x 168.48 um.
+The grid sets the steps of each dimension:
+
+* The core's lower left corner lies on a multiple of the row pair (0.54 um) in
+  y, so that rows and the M2 tracks keep their usual phase, and of the site
+  (0.054 um) in x. A margin of 1.08 um on every side meets both.
+* The core height is a whole number of row pairs.
+* The die is 1.4 times as wide as it is high. With a height of 2.16 + 0.54 k
+  um, 1.4 times the height is a whole number of sites, so the die and the core
+  width stay on the site grid.
+
+The smallest such die whose core holds 38,570 um2 is k = 307. The core is
+232.956 x 165.78 um (38,619 um2, utilization 51.93% at the floorplan) and the
+die is 235.116 x 167.94 um, 39,485 um2, exactly 1.4:1 and within the
+39,500 um2 that the specification's goal allows. The next smaller step,
+k = 306, leaves a core of 38,369 um2, or 52.3%.
+
+The RAMs stand on the M4 track grid (0.048 um) so that their pins are on
+track, which the core edges are not. The estimate RAMs of page 0 therefore end
+0.012 um below the north edge of the core and the mask RAM starts 0.024 um
+above the south edge. No row fits in such a gap, so the floorplan checks treat
+any gap narrower than two halos, to the core edge or between RAMs, as flush.
+
+The outline before the freeze was sized from each netlist on every run, with
+the core at 1.4:1 and a margin of 2.16 um. For the netlist before the window
+status change that gave a die of 234.14 x 168.48 um (1.390:1).
 
 The first plan estimated 7,500 um2 of cells, which gave a core of
 225.5 x 161.1 um. The measured cells are 13% more, and the width moved by 2%,
@@ -806,13 +826,13 @@ Bump array
 The bumps form one 50 um array over the block, registered to the die centre.
 With the die origin at (0, 0):
 
-* Bump (i, j) is at x = 17.07 + 50 i um and y = 9.24 + 50 j um, so that the
-  outer columns stand 17.07 um from the west and east edges and the outer rows
-  9.24 um from the south and north edges.
+* Bump (i, j) is at x = 17.558 + 50 i um and y = 8.97 + 50 j um, so that the
+  outer columns stand 17.558 um from the west and east edges and the outer rows
+  8.97 um from the south and north edges.
 * It is VDD where i + j is even and VSS where i + j is odd, a checkerboard.
 * Pads are 16 um square.
 
-Each rail has one bump per 5,000 um2. Over the die of 234.14 x 168.48 um lie 20
+Each rail has one bump per 5,000 um2. Over the die of 235.116 x 167.94 um lie 20
 pads in 5 columns and 4 rows, 10 on each rail. The sign-off sources are the M9
 straps under each pad, on the net of that bump.
 
@@ -966,16 +986,18 @@ Risks
 RTL freeze
 ----------
 
-The RTL is frozen at commit a9c4679, whose last change set the length of the
-stagger delay lines from the routed stagger check. Sign-off run S3
-(``runs/signoff-first.rst``) ran on the layout of this RTL. From here on an
+The RTL was first frozen at commit a9c4679, whose last change set the length
+of the stagger delay lines from the routed stagger check. Sign-off run S3
+(``runs/signoff-first.rst``) ran on the layout of this RTL. From there on an
 RTL change needs a reason from a report, a review or a failing test, and its
 commit names that reason.
 
-At freeze the synthesized netlist holds 8,475 um2 of standard cells and
-11,387 um2 of macros. At 52% utilization and 1.4:1 this gives a core of
-229.82 x 164.16 um and a die of 234.14 x 168.48 um, which is the outline to be
-added to the limits.
+One such change followed. With reports held across a window's end, the
+window status waited for the combiner and ``SNAP_LATENCY`` read 255 against
+12 (design review case g). The status now loads when the sums are final, and
+the totals are read from the sums until the combiner takes its copy. The RTL
+is frozen again at commit 630be45, and the outline above is derived from its
+synthesized netlist.
 
 Measured results
 ----------------

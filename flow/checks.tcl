@@ -2,8 +2,8 @@
 # Every macro is fixed, R0 or MY, inside the core on the manufacturing grid,
 # overlaps no other macro, and stands flush with the core edge and with its
 # neighbours or at least MIN_CHANNEL from them, so that every row beside it
-# is long enough for a tap. A gap narrower than two halos holds no row and
-# is only routing room.
+# is long enough for a tap. A gap narrower than two halos, to the core edge
+# or between macros, holds no row and is only routing room.
 proc check_macros {} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -34,7 +34,7 @@ proc check_macros {} {
     }
     foreach distance [list [expr {[$box xMin] - [$core xMin]}] [expr {[$core xMax] - [$box xMax]}] \
                         [expr {[$box yMin] - [$core yMin]}] [expr {[$core yMax] - [$box yMax]}]] {
-      if {$distance > 0 && $distance < $gap} {
+      if {$distance >= $rowless && $distance < $gap} {
         lappend faults "$name stands [expr {$distance / double($dbu)}] um from the core edge"
       }
     }

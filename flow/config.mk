@@ -22,9 +22,11 @@ export FLOW_SDC ?= constraints/flow.sdc
 export FLOW_DIR ?= build/flow
 
 # FLOORPLAN
+export DIE_WIDTH = 235.116
+export DIE_HEIGHT = 167.94
+export CORE_MARGIN_X = 1.08
+export CORE_MARGIN_Y = 1.08
 export CORE_UTILIZATION = 0.52
-export CORE_ASPECT = 1.4
-export CORE_MARGIN = 2.16
 export MACRO_HALO = 1.08
 export PIN_CHANNEL = 17.28
 export MIN_CHANNEL = 14.0
@@ -36,8 +38,8 @@ export ROUTING_ADJUSTMENT = 0.25
 
 # POWER
 export BUMP_PITCH = 50.0
-export BUMP_ORIGIN_X = 17.07
-export BUMP_ORIGIN_Y = 9.24
+export BUMP_ORIGIN_X = 17.558
+export BUMP_ORIGIN_Y = 8.97
 export BUMP_PAD = 16.0
 export M8_STRAP_WIDTH = 2.0
 export M9_STRAP_WIDTH = 2.4

@@ -10,8 +10,8 @@ set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
 # OUTLINE
-# The core is sized once from the synthesized area, so taps, scan and repair
-# come out of the 48 % that is left.
+# The die and core are fixed at RTL freeze. A netlist that has grown past the
+# starting utilization they were derived for stops here.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -23,34 +23,34 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set site_width 0.054
-# The core height is a whole number of row pairs (0.54 um) and of M4 tracks
-# (0.048 um), so that RAMs flush with the north edge keep their pins on
-# track.
-set height_step 2.16
-set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-set core_height [expr {$height_step * round(sqrt($core_area / $::env(CORE_ASPECT)) / $height_step)}]
-set core_width [expr {$site_width * round($core_height * $::env(CORE_ASPECT) / $site_width)}]
-set margin $::env(CORE_MARGIN)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set margin_x $::env(CORE_MARGIN_X)
+set margin_y $::env(CORE_MARGIN_Y)
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f %%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100.0 * $utilization}]]
+if {$utilization > $::env(CORE_UTILIZATION)} {
+  error "cells and macros fill [format %.1f [expr {100.0 * $utilization}]] % of the fixed core"
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 source [file join [file dirname [info script]] wires.tcl]
 
-set core_left $margin
-set core_bottom $margin
-set core_right [expr {$margin + $core_width}]
-set core_top [expr {$margin + $core_height}]
+set core_left $margin_x
+set core_bottom $margin_y
+set core_right [expr {$margin_x + $core_width}]
+set core_top [expr {$margin_y + $core_height}]
 
 proc snap {value grid} {
   return [expr {$grid * round($value / $grid)}]
 }
+set site_width 0.054
 
 # The RAM pins lie on M4 at a multiple of the M4 track pitch from the macro's
 # origin, so every macro row is put on that pitch. Off it, the detailed router

@@ -6,14 +6,14 @@ import sys
 # TARGETS
 TARGETS = {
     "CORE_UTILIZATION": 0.52,        # (cells + macros) / core at the floorplan
-    "CORE_ASPECT": 1.4,              # width over height
     "MIN_CHANNEL": 14.0,             # um, shortest row that gets a tap
     "M7_RESERVED_EVERY": 3,
     "SCAN_CHAINS": 16,
     "SCAN_GROUPS": 4,
 }
 UTILIZATION_CEILING = 70.0           # placed cells and macros over the core, in percent, for routability
-ASPECT_TOLERANCE = 0.02
+DIE_ASPECT = 1.4                     # width over height of the outline
+ASPECT_TOLERANCE = 0.002
 CHAIN_SPREAD = 0.05                  # (longest - shortest) / shortest
 GROUP_SHARE = (22.0, 28.0)           # percent of scan flops per stagger group
 
@@ -169,13 +169,17 @@ def main():
             fault("setting %s is %s, the target is %s" % (name, settings.get(name), target))
 
     # CORE AND UTILIZATION
-    margin = round(float(settings["CORE_MARGIN"]) * unit)
+    margin_x = round(float(settings["CORE_MARGIN_X"]) * unit)
+    margin_y = round(float(settings["CORE_MARGIN_Y"]) * unit)
     dx0, dy0, dx1, dy1 = design["die"]
-    core = (dx0 + margin, dy0 + margin, dx1 - margin, dy1 - margin)
+    core = (dx0 + margin_x, dy0 + margin_y, dx1 - margin_x, dy1 - margin_y)
     core_width, core_height = core[2] - core[0], core[3] - core[1]
-    aspect = core_width / core_height
-    if abs(aspect - float(settings["CORE_ASPECT"])) > ASPECT_TOLERANCE:
-        fault("core aspect %.3f, expected %s" % (aspect, settings["CORE_ASPECT"]))
+    aspect = (dx1 - dx0) / (dy1 - dy0)
+    if abs(aspect - DIE_ASPECT) > ASPECT_TOLERANCE:
+        fault("die aspect %.4f, expected %s" % (aspect, DIE_ASPECT))
+    for name, size in (("DIE_WIDTH", dx1 - dx0), ("DIE_HEIGHT", dy1 - dy0)):
+        if name not in settings or round(float(settings[name]) * unit) != size:
+            fault("die %s is %.3f um, the setting is %s" % (name.split("_")[1].lower(), size / unit, settings.get(name)))
     cell_area = macro_area = 0.0
     macros, cells = {}, {}
     for name, component in design["components"].items():
@@ -201,7 +205,8 @@ def main():
     # MACROS
     # R0 or MY only, flush with the core edge or MIN_CHANNEL from it and from
     # each other, and each RAM's pins facing a channel of that width. A gap
-    # between macros narrower than two halos holds no row.
+    # narrower than two halos, to the core edge or between macros, holds no
+    # row.
     gap = round(float(settings["MIN_CHANNEL"]) * unit)
     rowless = round(2 * float(settings["MACRO_HALO"]) * unit)
     if len(macros) != 14:
@@ -213,7 +218,7 @@ def main():
         if macro["status"] != "FIXED":
             fault("%s is not fixed" % name)
         for distance in (x0 - core[0], core[2] - x1, y0 - core[1], core[3] - y1):
-            if distance < 0 or 0 < distance < gap:
+            if distance < 0 or rowless <= distance < gap:
                 fault("%s stands %.2f um from the core edge" % (name, distance / unit))
         for other, second in macros.items():
             if other <= name:

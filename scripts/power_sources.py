@@ -48,7 +48,7 @@ def main():
         pad = float(settings['BUMP_PAD'])
         strap_width = float(settings['M9_STRAP_WIDTH'])
         straps = int(settings['M9_STRAPS_PER_PAD'])
-        margin = float(settings['CORE_MARGIN'])
+        margin = float(settings['CORE_MARGIN_X'])
     except KeyError as missing:
         sys.exit(f'{args.config}: no setting {missing}')
     dbu, die_width, die_height = read_die(args.def_file)
