@@ -181,6 +181,41 @@ foreach {band_left band_right} $band_edges {
 }
 puts "M9 mesh: $mesh_straps straps between the pad columns"
 
+# EDGE STRAPS
+# The bands between the core edge and the outer columns of pads are too
+# narrow for the mesh. Without a strap there, the edge rows between two pads
+# of one net reach that net's M9 only over 35 um or more of M8. Each such band
+# takes one strap of each net, on M9 tracks and as far apart as the band
+# allows, which must be at least the 1 um that wide M9 needs.
+set m9_tracks [[$block findTrackGrid $m9] getGridX]
+set wide_spacing [expr {round(1.0 * $dbu)}]
+set edge_straps 0
+foreach {band_left band_right} [concat [lrange $band_edges 0 1] [lrange $band_edges end-1 end]] {
+  set left [expr {$band_left + $clearance}]
+  set right [expr {$band_right - $clearance}]
+  if {$right - $left - $m9_width >= $mesh_pitch} {
+    continue
+  }
+  set centers {}
+  foreach x $m9_tracks {
+    if {$x - $m9_width / 2 >= $left && $x + $m9_width / 2 <= $right} {
+      lappend centers $x
+    }
+  }
+  if {[llength $centers] < 2 || [lindex $centers end] - [lindex $centers 0] < $m9_width + $wide_spacing} {
+    puts "edge band from [expr {$left / double($dbu)}] to [expr {$right / double($dbu)}] um holds no strap pair"
+    continue
+  }
+  foreach net_name {VDD VSS} x [list [lindex $centers 0] [lindex $centers end]] {
+    set x0 [expr {$x - $m9_width / 2}]
+    set x1 [expr {$x0 + $m9_width}]
+    odb::dbSBox_create $swire($net_name) $m9 $x0 [$core yMin] $x1 [$core yMax] STRIPE
+    lappend m9_straps [list $net_name $x0 $x1 [$core yMin] [$core yMax]]
+    incr edge_straps
+  }
+}
+puts "M9 edge straps: $edge_straps"
+
 # M8 TO M9 VIAS
 # Cut pitch 0.114 um: the default array of V8 fails the deck's wire checks.
 proc via_array {name bottom cut top rows columns cut_size pitch_x pitch_y enclosures} {
