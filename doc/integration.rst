@@ -4,10 +4,9 @@ Gorzowa-CLI integration notes
 Gorzowa-CLI is a flat hard block in ASAP7 that measures cross-link
 interference for one 100 MHz carrier with four antennas. It takes tones from
 the FFT on its west edge and estimates on its north edge, and it has its
-reports and its register port on the east edge. The outline is a 1.4:1
-rectangle. The latest placement (run P4 in ``runs/README.rst``) has a core of
-229.82 x 164.16 um and a die of 234.14 x 168.48 um, and the outline is fixed
-at RTL freeze. Signals use M1 to M7 with one M7 track in three left free for
+reports and its register port on the east edge. The outline is fixed: a die
+of 235.116 x 167.94 um (1.4:1) with the origin at its lower left corner, and a
+core 1.08 um inside it on every side. Signals use M1 to M7 with one M7 track in three left free for
 the chip, and power comes in on M8 and M9 from the bumps above the block.
 
 Behaviour at the ports and registers is specified in ``interface.rst``. These
@@ -171,7 +170,7 @@ Scan
 ----
 
 * 16 chains, ``scan_in[c]`` to ``scan_out[c]``, with lengths within 5% of each
-  other. In run P4 they hold 905 to 926 flops.
+  other. On the routed layout R8 they hold 904 to 926 flops.
 * Every scan port meets a register of the undelayed group, clocked like
   ``clk``, so the port timing does not depend on the stagger.
 * Each ``scan_out`` is the AND of its chain's last flop and ``test_mode``, so
@@ -184,11 +183,141 @@ Scan
   complement of the flop after it and cannot be loaded or observed on its
   own.
 
-The chain definitions are written by the stitch stage to
-``build/flow/chains.txt``. Each chain has one line with its number, group,
-ports, flop count, shift depth and inversion parity, followed by its flops,
-lockup latches and output gate in scan order. A pattern shifts each chain for
-its shift depth, not its flop count.
+Chain definitions
+~~~~~~~~~~~~~~~~~
+
+``make views`` writes the chains for ATPG to
+``build/views/gorzowa_cli_chains.txt``. Each chain is traced through the
+hand-off netlist from ``scan_in`` to ``scan_out`` before it is written, so the
+file describes ``gorzowa_cli.v`` as delivered. The file is plain text with
+fields separated by spaces. Its first line is ``design gorzowa_cli``. Each
+chain then has a header line, one line for each flop and lockup latch in shift
+order from ``scan_in`` to ``scan_out``, and a line ``end``:
+
+::
+
+   chain 8 group G2 scan_in scan_in[8] scan_out scan_out[8] flops 906 depth 905 inverts 0
+     shared G0 904 0 - g_accum[0].u_accum.low_sum[75]$_DFF_P_
+     flop G2 904 1 1 g_accum[2].u_accum.low_sum[77]$_DFF_P_
+
+.. list-table:: Header line
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - ``chain``
+     - Chain number c, from 0 to 15. Chains 4g to 4g+3 are in group Gg.
+   * - ``group``
+     - Stagger group of the chain, G0 to G3.
+   * - ``scan_in``, ``scan_out``
+     - Ports of the chain.
+   * - ``flops``
+     - Scan flops in the chain, shared flops included.
+   * - ``depth``
+     - Shift cycles that load or unload the chain. A pattern shifts each
+       chain for its depth, not its flop count.
+   * - ``inverts``
+     - 1 if a bit shifted in at ``scan_in`` reaches ``scan_out`` inverted.
+
+.. list-table:: Element line: kind, group, index, load, unload, instance
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - Kind
+     - ``flop``, ``shared`` (a flop that shares its index with the next flop,
+       see below) or ``lockup`` (a lockup latch, which adds no shift cycle
+       and has ``-`` in the next three fields).
+   * - Group
+     - Clock of the element: G0 to G3, or R for flops on ``reg_clk``.
+   * - Index
+     - Shift cycles between the flop and ``scan_out``. The bit applied to
+       ``scan_in`` before the k-th shift edge of a load ends in the flop with
+       index k - 1, and after a capture the flop with index i is seen at
+       ``scan_out`` after i shift edges.
+   * - Load
+     - 1 if the flop holds the complement of the bit applied to ``scan_in``.
+   * - Unload
+     - 1 if ``scan_out`` shows the complement of the value that the flop
+       captured, ``-`` for a shared flop.
+   * - Instance
+     - Instance of the flat netlist, written without the Verilog escape. The
+       netlist spells it with a leading backslash and a trailing space.
+
+The value of a flop is the one it captures on D in capture mode, and load and
+unload alternate along a chain because every flop inverts. In chains 8 to 15
+the G0 flop ahead of the first G2 or G3 flop is marked ``shared``. Its
+captured value is overwritten by the first shift edge, so ATPG must treat it
+as neither observable nor independently controllable. The output AND gates
+are not listed, because they pass the last flop while ``test_mode`` is 1.
+
+Shift current
+~~~~~~~~~~~~~
+
+The stagger spreads the shift clock over four edges in each 5 ns cycle, so the
+package and the tester see four smaller current pulses instead of one. We
+measured the charge of each pulse on the routed layout R8 with
+``make shift-charge``:
+
+* The scan shift testbench runs on the routed netlist with random data in all
+  16 chains. Registers have 30 ps from clock to output and delay-line cells
+  40 ps, as at FF, and all other cells are zero delay. The block's own nets
+  are dumped for 300 shift cycles once the chains are full.
+* A net that rises takes C x VDD, where C is its extracted wire capacitance
+  plus the input capacitance of its loads. Every cell adds the internal energy
+  of its VDD tables, the driver at its output load and each load pin for its
+  own transition, at 40 ps input transition. All figures use the SS libraries
+  at 0.63 V.
+* Each transition is charged to the group whose edge comes before it in the
+  cycle. The charge of all four groups on one edge is the sum of the four in
+  the same cycle.
+* The peak current is the worst cycle's charge drawn over 150 ps, taken as the
+  switching time of a group's clock tree, registers and the first logic
+  stages.
+
+.. list-table:: Shift charge on R8, 299 cycles, SS 0.63 V
+   :header-rows: 1
+
+   * - Edge
+     - Mean charge
+     - Worst cycle
+     - Peak current over 150 ps
+   * - G0
+     - 13.4 pC
+     - 15.3 pC
+     - 102 mA
+   * - G1 (0.80 ns after G0)
+     - 12.2 pC
+     - 12.8 pC
+     - 86 mA
+   * - G2 (2.50 ns)
+     - 15.3 pC
+     - 20.5 pC
+     - 137 mA
+   * - G3 (3.30 ns)
+     - 11.8 pC
+     - 12.5 pC
+     - 83 mA
+   * - All four on one edge
+     - 52.6 pC
+     - 58.7 pC
+     - 391 mA
+
+The chip should budget a peak shift current of 140 mA from the block's VDD
+bumps, in pulses of about 150 ps at each of the four edges, against 390 mA
+that one unstaggered edge would draw. The mean current in shift is 10.5 mA
+plus leakage and the macros. These figures have the following limits:
+
+* The logic switches at zero delay, so the width of a pulse is assumed, not
+  simulated. The peak scales with the inverse of the width: 1.5 times at
+  100 ps and 0.75 times at 200 ps. Glitches are not counted.
+* At FF the supply is 0.77 V, so each pulse carries about 22% more charge, and
+  it is drawn faster.
+* The macros add only their pin capacitance. At the specification's 0.1 mW a
+  macro in shift, the 14 macros draw another 11 pC a cycle.
+* Logic behind the idle macros' read data is unknown in the simulation. Such
+  changes count as half a transition and carry 1% of the charge.
+* The functional inputs are held at 0. Leakage is not included.
 
 Feedthrough tracks
 ------------------
@@ -211,8 +340,8 @@ Power
   power straps. Chip signals cross the block on the free M7 tracks, not on M8
   or M9.
 * The straps are fed by one 50 um bump array, registered to the die centre.
-  With the die origin at (0, 0), bump (i, j) is at x = 17.07 + 50 i um and
-  y = 9.24 + 50 j um, on VDD where i + j is even and on VSS where it is odd.
+  With the die origin at (0, 0), bump (i, j) is at x = 17.558 + 50 i um and
+  y = 8.97 + 50 j um, on VDD where i + j is even and on VSS where it is odd.
   Pads are 16 um square, and each lands on the M9 straps of its own net. Over
   the die these are 20 pads, 10 on each rail. The chip places the block so
   that its bumps fall there.
@@ -264,9 +393,9 @@ free track open with one spacing on each side.
      - Constraints for func, shift and capture, ``constraints/``
      - In the repository
    * - Scan chains
-     - Order, polarity, shift depth and ports of every chain,
-       ``build/flow/chains.txt``
-     - ``make stitch``
+     - Chain definitions for ATPG, traced in the netlist,
+       ``build/views/gorzowa_cli_chains.txt``
+     - ``make views``
    * - LEF
      - Outline, pins, M7 obstructions with the free tracks open, supply pins
        on M9, ``build/views/gorzowa_cli.lef``
