@@ -7,15 +7,16 @@ SIM ?= poppy sim
 SIM_FLAGS = --threads $(THREADS) -nospecify
 NETCHECK_DIR := build/netcheck
 STITCHED_NETLIST := $(FLOW_DIR)/stitch.v
+FINAL_NETLIST := $(FLOW_DIR)/final.v
 CHAIN_FILE := $(FLOW_DIR)/chains.txt
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog
 MACRO_MODELS := model/fakeram_256x64.sv model/fakeram7_64x256.sv model/fakeram_256x128.sv
 
 .PHONY: netlist-checks check-scan check-scan-bad check-reset-x check-reset-x-stitched check-reset-x-bad \
-  check-bist-netlist check-bist-stitched check-bist-netlist-bad
+  check-bist-netlist check-bist-stitched check-bist-final check-bist-netlist-bad
 
-netlist-checks: check-scan check-scan-bad check-reset-x check-reset-x-bad check-bist-netlist check-bist-stitched \
-  check-bist-netlist-bad
+netlist-checks: check-scan check-scan-bad check-reset-x check-reset-x-stitched check-reset-x-bad check-bist-netlist \
+  check-bist-stitched check-bist-final check-bist-netlist-bad
 
 # CELL MODELS
 # The stagger delay lines get 40 ps a cell (0.68 ns a line, as at FF) or 85 ps (1.45 ns, as at SS).
@@ -130,6 +131,10 @@ check-bist-stitched: $(NETCHECK_DIR)/cells_ff.v $(FLOW_DIR)/stitch.odb
 	$(call sim_pass,$(NETCHECK_DIR)/bist_stitched.log,BIST NETLIST PASS,$(MACRO_MODELS) $(STITCHED_NETLIST) $(BIST_SOURCES))
 	$(call sim_pass,$(NETCHECK_DIR)/bist_stitched_stuck.log,BIST NETLIST PASS,$(MACRO_MODELS) $(STITCHED_NETLIST) $(BIST_SOURCES) +stuck_macro=fakeram_256x128)
 
+check-bist-final: $(NETCHECK_DIR)/cells_ff.v $(FINAL_NETLIST)
+	$(call sim_pass,$(NETCHECK_DIR)/bist_final.log,BIST NETLIST PASS,$(MACRO_MODELS) $(FINAL_NETLIST) $(BIST_SOURCES))
+	$(call sim_pass,$(NETCHECK_DIR)/bist_final_stuck.log,BIST NETLIST PASS,$(MACRO_MODELS) $(FINAL_NETLIST) $(BIST_SOURCES) +stuck_macro=fakeram_256x128)
+
 # The platform's own models of the 256x64 and 256x128 macros OR each write into the old word, so March C- must
 # fail on those 13 macros.
 check-bist-netlist-bad: $(NETCHECK_DIR)/cells_ff.v $(SYNTH_NETLIST)
@@ -139,7 +144,6 @@ check-bist-netlist-bad: $(NETCHECK_DIR)/cells_ff.v $(SYNTH_NETLIST)
 # The bench's shift power run on the final netlist, four-state with zero-delay cells, and on a copy whose scan_out
 # gates are held open, which must fail. The bench may end that run with a finish after its error limit, so the bad
 # case is judged by its BENCH FAIL line and the expected fault, not by the exit status.
-FINAL_NETLIST := $(FLOW_DIR)/final.v
 GATESIM_SOURCES = $(SIM_FLAGS) $(NETCHECK_DIR)/cells_zero.v $(MACRO_MODELS) rtl/cli_pkg.sv model/cli_model_pkg.sv +incdir+tb \
   tb/gorzowa_cli_tb.sv --top gorzowa_cli_tb +test=shift_power +period_ns=5
 
@@ -160,12 +164,48 @@ check-shift-final-bad: $(NETCHECK_DIR)/cells_zero.v $(NETCHECK_DIR)/final_ungate
 	grep -E -m 1 'scan_out is [0-9a-fxzXZ]+ in functional mode' $(NETCHECK_DIR)/shift_final_bad.log
 
 # SNAPSHOT LATENCY UNDER HELD REPORTS
-# The RTL bench's snap_held test, which is not among the sign-off's runs: full-rate symbols with rpt_ready held low
-# until tone 0 has waited 300 cycles, and every snapshot due within 12 cycles of its window's last tone. It fails on
-# the frozen RTL and is a listed miss.
+# The RTL bench's snap_held test in the four-state simulator: full-rate symbols with rpt_ready held low until tone 0
+# has waited 300 cycles, and every window's status due within 12 cycles of its last tone. The sign-off's backpressure
+# run holds reports across window ends too.
 SNAP_SOURCES = $(SIM_FLAGS) $(NETCHECK_DIR)/cells_zero.v $(MACRO_MODELS) $(RTL_FILES) model/cli_model_pkg.sv +incdir+tb tb/gorzowa_cli_tb.sv \
   --top gorzowa_cli_tb +test=snap_held
 
 .PHONY: check-snap-held
 check-snap-held: $(NETCHECK_DIR)/cells_zero.v
 	$(call sim_pass,$(NETCHECK_DIR)/snap_held.log,BENCH PASS,$(SNAP_SOURCES))
+
+# SHIFT CHARGE BY STAGGER GROUP
+# The scan shift testbench on the routed netlist with the FF register and delay-line delays, which keep the four
+# group edges apart, dumping the block's own nets over SHIFT_CHARGE_CYCLES cycles of its second load. Every
+# transition is charged to the group whose edge it follows, from the extracted capacitance and the SS libraries, and
+# the peak current is a group's worst charge drawn over SHIFT_CHARGE_WINDOW_PS.
+SHIFT_CHARGE_CYCLES ?= 300
+SHIFT_CHARGE_WINDOW_PS ?= 150
+SHIFT_CHARGE_TRANSITION_PS ?= 40
+SHIFT_CHARGE_FLAGS = $(addprefix --liberty ,$(call cell_libs,SS)) $(addprefix --macro-liberty ,$(MACRO_LIBS)) \
+  --transition-ps $(SHIFT_CHARGE_TRANSITION_PS) --window-ps $(SHIFT_CHARGE_WINDOW_PS)
+
+.PHONY: shift-charge check-shift-charge-bad
+
+$(NETCHECK_DIR)/shift_final.vcd: $(NETCHECK_DIR)/scan_chains.svh $(NETCHECK_DIR)/cells_ff.v $(FINAL_NETLIST) \
+  tests/shift_dump.sv
+	$(call sim_pass,$(NETCHECK_DIR)/shift_dump.log,SCAN SHIFT PASS,$(NETCHECK_DIR)/cells_ff.v $(FINAL_NETLIST) $(SCAN_SOURCES) tests/shift_dump.sv --top shift_dump +dump_file=$@ +dump_cycles=$(SHIFT_CHARGE_CYCLES))
+
+shift-charge: $(NETCHECK_DIR)/shift_final.vcd $(FLOW_DIR)/final.spef
+	python3 scripts/shift_charge.py --vcd $< --netlist $(FINAL_NETLIST) --spef $(FLOW_DIR)/final.spef \
+	  --chains $(CHAIN_FILE) $(SHIFT_CHARGE_FLAGS) -o $(NETCHECK_DIR)/shift_charge.txt
+
+# The small case must pass, and its copy with a line that is not a value change must be refused.
+check-shift-charge-bad:
+	@mkdir -p $(NETCHECK_DIR)
+	rm -f $(NETCHECK_DIR)/shift_charge_bad.txt
+	python3 scripts/shift_charge.py --vcd tests/cases/shift_charge_small.vcd --netlist tests/cases/shift_charge_small.v \
+	  --spef tests/cases/shift_charge_small.spef --chains tests/cases/shift_charge_small_chains.txt \
+	  $(SHIFT_CHARGE_FLAGS) -o $(NETCHECK_DIR)/shift_charge_small.txt
+	grep -q '^shift charge: 3 shift cycles of 5.000 ns' $(NETCHECK_DIR)/shift_charge_small.txt
+	! python3 scripts/shift_charge.py --vcd tests/cases/shift_charge_bad.vcd --netlist tests/cases/shift_charge_small.v \
+	  --spef tests/cases/shift_charge_small.spef --chains tests/cases/shift_charge_small_chains.txt \
+	  $(SHIFT_CHARGE_FLAGS) -o $(NETCHECK_DIR)/shift_charge_bad.txt 2>$(NETCHECK_DIR)/shift_charge_bad.log
+	cat $(NETCHECK_DIR)/shift_charge_bad.log
+	grep -q 'shift_charge_bad.vcd:66: unexpected line' $(NETCHECK_DIR)/shift_charge_bad.log
+	test ! -e $(NETCHECK_DIR)/shift_charge_bad.txt

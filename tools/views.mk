@@ -1,11 +1,12 @@
 # HAND-OFF VIEWS
 # Each corner's timing model is written in a session of its own, and the SS session also writes the abstract. The
-# layout, netlist, parasitics, mode constraints and scan chains are copied beside them under the block's name.
+# layout, netlist, parasitics and mode constraints are copied beside them under the block's name, and the scan
+# chains are traced in the netlist.
 export VIEWS_DIR ?= build/views
 VIEWS_INPUTS := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/views.tcl flow/timing.tcl constraints/func.sdc \
   /opt/signoff/sdc.tcl
 VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef _SS.lib _FF.lib .gds .v .spef) \
-  $(addprefix $(VIEWS_DIR)/,func.sdc shift.sdc capture.sdc chains.txt)
+  $(addprefix $(VIEWS_DIR)/,func.sdc shift.sdc capture.sdc $(DESIGN)_chains.txt)
 
 .PHONY: views
 views: $(VIEWS)
@@ -26,9 +27,23 @@ $(VIEWS_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/chains.txt: $(FLOW_DIR)/chains.txt
-	@mkdir -p $(@D)
-	cp $< $@
+# Every chain is followed through the final netlist from scan_in to scan_out, and each flop gets its shift index
+# and its inversions, in the format of the integration notes.
+$(VIEWS_DIR)/$(DESIGN)_chains.txt: $(FLOW_DIR)/chains.txt $(FLOW_DIR)/final.v scripts/chain_definitions.py \
+  scripts/chain_pattern.py scripts/gate_netlist.py scripts/liberty.py
+	python3 scripts/chain_definitions.py $(FLOW_DIR)/chains.txt --netlist $(FLOW_DIR)/final.v --count $(SCAN_CHAINS) \
+	  $(addprefix --liberty ,$(SS_LIBS)) -o $@
+
+# The tracing must refuse the final netlist with a flop left out of chain 12.
+.PHONY: check-chain-definitions-bad
+$(NETCHECK_DIR)/final_skip_flop.v: $(FLOW_DIR)/final.v scripts/netlist_fault.py
+	python3 scripts/netlist_fault.py skip-flop $(FLOW_DIR)/final.v --chains $(CHAIN_FILE) --chain 12 -o $@
+
+check-chain-definitions-bad: $(NETCHECK_DIR)/final_skip_flop.v
+	! python3 scripts/chain_definitions.py $(FLOW_DIR)/chains.txt --netlist $< --count $(SCAN_CHAINS) \
+	  $(addprefix --liberty ,$(SS_LIBS)) -o $(NETCHECK_DIR)/chains_skip_flop.txt 2>$(NETCHECK_DIR)/chains_skip_flop.log
+	cat $(NETCHECK_DIR)/chains_skip_flop.log
+	grep -q '^chain definitions: chain 12: SI of .* comes from ' $(NETCHECK_DIR)/chains_skip_flop.log
 
 # The stitching stage writes the chain file beside its database.
 $(FLOW_DIR)/chains.txt: $(FLOW_DIR)/stitch.odb ;
