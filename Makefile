@@ -208,11 +208,14 @@ ci: flow-place check-floorplan-bad check-stagger check-stagger-bad early flow-eq
 
 # SIGN-OFF
 # Every stage to the GDS, the project's own checks on the layout and its netlists, then the whole sign-off run and
-# the shift workload's power and IR as the configuration's power=shift variant.
+# the shift workload's power and IR as the configuration's power=shift variant. A recorded run takes
+# SIGNOFF_RUN_FLAGS=--record.
 OWN_CHECKS := check-floorplan-chains check-stagger-final check-stagger-final-bad check-vt-final check-vt-final-bad \
-  check-hold-buffers-bad check-ir-map-bad check-shift-final check-shift-final-bad netlist-checks
+  check-hold-buffers-bad check-ir-map-bad check-shift-final check-shift-final-bad check-snap-held netlist-checks
+SIGNOFF_RUN_FLAGS ?=
+
 signoff: final $(OWN_CHECKS)
-	$(SIGNOFF) run signoff/gorzowa_cli.toml
+	$(SIGNOFF) run signoff/gorzowa_cli.toml $(SIGNOFF_RUN_FLAGS)
 	$(SIGNOFF) run signoff/gorzowa_cli.toml -D power=shift --only power,ir --out build/signoff/shift
 	$(MAKE) ir-maps IR_VARIANT=func SIGNOFF_OUT=build/signoff/gorzowa_cli
 	$(MAKE) ir-maps IR_VARIANT=shift SIGNOFF_OUT=build/signoff/shift
