@@ -1,18 +1,38 @@
 # CLOCKS
 # The tester drives clk and reg_clk from one edge in shift, so scan paths between the two domains are timed as
-# synchronous. Groups G1 to G3 are clk through the stagger's delay lines, inverter and gate, and the timer follows
-# them as propagated latency and inverted sense of clk, so they need no clocks of their own.
+# synchronous.
 create_clock -name clk -period 5000.0 [get_ports clk]
 create_clock -name reg_clk -period 5000.0 [get_ports reg_clk]
-set_clock_uncertainty -setup 100.0 [get_clocks {clk reg_clk}]
-set_clock_uncertainty -hold 8.0 [get_clocks {clk reg_clk}]
 
+# STAGGER GROUPS
+# G1 to G3 get clocks of their own at the stagger's outputs, so that the port registers of each group are judged
+# against that group's arrivals. Each is generated from clk and keeps the propagated latency of its delay line or
+# gate, so paths between groups are still timed with the real skew.
+foreach group {1 2 3} {
+  set root [get_pins -quiet -of_objects [get_cells -quiet *.u_g${group}_mux] -filter "direction == output"]
+  if {[llength $root] != 1} {
+    error "found [llength $root] output pins for the root of stagger group G$group"
+  }
+  set group_root($group) $root
+}
+# G1 is clk through the first delay line, traced through combinational cells like G2 and G3.
+create_generated_clock -name clk_g1 -source [get_ports clk] -divide_by 1 -combinational $group_root(1)
+# G2 is clk inverted by the shift gate. Its latency is traced through combinational cells only, because the gate's
+# enable comes from a register on clk and must not count as a clock path.
+create_generated_clock -name clk_g2 -source [get_ports clk] -divide_by 1 -invert -combinational $group_root(2)
+# G3 is the inverted leg of G2 through the second delay line.
+create_generated_clock -name clk_g3 -source [get_ports clk] -divide_by 1 -invert -combinational $group_root(3)
+
+# UNCERTAINTY
+set_clock_uncertainty -setup 100.0 [all_clocks]
+set_clock_uncertainty -hold 8.0 [all_clocks]
 # The two clock pins may be up to 1.0 ns apart in shift, as the integration notes allow. Chain links between the
 # domains pass a lockup latch on the launching clock, and are timed with that skew added in both directions.
-set_clock_uncertainty -from clk -to reg_clk -setup 1100.0
-set_clock_uncertainty -from clk -to reg_clk -hold 1008.0
-set_clock_uncertainty -from reg_clk -to clk -setup 1100.0
-set_clock_uncertainty -from reg_clk -to clk -hold 1008.0
+set core_clocks [get_clocks {clk clk_g1 clk_g2 clk_g3}]
+set_clock_uncertainty -from $core_clocks -to reg_clk -setup 1100.0
+set_clock_uncertainty -from $core_clocks -to reg_clk -hold 1008.0
+set_clock_uncertainty -from reg_clk -to $core_clocks -setup 1100.0
+set_clock_uncertainty -from reg_clk -to $core_clocks -hold 1008.0
 
 # MODE
 # Shift holds both test pins high: the stagger selects its delayed and inverted legs, the clock gates are open and
@@ -57,24 +77,21 @@ set_output_delay -clock clk -max 2000.0 [get_ports {scan_out[*]}]
 set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
 
 # FUNCTIONAL PORTS
-# The tester drives every input at the scan inputs' time. Functional outputs are not strobed in shift and are only
-# held to nearly the whole cycle, because registers of G3 launch 2.5 ns plus the delay line after the edge.
+# The tester drives every input at the scan inputs' time. Functional outputs are not strobed in shift, so they are
+# held only to nearly the whole cycle.
 set core_inputs [get_ports {tone_tvalid tone_tdata[*] tone_tuser[*] tone_tlast est_valid est_data[*] est_prb[*]
   est_last rpt_ready}]
 set core_outputs [get_ports {tone_tready est_ready rpt_valid rpt_data[*]}]
 set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*] reg_err}]
-source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk]
-set register_outside [at_mean_arrival reg_clk]
-set_input_delay {*}$core_outside -max 2000.0 $core_inputs
-set_input_delay {*}$core_outside -min 0.0 $core_inputs
-set_output_delay {*}$core_outside -max 100.0 $core_outputs
-set_output_delay {*}$core_outside -min 0.0 $core_outputs
-set_input_delay {*}$register_outside -max 2000.0 $register_inputs
-set_input_delay {*}$register_outside -min 0.0 $register_inputs
-set_output_delay {*}$register_outside -max 100.0 $register_outputs
-set_output_delay {*}$register_outside -min 0.0 $register_outputs
+set_input_delay -clock clk -max 2000.0 $core_inputs
+set_input_delay -clock clk -min 0.0 $core_inputs
+set_output_delay -clock clk -max 100.0 $core_outputs
+set_output_delay -clock clk -min 0.0 $core_outputs
+set_input_delay -clock reg_clk -max 2000.0 $register_inputs
+set_input_delay -clock reg_clk -min 0.0 $register_inputs
+set_output_delay -clock reg_clk -max 100.0 $register_outputs
+set_output_delay -clock reg_clk -min 0.0 $register_outputs
 
 # RESETS
 # In test mode the resets pass the synchronizers to the registers and the handshake outputs. The tester changes them

@@ -80,30 +80,6 @@ name = "scan_in*"
 modes = ["func", "capture"]
 input_ns = [0.0, 0.1]
 
-[[timing.port]]
-name = "tone_*"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 0.1]
-
-[[timing.port]]
-name = "est_*"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 0.1]
-
-[[timing.port]]
-name = "rpt_*"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 0.1]
-
-[[timing.port]]
-name = "reg_*"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 0.1]
-
 # STRUCTURE
 
 [[allow]]
