@@ -51,6 +51,134 @@ set_cts_config -root_buf BUFx12_ASAP7_75t_R \
 clock_tree_synthesis -max_skew 30.0 -max_slew 70.0 -sink_clustering_size 24 -sink_clustering_max_diameter 40
 estimate_parasitics -placement
 
+proc pin_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || abs($arrival) > 1e9} {
+    return ""
+  }
+  return $arrival
+}
+
+# GROUP BALANCE
+# The builder balances the four group trees behind their muxes only coarsely,
+# and one group came 40 ps before the others. Sign-off holds the registers on
+# port paths within 5% of the period of the mean arrival, so each group is
+# judged by the mean arrival of its port registers, or of all its registers
+# if it has none. A group that lies more than 20 ps before the mean of all
+# registers at SS gets buffers on its mux's functional input. Shift does not
+# use that input, so the stagger and the shift timing of the report outputs,
+# which are timed at the pin, are left as they are.
+set data_inputs [get_ports -filter "direction == input" {tone_* est_* rpt_ready}]
+set port_ends [concat [get_fanin -to [all_outputs] -startpoints_only -flat] \
+  [get_fanout -from $data_inputs -endpoints_only -flat]]
+foreach cell [get_cells -quiet -of_objects $port_ends] {
+  set port_register([get_full_name $cell]) 1
+}
+proc group_means {} {
+  set block [ord::get_db_block]
+  set all {}
+  foreach inst [$block getInsts] {
+    set property [odb::dbStringProperty_find $inst scan_group]
+    set clock_pin [$inst findITerm CLK]
+    if {$property eq "NULL" || $clock_pin eq "NULL" || [$property getValue] eq "R"} {
+      continue
+    }
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    if {$arrival eq "" || abs($arrival) > 1e9} {
+      continue
+    }
+    set group [$property getValue]
+    lappend arrivals($group) $arrival
+    lappend all $arrival
+    if {[info exists ::port_register([$inst getName])]} {
+      lappend port_arrivals($group) $arrival
+    }
+  }
+  set means [dict create all [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]]
+  foreach group {G0 G1 G2 G3} {
+    if {[info exists port_arrivals($group)]} {
+      set values $port_arrivals($group)
+    } elseif {[info exists arrivals($group)]} {
+      set values $arrivals($group)
+    } else {
+      error "no clock arrivals at the registers of group $group"
+    }
+    dict set means $group [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+set balance_buffer BUFx2_ASAP7_75t_R
+set balance_tolerance 20.0
+set means [group_means]
+set target [dict get $means all]
+set clock_net [get_nets -of_objects [get_pins -of_objects $clk_port_buffer -filter "direction == output"]]
+unset_dont_touch $clock_net
+foreach group {G0 G1 G2 G3} {
+  set deficit [expr {$target - [dict get $means $group]}]
+  set mux [get_cells -quiet *u_g[string index $group 1]_mux]
+  if {[llength $mux] != 1} {
+    error "found [llength $mux] muxes for the root of group $group"
+  }
+  set output [get_pins -of_objects $mux -filter "name == Y"]
+  set start [pin_arrival $output]
+  set added 0
+  while {$deficit - ([pin_arrival $output] - $start) > $balance_tolerance} {
+    if {$added == 8} {
+      error "group $group is still [format %.1f [expr {$deficit - [pin_arrival $output] + $start}]] ps early"
+    }
+    set location [[ord::get_db_block] findInst [get_full_name $mux]]
+    lassign [$location getLocation] x y
+    unset_dont_touch $mux
+    set buffer [insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins [get_full_name $mux]/A1] \
+      -buffer_name group_balance -net_name group_balance -location [list [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}]]]
+    set_dont_touch [list $mux $buffer]
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "group balance %s: port registers at %.1f ps, %.1f ps before the mean of all, %d buffers add %.1f ps" \
+    $group [dict get $means $group] $deficit $added [expr {[pin_arrival $output] - $start}]]
+}
+set_dont_touch $clock_net
+
+# EARLY INPUT REGISTERS
+# A few registers that take the tone input still sat 42 ps before the mean at
+# the near end of their tree. Each port register that only captures inputs
+# and lies more than 30 ps before the mean at SS gets a buffer ahead of its
+# clock pin, one for the early registers of each leaf net. Registers that
+# launch outputs are left out, because their shift outputs are timed at the
+# pin and have little room.
+set output_starts {}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  lappend output_starts [get_full_name [get_cells -of_objects $pin]]
+}
+set arrivals {}
+foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == CLK"] {
+  set arrival [pin_arrival $pin]
+  if {$arrival ne ""} {
+    lappend arrivals $arrival
+  }
+}
+set clock_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+array unset early_pins
+foreach cell [lsort [array names port_register]] {
+  set pin [get_pins -quiet $cell/CLK]
+  if {[llength $pin] != 1 || $cell in $output_starts} {
+    continue
+  }
+  set arrival [pin_arrival $pin]
+  if {$arrival ne "" && $arrival < $clock_mean - 30.0} {
+    lappend early_pins([get_full_name [get_nets -of_objects $pin]]) $pin
+  }
+}
+foreach net [lsort [array names early_pins]] {
+  insert_buffer -buffer_cell $balance_buffer -load_pins $early_pins($net) -buffer_name input_clock \
+    -net_name input_clock
+}
+estimate_parasitics -placement
+puts [format "early input registers: mean arrival %.1f ps at SS, %d leaf nets buffered" $clock_mean \
+  [array size early_pins]]
+
 # MACROS ON THE REGISTER TREE
 # Each RAM takes its clock from its own group's tree at a net that switches
 # at most 120 ps (SS) before the earliest register that drives its inputs,
@@ -64,13 +192,6 @@ set tap_buffer BUFx6f_ASAP7_75t_R
 set tap_buffer_delay 35.0
 set ram_buffers {}
 set tapped_nets {}
-proc pin_arrival {pin} {
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || abs($arrival) > 1e9} {
-    return ""
-  }
-  return $arrival
-}
 proc iterm_center {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -163,7 +284,6 @@ report_clock_groups
 # read again, and capture and shift join it.
 set ::clock_tree_built 1
 read_modes {func capture shift}
-leave_shift_outputs
 estimate_parasitics -placement
 report_summary "after the tree"
 

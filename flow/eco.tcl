@@ -19,7 +19,6 @@ read_modes {func capture}
 read_spef $::env(FLOW_DIR)/route.spef
 set ::clock_tree_built 1
 read_modes {func capture shift}
-leave_shift_outputs
 read_spef $::env(FLOW_DIR)/route.spef
 report_summary "routed, before the ECO"
 
@@ -37,6 +36,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+
+# The routed wires can leave a few endpoints a picosecond short of hold at
+# FF. With the test pins held again, hold is repaired with 5 ps in hand.
+read_modes {func capture shift}
+puts "eco hold repair: [mark_new_cells {repair_timing -hold -hold_margin 5.0}] cells added"
 set block [ord::get_db_block]
 set changed {}
 foreach inst [$block getInsts] {
@@ -101,7 +105,6 @@ write_spef $::env(FLOW_DIR)/final.spef
 read_spef $::env(FLOW_DIR)/final.spef
 count_limit_violations "after the ECO"
 read_modes {func capture shift}
-leave_shift_outputs
 read_spef $::env(FLOW_DIR)/final.spef
 report_summary "after the ECO"
 report_hold_buffers

@@ -19,7 +19,6 @@ read_modes {func capture}
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_modes {func capture shift}
-leave_shift_outputs
 estimate_parasitics -placement
 report_summary "before routing"
 

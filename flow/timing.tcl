@@ -20,15 +20,6 @@ proc read_modes {modes} {
   set_mode [lindex $modes 0]
 }
 
-# The functional outputs are not strobed in shift, but the shift constraints
-# hold them against the mean arrival of all four groups, which no G0
-# register reaches. Repair leaves that check to the constraints.
-proc leave_shift_outputs {} {
-  set_mode shift
-  set_false_path -hold -to [get_ports {tone_tready est_ready rpt_valid rpt_data[*]}]
-  set_mode func
-}
-
 # TEST PINS FREE
 # Sign-off judges slew and load on every net, the scan enable's tree too,
 # which case analysis holds constant in every mode and so hides from the
