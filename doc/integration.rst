@@ -4,71 +4,85 @@ Gorzowa-CLI integration notes
 Gorzowa-CLI is a flat hard block in ASAP7 that measures cross-link
 interference for one 100 MHz carrier with four antennas. It takes tones from
 the FFT on its west edge and estimates on its north edge, and it has its
-reports and its register port on the east edge. The outline is fixed: a die
-of 235.116 x 167.94 um (1.4:1) with the origin at its lower left corner, and a
-core 1.08 um inside it on every side. Signals use M1 to M7 with one M7 track in three left free for
-the chip, and power comes in on M8 and M9 from the bumps above the block.
+reports and its register port on the east edge. Signals use M1 to M7 with one
+M7 track in three left free for the chip, and power comes in on M8 and M9 from
+the bumps above the block.
 
-Behaviour at the ports and registers is specified in ``interface.rst``. These
-notes give what the chip must provide and what it receives.
+Behaviour at the ports and registers is specified in the interface
+specification (``interface.rst``). These notes give what the chip must provide
+and what it receives.
 
-Ports and edges
----------------
+Outline and pins
+----------------
+
+The outline is fixed. The die is 235.116 x 167.94 um (1.4:1, 39,485 um2) with
+its origin at the lower left corner. The core lies 1.08 um inside the die on
+every side and is 232.956 x 165.78 um.
+
+Pins are on M4 on the west and east edges and on M5 on the north and south
+edges. The floorplan places them within the spans below, at least 2 um from
+each corner, and the LEF view gives their exact positions. The spans follow
+from the fixed outline and the macro positions.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Edge
+     - Span (um from the die origin)
      - Clock
      - Ports
-     - Budget at the block
    * - Tone input (AXI4-Stream slave)
      - West
+     - y 50.81 to 117.13 (the middle 40% of the core)
      - ``clk``
      - ``tone_tvalid``, ``tone_tready``, ``tone_tdata[127:0]``,
        ``tone_tuser[23:0]``, ``tone_tlast``
-     - Inputs 360 ps
-   * - Estimate write port
+   * - Estimate write port, data
      - North
+     - ``est_data[64s+63:64s]`` over estimate RAM column s, at x 41.47 to
+       92.19, 92.19 to 142.91 and 142.91 to 193.63
      - ``clk``
-     - ``est_valid``, ``est_ready``, ``est_data[191:0]``, ``est_prb[8:0]``,
-       ``est_last``
-     - Inputs 440 ps
-   * - Reports
-     - East
+     - ``est_data[191:0]``
+   * - Estimate write port, control
+     - North
+     - x 105.55 to 115.55
      - ``clk``
-     - ``rpt_valid``, ``rpt_ready``, ``rpt_data[63:0]``
-     - Outputs 480 ps
-   * - Register port (request and acknowledge)
-     - East
-     - ``reg_clk``
-     - ``reg_req``, ``reg_we``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``,
-       ``reg_ack``, ``reg_rdata[31:0]``, ``reg_err``
-     - 1.8 ns each way
+     - ``est_valid``, ``est_ready``, ``est_prb[8:0]``, ``est_last``
    * - Core clock and reset
-     - North, over the middle pin channel of the estimate RAMs
+     - North
+     - x 116.55 to 118.55, over the middle pin channel of the estimate
+       RAMs
      -
      - ``clk``, ``rst_n``
-     -
-   * - Register clock and reset
+   * - Reports
      - East
-     -
-     - ``reg_clk``, ``reg_rst_n``
-     -
-   * - Test
+     - y 127.95 to 166.86, above the filter RAM
+     - ``clk``
+     - ``rpt_valid``, ``rpt_ready``, ``rpt_data[63:0]``
+   * - Register port (request and acknowledge), its clock and reset
+     - East
+     - y 1.08 to 39.95, below the filter RAM
+     - ``reg_clk``
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``,
+       ``reg_addr[11:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
+       ``reg_rdata[31:0]``, ``reg_err``
+   * - Test inputs
      - South
+     - x 1.08 to 98.93, west of the mask RAM
      - ``clk``, ``reg_clk``
-     - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
-     - 2.0 ns each way in shift, against the clock pin
+     - ``scan_en``, ``test_mode``, ``scan_in[15:0]``
+   * - Test outputs
+     - South
+     - x 136.18 to 234.04, east of the mask RAM
+     - ``clk``, ``reg_clk``
+     - ``scan_out[15:0]``
 
-Port delays on functional ports count from the mean clock arrival at the
-block's registers. The scan ports count from the clock pin. Pins are on M4 on
-the west and east edges and on M5 on the north and south edges. Their exact
-positions are in the routed DEF until the LEF view is built.
+The edges carry 155 pins on the west, 206 on the north, 148 on the east and
+34 on the south.
 
-Clocks
-------
+Clocks and modes
+----------------
 
 .. list-table::
    :header-rows: 1
@@ -80,11 +94,11 @@ Clocks
    * - ``clk``
      - 1.125 GHz (888.8 ps)
      - 888.8 ps, at-speed launch-off-capture
-     - 5.0 ns from the tester
+     - 5.0 ns (200 MHz) from the tester
    * - ``reg_clk``
      - 250 MHz (4.0 ns), asynchronous to ``clk``
-     - 4.0 ns
-     - 5.0 ns from the tester
+     - 4.0 ns, asynchronous to ``clk``
+     - 5.0 ns from the tester, rising with ``clk``
 
 .. list-table::
    :header-rows: 1
@@ -103,68 +117,300 @@ Clocks
      - 1
 
 The two clocks cross inside the block only through synchronizers, so the chip
-needs no phase relation between them in func and capture.
-
-Mode changes
-~~~~~~~~~~~~
-
-In shift the block staggers its scan flops over four clock groups. The last
-group's edge lands up to 2.5 ns plus the delay-line length d after a rising
-edge of ``clk``, which is at most about 4.3 ns at SS. A mode change while such
-an edge is in flight would give a group an extra or a cut edge.
-
-* ``scan_en`` and ``test_mode`` must change only while ``clk`` has been
-  stopped low for at least 5 ns.
-* In functional operation both are 0.
-
-The chip's clock controller and the tester must both keep this rule.
+needs no phase relation between them in func and capture. In func and capture
+the block balances all its registers on ``clk`` as one tree.
 
 Shift clocking
 ~~~~~~~~~~~~~~
 
+In shift the block splits its scan flops into four groups with staggered
+clocks, so that the package and the tester see four smaller current pulses
+instead of one. G0 takes ``clk``, G1 takes ``clk`` through a delay line, G2
+takes the falling edge of ``clk`` and G3 takes G2 through a second delay line.
+The rising edges at the registers come in the order G0 to G3, at least 0.6 ns
+apart at SS and FF.
+
 * ``clk`` and ``reg_clk`` are both driven by the tester with a period of
   5.0 ns, rising together.
-* The skew between the ``clk`` and ``reg_clk`` pins must be at most 1.0 ns
-  either way. The lockup latches where the chains cross between the two clocks
-  cover this, with margin for the difference of the two trees inside the
-  block.
-* ``clk`` must have a 50% duty cycle. Two of the four groups take their edge
-  from the falling edge of ``clk``, and the stagger margins leave only about
-  0.1 ns for duty-cycle error (estimate).
+* The ``clk`` and ``reg_clk`` pins may be up to 1.0 ns apart either way. The
+  lockup latches where the chains cross between the two clocks cover this,
+  with margin for the difference of the two trees inside the block, and the
+  shift constraints time these links with the 1.0 ns added in both
+  directions.
+* ``clk`` must have a 50% duty cycle. G2 and G3 take their edge from the
+  falling edge of ``clk``, and the stagger margins leave about 0.13 ns for
+  duty-cycle error (estimate).
+
+Mode changes
+~~~~~~~~~~~~
+
+The last group's edge lands up to 2.5 ns plus the delay-line length after a
+rising edge of ``clk``, at most about 4.3 ns at SS. A mode change while such
+an edge is in flight would give a group an extra or a cut edge.
+
+* ``scan_en`` and ``test_mode`` must change only while ``clk`` has been
+  stopped low for at least 5 ns, one shift period.
+* In functional operation both are 0.
+
+The chip's clock controller and the tester must both keep this rule. The scan
+shift simulation changes mode in both directions under it.
 
 Resets
 ------
 
-``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Both
-are active low, asserted asynchronously and released inside the block after two
-edges of their own clock. Either can be asserted alone, in mid-traffic, and no
-port accepts a transfer while the logic behind it is in reset.
+``rst_n`` resets the core domain and ``reg_rst_n`` the register port. Both
+are active low and asserted asynchronously, and each is released inside the
+block by a synchronizer on its own clock, so the chip needs no timing between
+a reset and a clock edge. Each reset acts on its own domain only, and either
+can be asserted alone in mid-traffic.
 
 .. list-table::
    :header-rows: 1
 
-   * - Event
-     - Outcome
-   * - ``rst_n`` asserted
-     - ``tone_tready``, ``est_ready`` and ``rpt_valid`` fall at once. Core
-       registers are cleared, RAM contents are kept but no longer valid, and
-       report words not yet taken are lost.
-   * - Register access while the core is in reset
-     - Answered at once with ``reg_err`` = 1 and ``reg_rdata`` = 0, without
-       effect. An access that the core was serving when its reset began is
-       answered the same way.
-   * - ``reg_rst_n`` asserted
-     - ``reg_ack`` falls at once and the register port's own state is
-       cleared. The engine keeps running with its configuration, and the
-       core finishes an access that it had started without acknowledging it.
-   * - Request after ``reg_rst_n`` is released
-     - Accepted once the core side is idle. A request raised in the first
-       cycle after release waits and is then served normally.
-   * - Both asserted
-     - Both outcomes above.
+   * - Rule
+     - ``rst_n`` (core)
+     - ``reg_rst_n`` (register port)
+   * - Alone
+     - Clears the core registers. RAM contents are kept but are no longer
+       valid, and reports not yet taken are lost.
+     - Clears only the register port's own state. The engine keeps running
+       with its configuration.
+   * - Quiet ports
+     - ``tone_tready``, ``est_ready`` and ``rpt_valid`` are low from the
+       instant ``rst_n`` falls until the core leaves reset.
+     - ``reg_ack`` is low from the instant ``reg_rst_n`` falls.
+   * - Release
+     - On the second ``clk`` edge after ``rst_n`` rises.
+     - On the second ``reg_clk`` edge after ``reg_rst_n`` rises.
+   * - Other side
+     - While the core is in reset, as seen in ``reg_clk``, every request is
+       answered at once with ``reg_err`` = 1 and ``reg_rdata`` = 0 and has no
+       effect.
+     - The core finishes an access that it had started without
+       acknowledging it. A request after release waits until the core side
+       is idle and is then served normally.
 
-In test mode the reset synchronizers are bypassed, so the tester drives the
-resets straight from the ports.
+The chip must also keep these rules:
+
+* A domain's clock must run while its reset is low. The registers behind each
+  synchronizer reset synchronously on that clock, and only the handshake
+  outputs fall without a clock edge.
+* The register host must expect ``reg_err`` on a request that it raises
+  before the core's release has been seen in ``reg_clk``, which takes two
+  ``reg_clk`` edges after ``rst_n`` rises.
+* In test mode the synchronizers are bypassed, and the resets reach the
+  registers and the handshake outputs straight from the pins. The tester
+  changes them only while the clocks are stopped, between scan loads and
+  never between a launch and its capture.
+
+Inside the block each reset pin reaches its registers and handshake outputs
+within one cycle of its own clock (888.8 ps for ``rst_n`` and 4.0 ns for
+``reg_rst_n`` in func and capture, 5.0 ns for both in shift). The interface
+specification, section Clocks and resets, gives the full behaviour.
+
+Port budgets
+------------
+
+The table gives the maximum external delay of each port, the part of the
+cycle that the chip uses outside the block. Every minimum is 0 ps, so an input
+must not change before the clock edge, and the chip's receivers need no hold
+time after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Clock
+     - func and capture
+     - shift
+   * - ``tone_tvalid``, ``tone_tdata``, ``tone_tuser``, ``tone_tlast``
+     - In
+     - ``clk``
+     - 360 ps
+     - 2.0 ns
+   * - ``tone_tready``
+     - Out
+     - ``clk``
+     - 360 ps
+     - 100 ps, not strobed
+   * - ``est_valid``, ``est_data``, ``est_prb``, ``est_last``
+     - In
+     - ``clk``
+     - 440 ps
+     - 2.0 ns
+   * - ``est_ready``
+     - Out
+     - ``clk``
+     - 440 ps
+     - 100 ps, not strobed
+   * - ``rpt_ready``
+     - In
+     - ``clk``
+     - 480 ps
+     - 2.0 ns
+   * - ``rpt_valid``, ``rpt_data``
+     - Out
+     - ``clk``
+     - 480 ps
+     - 100 ps, not strobed
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - In
+     - ``reg_clk``
+     - 1.8 ns
+     - 2.0 ns
+   * - ``reg_ack``, ``reg_rdata``, ``reg_err``
+     - Out
+     - ``reg_clk``
+     - 1.8 ns
+     - 100 ps, not strobed
+   * - ``scan_in``
+     - In
+     - ``clk``
+     - 100 ps, reaches no timed arc
+     - 2.0 ns
+   * - ``scan_out``
+     - Out
+     - ``clk``
+     - 100 ps (0 in func, functional data in capture)
+     - 2.0 ns
+
+In func and capture the delays count from the mean clock arrival at the
+block's registers on that clock, so the chip's edge is taken to reach the
+block's registers at their mean latency. The chip balances its tree to that
+latency, which the Liberty views give as their clock-tree arcs.
+
+In shift every port counts from its clock pin, because the stagger spreads the
+arrivals by design and no mean arrival stands for the chip's edge. The tester
+drives every input at the time of the scan inputs. The functional outputs are
+not strobed in shift and are only held to nearly the whole cycle.
+
+The specification's budgets are the func and capture figures of the
+functional ports and 2.0 ns each way on the scan ports. The other figures
+keep every port constrained in every mode.
+
+Feedthrough tracks
+------------------
+
+Every third M7 track across the whole die is left free for the chip's
+feedthroughs between the FFT and the decoder. M7 runs north to south on the
+kit's track grid, at x = 0.016 + 0.064 k um from the die origin, and the free
+tracks are those with k a multiple of three, one every 192 nm. Over the die
+width of 235.116 um that is 1,225 free tracks of 3,674.
+
+The block puts no shape on these tracks, power included. The M6 to M8 via
+stacks stand on the other two tracks of each three. The LEF view's M7
+obstruction covers the rest of the layer and leaves each free track open with
+one M7 spacing on either side. The chip may route on the free tracks from the
+north edge to the south edge. All other M7 tracks, and M1 to M6, belong to
+the block.
+
+Power
+-----
+
+M8 and M9 over the block hold the block's own power straps, and the chip's
+bumps land on its M9. Chip signals cross the block on the free M7 tracks, not
+on M8 or M9.
+
+Bump registration
+~~~~~~~~~~~~~~~~~
+
+The chip must place the block so that its bump array falls on the block's
+grid. The array is one 50 um checkerboard, registered to the die centre:
+
+* With the die origin at (0, 0), bump (i, j) is at x = 17.558 + 50 i um and
+  y = 8.97 + 50 j um.
+* It is VDD where i + j is even and VSS where i + j is odd.
+* Pads are 16 um square. Over the die lie 20 pads, in 5 columns (i = 0 to 4)
+  and 4 rows (j = 0 to 3), 10 on each rail.
+* Each pad lands on four M9 straps of its own net. The parts of these straps
+  under the pads are the block's supply pins in the LEF view and the sources
+  of the sign-off IR analysis.
+
+Grid
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Use
+     - Width and pitch
+   * - M1, M2
+     - Horizontal
+     - Rails along the rows
+     - 0.018 um
+   * - M5
+     - Vertical
+     - Straps over the core, with vias onto the RAMs' M4 supply bars
+     - 0.12 um, a VDD and VSS pair every 5.4 um
+   * - M6
+     - Horizontal
+     - Straps over the core
+     - 0.288 um, a pair every 5.4 um
+   * - M7
+     - Vertical
+     - No straps. Via stacks from M6 to M8 on short bars, in groups of four
+       bars every 5 um along each M6 strap under an M8 strap, only on tracks
+       that are not free for the chip
+     - One wire wide
+   * - M8
+     - Horizontal
+     - Straps across the core over every second M6 strap of each net, VDD
+       and VSS in turn
+     - 2.0 um, a strap every 5.4 um, each net every 10.8 um
+   * - M9
+     - Vertical
+     - Four straps under each pad, each running to 1 um short of halfway to
+       the next pad of its column or to the die edge. A mesh of up to four
+       straps of alternating nets between the pad columns. One strap of each
+       net in the band between each core edge and the outer pad column,
+       which is too narrow for the mesh.
+     - 2.4 um, mesh at 6.0 um
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The specification allows a static drop of 3% of the supply per rail at 1.25
+times the power of each workload. Static drop is linear in current, so this
+is 2.4% (15.1 mV at 0.63 V) at the power that sign-off computes. Both levels
+share that limit, because their drops add. The block's figures run from the
+M9 straps under the pads to the cells, and the rest of the 2.4% is left for
+the package, the bumps and the chip above the pads.
+
+Power is taken at SS (0.63 V, 100 C), with each macro at 1.5 mW in functional
+mode and 0.1 mW in shift. The full-rate workload is back-to-back full-rate
+symbols with eight resources in a slot, and the shift workload is random-fill
+shift at 200 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Run
+     - Power at SS
+     - Rail current
+     - Block drop, VDD and VSS
+     - Left for the chip, VDD and VSS
+   * - Full rate
+     - Sign-off S6 on R8
+     - 88.3 mW
+     - 140 mA, about 14 mA a bump
+     - 2.24%, 2.29%
+     - 0.16%, 0.11%
+   * - Shift
+     - Shift variant on R8
+     - 20.7 mW
+     - 33 mA
+     - 0.43%, 0.46%
+     - 1.97%, 1.94%
+
+R8 was routed on the outline before the freeze (234.14 x 168.48 um, with the
+bump array from (17.07, 9.24) um). The full-rate workload leaves the chip
+about 1.0 mV on VDD and 0.7 mV on VSS at the computed power, so the chip's
+drop above the pads must be budgeted against the full-rate figure. The IR
+maps of both rails and both workloads are in ``runs/``.
 
 Scan
 ----
@@ -305,8 +551,10 @@ measured the charge of each pulse on the routed layout R8 with
 
 The chip should budget a peak shift current of 140 mA from the block's VDD
 bumps, in pulses of about 150 ps at each of the four edges, against 390 mA
-that one unstaggered edge would draw. The mean current in shift is 10.5 mA
-plus leakage and the macros. These figures have the following limits:
+that one unstaggered edge would draw. The switching alone draws 10.5 mA on
+average in shift. With leakage and the macros, sign-off puts the block at
+20.7 mW in shift, 33 mA a rail (see Power and IR drop). These figures have the
+following limits:
 
 * The logic switches at zero delay, so the width of a pulse is assumed, not
   simulated. The peak scales with the inverse of the width: 1.5 times at
@@ -319,92 +567,81 @@ plus leakage and the macros. These figures have the following limits:
   changes count as half a transition and carry 1% of the charge.
 * The functional inputs are held at 0. Leakage is not included.
 
-Feedthrough tracks
-------------------
+Timing views
+------------
 
-Every third M7 track across the whole block is left free for the chip's
-feedthroughs between the FFT and the decoder. M7 runs north to south on the
-kit's track grid, at x = 0.016 + 0.064 k um from the die origin, and the free
-tracks are those with k a multiple of three. A free track therefore recurs
-every 192 nm over the full width of the block.
+The Liberty views time the block in func only, one view for SS and one for
+FF. Each is written in a session that loads only its own corner's libraries
+and the extracted parasitics of the final database, because with both corners
+loaded the fast view can take the slow corner's clock-to-output. Clocks are
+propagated, so the views carry the block's own clock latency.
 
-The block puts no shape on these tracks, power included, and the LEF view's
-M7 obstruction covers the rest of the layer and leaves them open. The chip may
-route on them from the north edge to the south edge. All other M7 tracks, and
-M1 to M6, belong to the block.
+* The views are written from a copy of ``func.sdc`` without its driving cell,
+  which would otherwise add its delay to every arc, those of the clock pins
+  included. The copies are kept beside the views.
+* The rest of ``func.sdc`` applies. Its derates (5% on cells and nets, 10% on
+  the macros) enter the setup and hold constraints of the inputs, but not the
+  clock-tree and clock-to-output arcs, so the chip derates those arcs itself.
+* The test ports are held by case analysis in func and carry no arcs.
 
-Power
------
+The chip times shift and capture from the netlist and the SPEF, with
+``shift.sdc`` and ``capture.sdc``, at SS and FF. In shift the stagger groups
+G1 to G3 are generated clocks at the outputs of the stagger's select cells,
+which ``shift.sdc`` finds by instance name (``*.u_g1_mux`` and so on).
+``func.sdc`` and ``capture.sdc`` set their port delays against the mean clock
+arrival through the sign-off command's helper (``/opt/signoff/sdc.tcl``). A
+chip run that times the block flat leaves these port delays out, because its
+own paths reach the pins.
 
-* M8 (horizontal) and M9 (vertical) over the block hold the block's own
-  power straps. Chip signals cross the block on the free M7 tracks, not on M8
-  or M9.
-* The straps are fed by one 50 um bump array, registered to the die centre.
-  With the die origin at (0, 0), bump (i, j) is at x = 17.558 + 50 i um and
-  y = 8.97 + 50 j um, on VDD where i + j is even and on VSS where it is odd.
-  Pads are 16 um square, and each lands on the M9 straps of its own net. Over
-  the die these are 20 pads, 10 on each rail. The chip places the block so
-  that its bumps fall there.
-* The supply current at SS is about 87 mA a rail for back-to-back full-rate
-  symbols (estimate), about 11 mA a VDD bump.
-* The block's static drop is at most 3% of the supply per rail at 1.25 times
-  the power of each workload (2.4% at the computed power), from the M9 straps
-  under the pads to the cells. The drop in the package, the bumps and the chip
-  above the pads adds to it and must be budgeted by the chip.
-* For IR analysis each macro is taken as 1.5 mW in functional mode and 0.1 mW
-  in shift.
+The kit's timing views of the fakeram macros are typical only. Every timing
+figure through a macro is therefore an estimate, and the mode files derate the
+macros by 10% early and late instead of the 5% used for the cells. A chip that
+times the block flat must keep that derate on the macros.
 
 Hand-off views
 --------------
 
-The views come from the final routed database, and the table gives the make
-target that builds each one. ``make views`` gathers them in ``build/views``.
-
-Each Liberty view is written in a session that loads only its own corner's
-libraries and the extracted parasitics, because with both corners loaded the
-fast view can take the slow corner's clock-to-output. The views time the
-functional mode from a copy of ``func.sdc`` without its driving cell, which
-would otherwise add its delay to every arc. Their delays carry no derates, and
-the chip applies its own. The test ports are held by case analysis in this
-mode and carry no arcs, so the chip times shift and capture from the netlist
-and SPEF. The abstract's M7 obstruction is a set of bars that leaves every
-free track open with one spacing on each side.
+The views come from the final routed database, after the ECO stage. ``make
+views`` writes them into ``build/views``.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
-     - Built by
-   * - GDS
-     - Full layout of the block, ``build/flow/final.gds``. The kit has no
-       layout of the fakeram macros, so they stay empty cells.
-     - ``make gds``
-   * - DEF
-     - Routed layout after the ECO stage, ``build/flow/final.def``
-     - ``make eco``
-   * - Netlist
-     - Scan-inserted gate-level netlist, ``build/flow/final.v``
-     - ``make eco``
-   * - SPEF
-     - Extracted parasitics, ``build/flow/final.spef``
-     - ``make eco``
-   * - SDC
-     - Constraints for func, shift and capture, ``constraints/``
-     - In the repository
-   * - Scan chains
-     - Chain definitions for ATPG, traced in the netlist,
-       ``build/views/gorzowa_cli_chains.txt``
-     - ``make views``
-   * - LEF
-     - Outline, pins, M7 obstructions with the free tracks open, supply pins
-       on M9, ``build/views/gorzowa_cli.lef``
-     - ``make views``
-   * - Liberty
-     - Timing views of the block in func at SS and FF,
-       ``build/views/gorzowa_cli_SS.lib`` and ``gorzowa_cli_FF.lib``
-     - ``make views``
-   * - IR maps
-     - Static drop of both rails for the full-rate and shift workloads,
-       pictures in ``runs/``
-     - ``make signoff``
+     - Source
+   * - ``gorzowa_cli.gds``
+     - Full layout of the block. The kit has no layout of the fakeram macros,
+       so they stay empty cells.
+     - Copy of ``build/flow/final.gds`` (``make gds``)
+   * - ``gorzowa_cli.lef``
+     - Abstract: outline, signal pins, VDD and VSS pins on M9 under each
+       pad, obstructions, and the M7 obstruction in bars that leave the free
+       tracks open
+     - Written in the SS session of ``make views``
+   * - ``gorzowa_cli_SS.lib``, ``gorzowa_cli_FF.lib``
+     - Timing views of the block in func at SS and FF
+     - Written by ``make views``, one session a corner
+   * - ``func_model_SS.sdc``, ``func_model_FF.sdc``
+     - The copies of ``func.sdc`` without the driving cell from which the
+       two Liberty views are written
+     - Written by ``make views``
+   * - ``gorzowa_cli.v``
+     - Scan-inserted gate-level netlist of the routed block
+     - Copy of ``build/flow/final.v`` (``make eco``)
+   * - ``gorzowa_cli.spef``
+     - Extracted parasitics of the routed block
+     - Copy of ``build/flow/final.spef`` (``make eco``)
+   * - ``func.sdc``, ``capture.sdc``, ``shift.sdc``
+     - Constraints of the three modes
+     - Copies of ``constraints/``
+   * - ``gorzowa_cli_chains.txt``
+     - Chain definitions for ATPG, traced through ``gorzowa_cli.v``, in the
+       format of Chain definitions above
+     - Written by ``make views``
+   * - ``views_SS.log``, ``views_FF.log``
+     - Logs of the two sessions
+     - Written by ``make views``
+
+The routed DEF stays in ``build/flow/final.def``, and the IR maps of both
+rails and workloads are pictures in ``runs/``, drawn by ``make signoff``.
