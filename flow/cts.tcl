@@ -46,6 +46,19 @@ puts "macro clock pins: [llength $macro_clocks] taken off their group roots"
 set clk_port_buffer [get_cells clk_port_buffer*]
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $clk_port_buffer -filter "direction == output"]]
 set_dont_touch [get_nets clk]
+# The stagger's own nets are kept too. A tree that the builder once put on
+# the G2 gate's output added 60 ps ahead of the G2 mux, and the G2 to G3
+# spacing in shift fell to 548 ps at FF. The four group roots stay free.
+set stagger_cells [get_cells u_clock_stagger.*]
+if {[llength $stagger_cells] == 0} {
+  error "no clock stagger cells"
+}
+set stagger_roots [get_pins -of_objects [get_cells u_clock_stagger.u_g*_mux] -filter "direction == output"]
+foreach pin [get_pins -of_objects $stagger_cells -filter "direction == output"] {
+  if {[lsearch -exact $stagger_roots $pin] < 0} {
+    set_dont_touch [get_nets -of_objects $pin]
+  }
+}
 set_cts_config -root_buf BUFx12_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 clock_tree_synthesis -max_skew 30.0 -max_slew 70.0 -sink_clustering_size 24 -sink_clustering_max_diameter 40

@@ -36,14 +36,20 @@ report_wns
 # inverting gate. Arrivals are read per edge of clk, because the enable
 # register of the G2 gate and the clock gate latches also bring data
 # arrivals onto the group trees, which the pin's overall arrival includes.
+# Where the constraints give a group a generated clock of its own (clk_g1
+# to clk_g3), its rising edge stands for that edge of clk and is read first,
+# since the arrivals of clk on that tree are then only the data arrivals.
 array set source_edge {0 ^ 1 ^ 2 v 3 v}
-proc rising_edge {pin edge} {
+proc rising_edge {pin edge {group 0}} {
   with_output_to_variable text [list report_arrival $pin]
-  set pattern "\\(clk [string map {^ \\^} $edge]\\) r (\[-0-9.]+):(\[-0-9.]+)"
-  if {![regexp $pattern $text -> early late]} {
-    return ""
+  if {$group > 0 && [regexp "\\(clk_g$group \\^\\) r (\[-0-9.]+):(\[-0-9.]+)" $text -> early late]} {
+    return [list $early $late]
   }
-  return [list $early $late]
+  set pattern "\\(clk [string map {^ \\^} $edge]\\) r (\[-0-9.]+):(\[-0-9.]+)"
+  if {[regexp $pattern $text -> early late]} {
+    return [list $early $late]
+  }
+  return ""
 }
 
 # GROUP ROOTS
@@ -130,7 +136,7 @@ foreach root [lsort -integer -index 0 $roots] {
           continue
         }
         incr sinks
-        set arrival [rising_edge $load $source_edge($group)]
+        set arrival [rising_edge $load $source_edge($group) $group]
         if {$arrival eq ""} {
           incr missing
           continue
