@@ -2,7 +2,7 @@
 # Every run compiles and simulates at once in poppy, four-state, from unknown register values. A run passes when
 # poppy exits 0 and the testbench prints its PASS line. A run that must fail must also print the expected fault, so
 # that a compile error never counts as the expected failure. Specify blocks are off because the kit's cell models
-# hold only zero delays and zero-width checks; the delays that matter come with the generated cell models.
+# hold only zero delays and zero-width checks. The delays that matter come with the generated cell models.
 SIM ?= poppy sim
 SIM_FLAGS = --threads $(THREADS) -nospecify
 NETCHECK_DIR := build/netcheck
@@ -19,7 +19,8 @@ netlist-checks: check-scan check-scan-bad check-reset-x check-reset-x-stitched c
   check-bist-stitched check-bist-final check-bist-netlist-bad
 
 # CELL MODELS
-# The stagger delay lines get 40 ps a cell (0.68 ns a line, as at FF) or 85 ps (1.45 ns, as at SS).
+# The stagger delay lines get 40 ps a cell (0.80 ns for a line of 20 cells, near its delay at FF) or 85 ps (1.70 ns,
+# near SS).
 $(NETCHECK_DIR)/cells_ff.v: scripts/cell_models.py
 	python3 scripts/cell_models.py --kit $(KIT_MODELS)/stdcell --clock-to-q-ps 30 --delay-cell-ps 40 -o $@
 

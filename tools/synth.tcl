@@ -28,7 +28,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # SOURCES
-# Modules are kept only to name the cells by unit; logic is still optimised across their borders, and the netlist
+# Modules are kept only to name the cells by unit. Logic is still optimised across their borders, and the netlist
 # is written flat.
 read_rtl -top $top {*}$rtl_files
 set_keep_hierarchy -all -across
@@ -55,7 +55,7 @@ report_checks -group_path_count 2000 -format end > $out_dir/endpoints.txt
 report_checks -group_path_count 30 > $out_dir/paths.txt
 
 # CELL COUNTS
-# Standard cells are counted by flavour suffix and by top-level instance; macros are left out.
+# Standard cells are counted by flavour suffix and by top-level instance. Macros are left out.
 array set flavour_count {R 0 L 0 SL 0}
 array set unit_count {}
 foreach cell [get_cells *] {
