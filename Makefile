@@ -78,7 +78,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.inputs
 
 # CI FLOW
 # Floorplan to detailed placement. The stage scripts stop on an untimed endpoint, a constraint that matches nothing,
-# an illegal macro, an open supply pin or a broken grid; the floorplan check then holds the placed design to its
+# an illegal macro, an open supply pin or a broken grid. The floorplan check then holds the placed design to its
 # targets.
 flow-place: $(FLOW_DIR)/place.odb check-floorplan
 
@@ -221,7 +221,8 @@ signoff: final $(OWN_CHECKS)
 	$(MAKE) ir-maps IR_VARIANT=shift SIGNOFF_OUT=build/signoff/shift
 
 # SIGN-OFF FEED POINTS
-# The bump feed points in signoff/power_sources.toml follow the die; regenerate and commit after an outline change.
+# The bump feed points in signoff/power_sources.toml follow the die, and are regenerated and committed after an
+# outline change.
 power-sources: $(FLOW_DIR)/final.odb
 	$(PYTHON) scripts/power_sources.py --def $(FLOW_DIR)/final.def --config flow/config.mk \
 	  --output signoff/power_sources.toml

@@ -61,7 +61,7 @@ set_output_delay {*}$register_outside -min 0.0 $register_outputs
 
 # SCAN PORTS
 # The chains are used only in test mode. Here test_mode holds scan_out at 0, and scan_in reaches only the SI arcs
-# disabled above. Both get the budgets of the other test pins, so that every port stays constrained.
+# disabled above. Both are held only to nearly the whole cycle, so that every port stays constrained.
 set_output_delay {*}$core_outside -max 100.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 set_input_delay {*}$core_outside -max 100.0 [get_ports {scan_in[*]}]

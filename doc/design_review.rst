@@ -8,6 +8,7 @@ budgets across boundaries and corners, the clock and power plans and the
 design's own hazards. Its budgets were recomputed, and a fault was recorded
 only with a case that shows it. The plan was then fixed. A second reading of
 the fixed plan found six more cases (a to f), which were settled the same way.
+Case g was found by a failing bench test after the RTL freeze.
 
 Every fix below is in the plan or in ``interface.rst``. The last column names
 the test or run planned to cover each case.
@@ -208,7 +209,7 @@ the test or run planned to cover each case.
    * - g
      - ``rpt_ready`` is held low across a window boundary, so the reports of
        the previous window's closes cannot drain. The window's sums are final
-       9 cycles after its last tone, but the snapshot that makes them visible
+       10 cycles after its last tone, but the snapshot that makes them visible
        waits until the combiner takes the window, which waits for the filter
        and so for the reports. Its totals become valid hundreds of cycles
        after the last tone (``SNAP_LATENCY`` reads 255), against 12.

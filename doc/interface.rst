@@ -131,15 +131,16 @@ A symbol is discarded when, from its tone 0 on, the engine sees any of:
 * a tone index above 3275, a symbol above 13 or a slot above 19 on tone 0.
 
 A discarded symbol increments ``STREAM_ERRORS`` (once per symbol) and sets
-``STATUS.STREAM_ERR``. Its energies contribute nothing; its window is marked
-discarded for the schedule. The offending tone is accepted and dropped, a
-tone 0 included, and so is the tone accepted in the cycle after it, because
-the check of a tone ends one cycle after its acceptance. Outside a symbol
-(after a discard, or when the first tone after enable is not tone 0), tones
-with a non-zero index are accepted and dropped without further counting
-until a tone 0 arrives, which starts the next symbol. A symbol that follows
-a discard without a gap therefore loses its first tones and is not measured
-(for a missing ``tone_tlast`` the next tone 0 is the dropped one).
+``STATUS.STREAM_ERR``. Its energies contribute nothing, and its window is
+marked discarded for the schedule. The offending tone is accepted and
+dropped, a tone 0 included, and so is the tone accepted in the cycle after
+it, because the check of a tone ends one cycle after its acceptance.
+Outside a symbol (after a discard, or when the first tone after enable is
+not tone 0), tones with a non-zero index are accepted and dropped without
+further counting until a tone 0 arrives, which starts the next symbol. A
+symbol that follows a discard without a gap therefore loses its first tones
+and is not measured (for a missing ``tone_tlast`` the next tone 0 is the
+dropped one).
 
 A tone 0 whose symbol or slot field is out of range is accepted, dropped
 and counted once. It starts no window, takes no estimate page and leaves
@@ -181,7 +182,7 @@ A word is written on a rising edge of ``clk`` with ``est_valid`` and
 ``est_ready`` both high, into the PRB ``est_prb`` of the write page. PRBs
 may come in any order. A word with ``est_prb`` above 272 is accepted and
 dropped, and sets ``STATUS.EST_ERR``. The word that carries ``est_last``
-completes the page; the completed page also takes the current value of
+completes the page, and the completed page also takes the current value of
 ``EST_SHIFT``.
 
 Pages
@@ -200,7 +201,7 @@ There are two pages. Each is free, complete (waiting) or in use.
 * Until a page has been taken into use after reset or BIST, the engine
   rebuilds with all estimates zero (the residual equals the tone).
 * A page completed in the same cycle as a symbol start may or may not be
-  taken by that symbol (the order is free); if not, the next symbol takes
+  taken by that symbol (the order is free). If not, the next symbol takes
   it.
 
 Reports
@@ -295,14 +296,14 @@ stable; the block raises ``reg_ack`` with ``reg_rdata`` and ``reg_err``; the
 host lowers ``reg_req``; the block lowers ``reg_ack``. The host holds its
 signals until it sees ``reg_ack``, and raises no new request until it has
 seen ``reg_ack`` low. An access takes about 5 ``reg_clk`` and 6 ``clk``
-cycles; a mask commit can wait up to one symbol (about 3,300 ``clk`` cycles).
+cycles. A mask commit can wait up to one symbol (about 3,300 ``clk`` cycles).
 
 After ``reg_rst_n`` is released, a request is accepted only once the core
 side is idle (it has finished and withdrawn any access that was cut off by
 the reset). A request raised in the first cycle after release therefore
 waits, and is then served normally.
 
-An unmapped address gives ``reg_err`` = 1 and ``reg_rdata`` = 0; a write
+An unmapped address gives ``reg_err`` = 1 and ``reg_rdata`` = 0, and a write
 there has no effect. A write to a read-only register has no effect and no
 error. Unused bits read as 0.
 
@@ -444,7 +445,7 @@ Schedule entries
    * - [23:22]
      - Reciprocal select (``RECIP0`` to ``RECIP3``), used on LAST
 
-A write takes effect from the next symbol start; a symbol in progress uses
+A write takes effect from the next symbol start. A symbol in progress uses
 the entries it started with.
 
 Mask RAM layout
@@ -463,7 +464,7 @@ its first window lay, so a resource that straddles a slot boundary reads
 the outgoing page in its last window.
 
 A commit to a page is held while a symbol in progress reads that page, and
-is written at the first free RAM cycle after that symbol ends; ``reg_ack``
+is written at the first free RAM cycle after that symbol ends. ``reg_ack``
 follows the write. A commit to a page that no symbol in progress reads is
 written within a few cycles. Writes to the staging registers never wait.
 A symbol start never waits for a commit: a commit still waiting when the
@@ -479,7 +480,7 @@ Per-tone processing
 For tone t of a legal symbol, let p = t / 12 and k = t mod 12. For each
 antenna a:
 
-1. Interpolation. For k < 6 the pair is (p-1, p), else (p, p+1); at the
+1. Interpolation. For k < 6 the pair is (p-1, p), else (p, p+1). At the
    band edges (p = 0 with k < 6, p = 272 with k >= 6) both members are p.
    With W = [17, 20, 23, 25, 28, 31, 1, 4, 7, 9, 12, 15] and h_lo, h_hi the
    12-bit estimates of the pair, the estimate of port q and component
@@ -550,7 +551,7 @@ discarded), every open occasion closes at once as invalid, in ascending set
 order, before the new symbol's entries apply. The first symbol after reset
 or BIST has no previous symbol and closes nothing. ``CTRL.ENABLE`` does not
 change the previous symbol. Sets and windows are indexed by
-the symbol field of tone 0; a discarded symbol whose tone 0 had an out of
+the symbol field of tone 0. A discarded symbol whose tone 0 had an out of
 range symbol or slot field is not a window at all, and the next symbol is
 then compared with the last symbol that had legal fields.
 
@@ -586,8 +587,8 @@ A write of ``BIST_CTRL.START`` = 1 starts March C- on all 14 macros:
 up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0), with
 all-zero and all-one words. It is refused, setting ``BIST_STATUS.REFUSED``
 and ``STATUS.BIST_REFUSED``, unless ``CTRL.ENABLE`` = 0 and
-``STATUS.BUSY`` = 0. While it runs ``BIST_STATUS.BUSY`` = 1, and
-``tone_tready`` and ``est_ready`` are low; a mask commit waits for it. A run
+``STATUS.BUSY`` = 0. While it runs, ``BIST_STATUS.BUSY`` = 1 and
+``tone_tready`` and ``est_ready`` are low. A mask commit waits for it. A run
 lasts exactly 2,564 ``clk`` cycles. At the end, DONE = 1, PASS = 1 when the
 fail mask is zero. An accepted start clears DONE, PASS, REFUSED and the
 mask. A refused start only sets REFUSED, and a start while BIST runs is

@@ -9,8 +9,8 @@ sums total and residual energy per resource and antenna, weights each symbol
 over the two FFT windows that an aggressor's uplink symbol straddles, and
 filters the result into 64-bit reports.
 
-The block is one flat level in ASAP7 with four accumulator sets, 55,919 cells
-after synthesis (14 of them SRAM macros) and 14,631 registers. The core clock
+The block is one flat level in ASAP7 with four accumulator sets, 57,856 cells
+after synthesis (14 of them SRAM macros) and 14,642 registers. The core clock
 ``clk`` runs at 1.125 GHz and the register port clock ``reg_clk`` at 250 MHz.
 Behaviour at the ports and registers is specified in ``interface.rst``, which
 is authoritative wherever the two documents meet.
@@ -140,8 +140,8 @@ in its partial sums in the combiner and 1,500 in its schedule entries in the
 register file. We set ``N_ACC`` to 4, the count nearest 50,000 cells. The
 engine then measures up to four resources in any one symbol, and a slot can
 still hold more on different symbols through the schedule table. After the
-later timing and reset changes to the RTL, synthesis of the frozen RTL gives
-55,919 cells.
+later timing, reset and window status changes to the RTL, synthesis of the
+frozen RTL gives 57,856 cells.
 
 Legal stream
 ~~~~~~~~~~~~
@@ -959,8 +959,8 @@ Budgets
    * - Latency
      - 10 cycles, limit 12
    * - Cells
-     - 55,919 at ``N_ACC`` = 4 (lanes 16.7k, sets 10.1k, register file
-       7.7k, combiner 6.8k, rest 14.4k), ceiling 100,000
+     - 57,856 at ``N_ACC`` = 4 (lanes 16.9k, sets 9.7k, register file
+       9.2k, combiner 6.9k, rest 15.1k), ceiling 100,000
    * - Threshold voltage
      - SLVT at most 28% of cells
    * - Hold buffers

@@ -68,8 +68,8 @@ proc check_macros {} {
 }
 
 # SUPPLY PINS
-# global_connect ties the supply pins of every new cell; any pin still open
-# stops the run.
+# global_connect ties the supply pins of every new cell, and any pin still
+# open stops the run.
 proc check_supply_pins {} {
   global_connect
   set open 0
@@ -90,7 +90,7 @@ proc check_supply_pins {} {
 # ENDPOINTS
 # Every endpoint must be timed and every register clocked. check_setup also
 # lists endpoints that only a path exception bounds (the free test pins in
-# the flow's constraints); those count as timed when a bounded path reaches
+# the flow's constraints). They count as timed when a bounded path reaches
 # them. Before stitching the open scan inputs are the only exception.
 proc check_endpoints {report} {
   check_setup -unconstrained_endpoints -no_clock -verbose > $report

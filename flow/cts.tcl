@@ -155,7 +155,7 @@ foreach group {G0 G1 G2 G3} {
 set_dont_touch $clock_net
 
 # EARLY INPUT REGISTERS
-# A few registers that take the tone input still sat 42 ps before the mean at
+# Registers that take the tone input can still lie well before the mean at
 # the near end of their tree. Each port register that only captures inputs
 # and lies more than 30 ps before the mean at SS gets a buffer ahead of its
 # clock pin, one for the early registers of each leaf net. Registers that
@@ -198,8 +198,8 @@ puts [format "early input registers: mean arrival %.1f ps at SS, %d leaf nets bu
 # and ahead of the registers beside it. Its 50 ps input hold then costs few
 # hold buffers, while the address paths across the core keep their setup.
 # The tap is a buffer at the RAM's pin that carries its 25 fF, on the net of
-# that window which passes nearest to the pin: wire is slow in this kit, and
-# a long branch would slow the RAM's edge or the tree that it hangs on.
+# that window which passes nearest to the pin, because wire is slow in this
+# kit and a long branch would slow the RAM's edge or the tree that it hangs on.
 array set ram_lead {least 0.0 most 120.0}
 set tap_buffer BUFx6f_ASAP7_75t_R
 set tap_buffer_delay 35.0

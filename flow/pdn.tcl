@@ -95,7 +95,7 @@ foreach net_name {VDD VSS} phase [list 0 [expr {$every / 2}]] {
 
 # BUMP STRAPS
 # The chip's bumps form one checkerboard array, registered to the die
-# centre: bump (i, j) stands at (BUMP_ORIGIN_X + 50 i, BUMP_ORIGIN_Y + 50 j)
+# centre. Bump (i, j) stands at (BUMP_ORIGIN_X + 50 i, BUMP_ORIGIN_Y + 50 j)
 # um from the die origin, VDD where i + j is even. Under
 # each 16 um pad M9 straps of the bump's net run up and down to 1 um short of
 # halfway to the next bump of the column, or to the die edge past the last
@@ -217,7 +217,8 @@ foreach {band_left band_right} [concat [lrange $band_edges 0 1] [lrange $band_ed
 puts "M9 edge straps: $edge_straps"
 
 # M8 TO M9 VIAS
-# Cut pitch 0.114 um: the default array of V8 fails the deck's wire checks.
+# The V8 cuts are set 0.114 um apart, because the default array fails the
+# deck's wire checks.
 proc via_array {name bottom cut top rows columns cut_size pitch_x pitch_y enclosures} {
   set via [odb::dbVia_create [ord::get_db_block] $name]
   set params [odb::dbViaParams]
@@ -302,9 +303,9 @@ foreach m8_strap $m8_straps {
 
 # STACK COUNT
 # Each stack carries its share of the rail current through four V6 cuts in
-# parallel. The kit states no current limit for a cut, so the count is held
-# to the plan: a group of bars every STACK_SPACING along every M6 piece under
-# an M8 strap.
+# parallel. The kit states no current limit for a cut, so the count is only
+# held to 90% of the stacks that fit, one group of bars every STACK_SPACING
+# along every M6 piece under an M8 strap.
 foreach net_name {VDD VSS} {
   set per_cut [expr {$::env(RAIL_CURRENT_MA) * 1000.0 / (4 * max($bars($net_name), 1))}]
   puts [format "%s: %d stacks of %d planned on %d M8 straps, %.1f uA per V6 cut at %s mA" $net_name \

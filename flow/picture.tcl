@@ -5,8 +5,8 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 read_def $::env(PICTURE_DEF)
 
 # VIEW
-# Cells, macros and pins; the supply nets and the lowest layers would hide
-# the placement at this scale.
+# Cells, macros and pins only. The supply nets and the lowest layers would
+# hide the placement at this scale.
 save_image -resolution 0.25 \
   -display_option {Layers/M1 false} \
   -display_option {Layers/M2 false} \

@@ -35,7 +35,7 @@ report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -sort_
 
 # WORST SLACK BY SOURCE AND UNIT
 # Failing endpoints are summed by the clock or unclocked port that launches
-# their worst path, and by the first level of their instance path; ports and
+# their worst path, and by the first level of their instance path. Ports and
 # top-level registers stand apart.
 set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
 set worst_ends {}

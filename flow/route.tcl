@@ -55,7 +55,7 @@ report_hold_buffers
 write_db $::env(FLOW_DIR)/grt.odb
 
 # ANTENNAS
-# The kit's LEF states no antenna rules, so the check finds nothing; it stays
+# The kit's LEF states no antenna rules, so the check finds nothing. It stays
 # to catch a LEF that does, for which the kit has no diode to repair with.
 check_antennas -report_file $::env(FLOW_DIR)/route_antennas.rpt
 set antenna_nets [ant::antenna_violation_count]
@@ -71,7 +71,6 @@ set violations [detailed_route_num_drvs]
 puts "drc: $violations violations after detailed routing"
 
 # FILL
-# Each threshold flavour has its own rows, so each takes its own fillers.
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_supply_pins

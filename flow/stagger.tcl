@@ -78,8 +78,8 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 
 # GROUP MEMBERS
 # Each register takes the group whose root reaches its clock pin through
-# buffers, inverters and clock gates; reg_clk registers form group R. The
-# group is kept on the instance for scan stitching.
+# buffers, inverters and clock gates. The reg_clk registers form group R.
+# The group is kept on the instance for scan stitching.
 proc sequential {inst} {
   foreach mterm [[$inst getMaster] getMTerms] {
     if {[$mterm getName] eq "CLK" || [$mterm getName] eq "clk"} {

@@ -250,7 +250,7 @@ foreach strip [strips $pool $per_group] {
 }
 
 # CHAIN ORDER
-# Each plan is flattened; a second stage moves behind its first stage.
+# Each plan is flattened, and a second stage moves behind its first stage.
 set moved {}
 dict for {first second} $follower {
   dict set moved [$second getName] 1

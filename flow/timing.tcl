@@ -1,6 +1,6 @@
 # MODES AND CORNERS
-# Behind the tree the layout is timed as sign-off times it: each mode with
-# its own constraints, at SS and at FF. A mode read again replaces its
+# From the clock tree on, the layout is timed as sign-off times it, each mode
+# with its own constraints, at SS and at FF. A mode read again replaces its
 # constraints, and its scenes stay. The port budgets take the mean clock
 # arrival over every scene that holds parasitics when a mode is read, so func
 # and capture, whose trees are alike, are read first, and shift, whose

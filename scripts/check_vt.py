@@ -6,7 +6,7 @@ import sys
 
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 STANDARD_CELL = re.compile(r"\w+_ASAP7_75t_(R|L|SL)")
-# Physical cells without logic are no cells in the threshold share.
+# Physical cells without logic are left out of the threshold share.
 PHYSICAL = ["FILLER*", "TAPCELL*", "DECAP*"]
 MACROS = ["fakeram*"]
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")

@@ -29,7 +29,7 @@ def main():
     args = parser.parse_args()
 
     # LEF/DEF READER
-    # The LEF paths are given whole: the .lyt's own paths count from the DEF's folder, and a DEF read from
+    # The LEF paths are given whole, because the .lyt's own paths count from the DEF's folder, and a DEF read from
     # elsewhere would lose its vias with a warning only.
     technology = db.Technology()
     technology.load(args.lyt)

@@ -300,7 +300,7 @@ def main():
         sys.exit(f"shift charge: {error}")
 
     # REPORT
-    # Charges in pC; pC per ps is A.
+    # Charges in pC, and 1 pC per ps is 1 A
     window = args.window_ps
     period = statistics.fmean(periods)
     lines = [
