@@ -132,6 +132,64 @@ Runs
      - none
      - 0 (router)
      - 21,912
+   * - R9a
+     - RTL frozen at 630be45 (window status change), fixed outline
+       235.116 x 167.94 um, edge straps on M9
+     - placement, clock tree, detailed route
+     - -82.4 placed (read path into the register port, ideal clocks); 0.0 routed
+     - -310.9 placed
+     - -8.4 SS, -17.2 FF in func, report outputs (59)
+     - none
+     - 0 (router)
+     - 21,549 placed
+   * - R9b
+     - R9a, groups balanced to the latest group on the stagger's functional
+       input
+     - clock tree (stopped)
+     - 0.0
+     - 0.0
+     - -8.6 FF in func, tone input registers now late
+     - not run
+     - not run
+     - not recorded
+   * - R9c
+     - R9a, groups balanced to the mean of all registers
+     - detailed route
+     - 0.0
+     - 0.0
+     - -4.8 FF in func, report outputs (46)
+     - none
+     - 0 (router)
+     - 22,152
+   * - R9d
+     - R9c, a clock buffer ahead of every early port register
+     - clock tree (stopped)
+     - -82.0 in shift at SS, report outputs at the pin
+     - -3,586.8
+     - 0.0
+     - not run
+     - not run
+     - not recorded
+   * - R9e
+     - R9a, groups balanced by their port registers, early input registers
+       buffered, hold repair in the ECO stage
+     - detailed route, ECO, fill, GDS
+     - 0.0 all modes (flow extraction)
+     - 0.0
+     - 0.0 after the ECO (-0.9 FF in capture before it)
+     - none
+     - 0 (router, ECO)
+     - 22,194
+   * - R10
+     - Release build of commit 21ef1af from a clean checkout: R9e with the
+       stagger's own nets kept out of the tree
+     - detailed route, ECO, fill, GDS; sign-off S7
+     - 0.0 all modes (flow extraction); S7 0.0 (a latch's borrowed time)
+     - 0.0
+     - 9.3 ps at FF in shift (S7)
+     - none
+     - 0 (router, ECO)
+     - 22,155
 
 Area is the placed design area with the macros (11,387 um2). Timing of the
 placements is at SS with estimated wires and 5% derates; routed timing is the
@@ -145,5 +203,6 @@ sees that tree.
 Records: ``sizing.rst`` (accumulator set count), ``placement-first.rst``
 (P1 to P3), ``route-first.rst`` (R1 to R3), ``signoff-first.rst``
 (sign-off runs S1 to S4 on R3, R4, R6 and R7), ``signoff-second.rst`` (S5 and
-S6 on R8). The layout pictures are ``place.png`` (placement of P4) and
-``final.png`` (R8).
+S6 on R8), ``signoff-third.rst`` (the R9 runs, and S7 on the release build
+R10) and ``release-1.0.rst`` (the release run). The layout pictures are
+``place.png`` (placement of P4) and ``final.png`` (R10).

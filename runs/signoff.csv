@@ -3,16 +3,16 @@ gorzowa_cli,bench_shift_end_ns,10228
 gorzowa_cli,bench_shift_filled_ns,5228
 gorzowa_cli,bench_symbol_cycles,3276
 gorzowa_cli,bench_totals_latency_cycles,10
-gorzowa_cli,cell_area_um2,10368.6
-gorzowa_cli,core_area_um2,37727.9
-gorzowa_cli,die_area_um2,39448.6
+gorzowa_cli,cell_area_um2,10610.8
+gorzowa_cli,core_area_um2,38619.4
+gorzowa_cli,die_area_um2,39485.4
 gorzowa_cli,excepted_endpoints,2154
 gorzowa_cli,exceptions,24
-gorzowa_cli,hold_slack_ns,-1.27185
+gorzowa_cli,hold_slack_ns,0.009263
 gorzowa_cli,max_delays_ns,9.8888
 gorzowa_cli,period_ns,0.8888
-gorzowa_cli,power_mw,88.3327
+gorzowa_cli,power_mw,88.7202
 gorzowa_cli,setup_slack_ns,0
-gorzowa_cli,synth_cells,55905
-gorzowa_cli,timed_endpoints,47575
-gorzowa_cli,wire_length_um,477501
+gorzowa_cli,synth_cells,57842
+gorzowa_cli,timed_endpoints,48115
+gorzowa_cli,wire_length_um,493909
