@@ -394,29 +394,28 @@ shift at 200 MHz.
      - Block drop, VDD and VSS
      - Left for the chip, VDD and VSS
    * - Full rate
-     - Sign-off S6 on R8
-     - 88.3 mW
-     - 140 mA, about 14 mA a bump
-     - 2.24%, 2.29%
-     - 0.16%, 0.11%
+     - Sign-off S7 on R10
+     - 88.7 mW
+     - 141 mA, about 14 mA a bump
+     - 2.34%, 2.08%
+     - 0.06%, 0.32%
    * - Shift
-     - Shift variant on R8
-     - 20.7 mW
+     - Shift variant on R10
+     - 21.0 mW
      - 33 mA
-     - 0.43%, 0.46%
-     - 1.97%, 1.94%
+     - 0.42%, 0.37%
+     - 1.98%, 2.03%
 
-R8 was routed on the outline before the freeze (234.14 x 168.48 um, with the
-bump array from (17.07, 9.24) um). The full-rate workload leaves the chip
-about 1.0 mV on VDD and 0.7 mV on VSS at the computed power, so the chip's
-drop above the pads must be budgeted against the full-rate figure. The IR
-maps of both rails and both workloads are in ``runs/``.
+R10 is the release build on the fixed outline. The full-rate workload leaves
+the chip about 0.4 mV on VDD and 2.0 mV on VSS at the computed power, so the
+chip's drop above the pads must be budgeted against the full-rate figure. The
+IR maps of both rails and both workloads are in ``runs/``.
 
 Scan
 ----
 
 * 16 chains, ``scan_in[c]`` to ``scan_out[c]``, with lengths within 5% of each
-  other. On the routed layout R8 they hold 904 to 926 flops.
+  other. On the routed layout R10 they hold 905 to 926 flops.
 * Every scan port meets a register of the undelayed group, clocked like
   ``clk``, so the port timing does not depend on the stagger.
 * Each ``scan_out`` is the AND of its chain's last flop and ``test_mode``, so
@@ -502,7 +501,7 @@ Shift current
 
 The stagger spreads the shift clock over four edges in each 5 ns cycle, so the
 package and the tester see four smaller current pulses instead of one. We
-measured the charge of each pulse on the routed layout R8 with
+measured the charge of each pulse on the routed layout R10 with
 ``make shift-charge``:
 
 * The scan shift testbench runs on the routed netlist with random data in all
@@ -521,7 +520,7 @@ measured the charge of each pulse on the routed layout R8 with
   switching time of a group's clock tree, registers and the first logic
   stages.
 
-.. list-table:: Shift charge on R8, 299 cycles, SS 0.63 V
+.. list-table:: Shift charge on R10, 299 cycles, SS 0.63 V
    :header-rows: 1
 
    * - Edge
@@ -529,31 +528,31 @@ measured the charge of each pulse on the routed layout R8 with
      - Worst cycle
      - Peak current over 150 ps
    * - G0
-     - 13.4 pC
+     - 13.7 pC
      - 15.3 pC
      - 102 mA
    * - G1 (0.80 ns after G0)
-     - 12.2 pC
-     - 12.8 pC
-     - 86 mA
-   * - G2 (2.50 ns)
-     - 15.3 pC
-     - 20.5 pC
-     - 137 mA
-   * - G3 (3.30 ns)
-     - 11.8 pC
      - 12.5 pC
-     - 83 mA
+     - 13.2 pC
+     - 88 mA
+   * - G2 (2.50 ns)
+     - 15.5 pC
+     - 20.9 pC
+     - 139 mA
+   * - G3 (3.30 ns)
+     - 12.1 pC
+     - 12.7 pC
+     - 85 mA
    * - All four on one edge
-     - 52.6 pC
-     - 58.7 pC
-     - 391 mA
+     - 53.8 pC
+     - 59.8 pC
+     - 399 mA
 
 The chip should budget a peak shift current of 140 mA from the block's VDD
-bumps, in pulses of about 150 ps at each of the four edges, against 390 mA
-that one unstaggered edge would draw. The switching alone draws 10.5 mA on
+bumps, in pulses of about 150 ps at each of the four edges, against 400 mA
+that one unstaggered edge would draw. The switching alone draws 10.8 mA on
 average in shift. With leakage and the macros, sign-off puts the block at
-20.7 mW in shift, 33 mA a rail (see Power and IR drop). These figures have the
+21.0 mW in shift, 33 mA a rail (see Power and IR drop). These figures have the
 following limits:
 
 * The logic switches at zero delay, so the width of a pulse is assumed, not
@@ -579,9 +578,11 @@ propagated, so the views carry the block's own clock latency.
 * The views are written from a copy of ``func.sdc`` without its driving cell,
   which would otherwise add its delay to every arc, those of the clock pins
   included. The copies are kept beside the views.
-* The rest of ``func.sdc`` applies. Its derates (5% on cells and nets, 10% on
-  the macros) enter the setup and hold constraints of the inputs, but not the
-  clock-tree and clock-to-output arcs, so the chip derates those arcs itself.
+* The rest of ``func.sdc`` applies, its derates included (5% on cells and
+  nets, 10% on the macros). In a trial of the model writer on a small design
+  the derates entered the setup and hold constraints of the inputs but not
+  the clock-tree and clock-to-output arcs, and this was not checked on the
+  block's own views. The chip should derate those arcs itself.
 * The test ports are held by case analysis in func and carry no arcs.
 
 The chip times shift and capture from the netlist and the SPEF, with

@@ -1013,37 +1013,39 @@ and the README's table holds the targets against the latest results.
      - Value
      - Source
    * - Cells, registers
-     - 55,919 cells (14 macros), 14,631 registers
-     - Synthesis of the frozen RTL (a9c4679), the netlist of R4 to R6
+     - 57,856 cells (14 macros), 14,642 registers
+     - Synthesis of the RTL frozen at 630be45, the netlist of R9 and R10
    * - Cell area
-     - 19,624 um2 with the macros at Liberty area (synthesis estimate);
-       8,475 um2 of standard cells and 11,387 um2 of macros by their LEF
-     - Same synthesis, floorplan of R6
+     - 19,818 um2 with the macros at Liberty area (synthesis estimate);
+       8,669 um2 of standard cells and 11,387 um2 of macros by their LEF;
+       10,611 um2 of standard cells after the ECO
+     - Same synthesis, floorplan of R10; S7
    * - Threshold voltage share of the cells
-     - SLVT 5.4%, LVT 9.2%, RVT 85.4% (synthesis); SLVT 12.0% after
+     - SLVT 5.5%, LVT 9.7%, RVT 84.9% (synthesis); SLVT 10.3% after
        routing
-     - Same synthesis; R4 routed netlist
+     - Same synthesis; ``make check-vt-final`` on R10
    * - Cells at other set counts
      - 57,686 (4, first synthesis), 69,221 (6), 80,385 (8), 103,584 (12)
      - Trial synthesis, ``runs/sizing.rst``
    * - Core and die
-     - 229.82 x 164.16 um, 234.14 x 168.48 um
-     - Floorplan of P4
+     - 232.956 x 165.78 um, 235.116 x 167.94 um (fixed)
+     - Floorplan of R10
    * - Utilization
-     - 52.6% at the floorplan, 56.6% after placement
-     - P4
+     - 51.93% at the floorplan, 55.8% after placement
+     - R10
    * - Placed setup WNS
-     - -0.16 ps (flow constraints, SS, estimated wires, ideal clocks)
-     - P4
+     - -82.4 ps (flow constraints, SS, estimated wires, ideal clocks), the
+       read path into the register port, met after the tree
+     - R10
    * - Chains
-     - 905 to 926 flops (2.3%), groups 24.4 to 25.4%
-     - Stitch of P4
+     - 905 to 926 flops (2.3%), groups 24.4 to 25.3%
+     - Stitch of R10
    * - Via stacks
      - 10,800 cut pairs on each rail
      - Power grid of R8
    * - Static IR drop, full-rate workload
-     - VDD 2.24%, VSS 2.29% (limit 2.4%)
-     - Sign-off S5 on R8
+     - VDD 2.34%, VSS 2.08% (limit 2.4%), 88.7 mW
+     - Sign-off S7 on R10
    * - Static IR drop, shift workload
-     - VDD 0.43%, VSS 0.46%, 20.7 mW
-     - Shift variant on R8
+     - VDD 0.42%, VSS 0.37%, 21.0 mW
+     - Shift variant on R10
