@@ -199,8 +199,10 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/picture_final.inputs
 	test -s $@
 
 # EARLY SIGN-OFF
-early: $(FLOW_DIR)/place.odb
-	$(SIGNOFF) run signoff/gorzowa_cli.toml --early $(FLOW_DIR)/place.def
+# The early run reads the placed design once the chains are stitched. Before that, the stagger groups' clocks in
+# shift reach only open scan inputs, and the exception check counts such a clock as wholly excepted.
+early: $(FLOW_DIR)/stitch.odb
+	$(SIGNOFF) run signoff/gorzowa_cli.toml --early $(FLOW_DIR)/stitch.def
 
 # CI
 ci: flow-place check-floorplan-bad check-stagger check-stagger-bad early flow-equivalence
