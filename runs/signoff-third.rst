@@ -174,3 +174,66 @@ in the four-state simulator (``make check-shift-final``, part of
 ``scan_out`` kept its value was made on S5's build and was not repeated on
 R10. The failure has the same time and form. The row stays, with
 ``make check-shift-final`` standing in.
+
+Shift workload
+--------------
+
+``-D power=shift --only power,ir`` on R10, after S7:
+
+::
+
+  PASS  power        4 of 4 items passed, 918 s
+  ir drop/VDD pass 0.42302 % (at most 2.4), 2.67 mV at input4777 (124.821, 154.17)
+  ir drop/VSS pass 0.37333 % (at most 2.4), 2.35 mV at ram_clock5220 (110.376, 123.66)
+
+The power is 21.0 mW (20.7 mW on R8). Both IR figures, functional and shift,
+come from the same database. The maps are ``ir_VDD_func.png``,
+``ir_VSS_func.png``, ``ir_VDD_shift.png`` and ``ir_VSS_shift.png``.
+
+Release bars
+------------
+
+``signoff run --release --out build/signoff/release-1.0`` on the same build
+(``release-1.0.rst``) ended ``SIGNOFF FAIL``: 27 passed and gatesim failed on
+its ``tool:`` row, which the release bars do not allow to stand open. Its
+record check matched all 19 figures that S7 recorded.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S6 on R8
+     - S7 on R10
+   * - Verdict
+     - OPEN: gatesim, slack, clocks
+     - OPEN: gatesim
+   * - Die
+     - 234.14 x 168.48 um (1.390:1), 39,449 um2
+     - 235.116 x 167.94 um (1.4:1), 39,485 um2
+   * - Totals latency with reports held
+     - 255 (``make check-snap-held`` fails)
+     - 10 (passes; the backpressure run checks it)
+   * - Worst hold in shift
+     - -1.272 ns at SS (report outputs against the mean arrival)
+     - 9.3 ps at FF
+   * - Port skew in shift
+     - 0.837 ns at SS against 0.25
+     - 43.8 ps at SS against 0.25
+   * - IR, full rate
+     - VDD 2.24%, VSS 2.29%
+     - VDD 2.34%, VSS 2.08%
+   * - IR, shift
+     - VDD 0.43%, VSS 0.46%
+     - VDD 0.42%, VSS 0.37%
+   * - Hold buffers
+     - 3.58%
+     - 3.96%
+   * - Stagger, closest gap
+     - 645.4 ps SS, 641.6 ps FF
+     - 646.3 ps SS, 601.6 ps FF
+
+Still failing or unchecked: the gate simulation row (``tool:``), whose probe
+was not repeated on R10, and the small margins listed above.
