@@ -235,5 +235,25 @@ Before and after
      - 645.4 ps SS, 641.6 ps FF
      - 646.3 ps SS, 601.6 ps FF
 
+Mutants
+-------
+
+S7 drew 30 mutants of all kinds and 20 control mutants. All 30 were caught
+(4 more proved equivalent) and 19 of the 20 control mutants. Of the three
+survivors listed after S6, the combiner's ``closeall_pending`` mutant is now
+caught by the backpressure run, whose added phase fills the report queue so
+that a close of all occasions waits for the filter and the next symbol start
+must wait too. The ``CORE_EXEC`` read mutant was not drawn this time. One
+survives:
+
+* ``rtl/cli_ingest.sv:231``, ``enabled`` stuck at 1 in the stop condition:
+  when ``CTRL.ENABLE`` falls during a symbol's preparation, the mask fetches
+  already issued run on instead of being cancelled. The next preparation
+  fetches every word again into the same buffer, so masks, sums, ports and
+  registers are the same. The only difference is up to 12 more mask RAM
+  reads, which can delay a ``MASK_COMMIT`` to the idle page by as many
+  cycles, a delay that the interface allows. No specified behaviour tells it
+  apart.
+
 Still failing or unchecked: the gate simulation row (``tool:``), whose probe
 was not repeated on R10, and the small margins listed above.
