@@ -488,7 +488,10 @@ Delay line bounds
   d, at least about 0.8 ns.
 
 The line's length is set from a timing run at both corners, and the stagger
-check measures the order and spacing at SS and FF.
+check measures the order and spacing at SS and FF. On the release build R10
+the G1 line measures 1.76 ns at SS and 0.86 ns at FF from root to root, above
+the estimated ceiling of 1.65 ns, and the measured gaps decide: the closest
+are 646.3 ps at SS (G3 to the next G0) and 601.6 ps at FF (G2 to G3).
 
 Hold between groups
 ~~~~~~~~~~~~~~~~~~~
