@@ -104,6 +104,20 @@ Figures
 Every figure in the README's results table was compared with this build and
 S7, and the table now gives these.
 
+CI
+--
+
+A clean clone of commit 5f11457, the release with CI's early sign-off moved
+to the stitched DEF, ran ``.ci/run`` with an empty ``HOME`` and ended with
+exit 0 after 13 min 15 s: the flow through placement and stitching, the
+floorplan and stagger checks with their bad cases, ``signoff run --early``
+(placement, constrained, exceptions and sdc passed), the equivalence of the
+stitched netlist (EQUIVALENT) and ``signoff run --only
+lock,design,bench,mutants,coverage`` (4 passed, lock not applicable in a clone
+without the locked copy beside it). The release commit 21ef1af itself failed
+that early run's exception check (the stagger groups' clocks reach only open
+scan inputs before stitching), which is what 5f11457 changed.
+
 Not run or not checked
 ----------------------
 
@@ -111,7 +125,8 @@ Not run or not checked
   the locked limits beside it. In the project's own checkout and in CI
   ``signoff run --only lock`` compares them.
 * The probe of the gate simulation's ``scan_out`` (the ``tool:`` row) was
-  made on S5's build and not repeated on this one.
+  made on this build from a copy of the command's own simulation, outside the
+  release run (``signoff-third.rst``).
 * No ATPG tool has read the chain definitions, and the Liberty views were not
   read by a chip-level run.
 * The shift charge figures (``make shift-charge``) were made on this build's

@@ -170,9 +170,22 @@ fails as it did in S4 to S6, at the first clk edge after ``test_mode`` falls
 with the clocks stopped (``scan_out is 1218`` at 10242.55 ns, seeds 1 to 3 and
 all ones). The other 23 runs pass, and the same run on the same netlist passes
 in the four-state simulator (``make check-shift-final``, part of
-``make signoff``). The probe that showed the gates' inputs at 0 while
-``scan_out`` kept its value was made on S5's build and was not repeated on
-R10. The failure has the same time and form. The row stays, with
+``make signoff``). We repeated the probe on R10, in a copy of the command's
+own simulation of the release build with a few display lines added to the
+bench:
+
+::
+
+  PROBE2 10235.50 ns test_mode=1 n_so16=1 gate0=0 gate3=1 scan_out=1218
+  PROBE2 10236.00 ns test_mode=0 n_so16=0 gate0=0 gate3=0 scan_out=1218
+  PROBE2 10242.50 ns test_mode=0 n_so16=0 gate0=0 gate3=0 scan_out=1218
+  ERROR 10242.55 ns: scan_out is 1218 in functional mode
+  PROBE2 10243.00 ns test_mode=0 n_so16=0 gate0=0 gate3=0 scan_out=0000
+
+``n_so16`` is the net from ``test_mode`` into the 16 output AND gates, and
+``gate3`` the AND output of ``scan_out[3]``, a bit that is set in 0x1218. From
+10236.0 ns the gates' inputs and outputs are 0 while the port keeps the
+chain tails' values until the next clk edge. The row stays, with
 ``make check-shift-final`` standing in.
 
 Shift workload
@@ -255,5 +268,5 @@ survives:
   cycles, a delay that the interface allows. No specified behaviour tells it
   apart.
 
-Still failing or unchecked: the gate simulation row (``tool:``), whose probe
-was not repeated on R10, and the small margins listed above.
+Still failing or unchecked: the gate simulation row (``tool:``), and the small
+margins listed above.
