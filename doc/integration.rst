@@ -296,7 +296,9 @@ Every third M7 track across the whole die is left free for the chip's
 feedthroughs between the FFT and the decoder. M7 runs north to south on the
 kit's track grid, at x = 0.016 + 0.064 k um from the die origin, and the free
 tracks are those with k a multiple of three, one every 192 nm. Over the die
-width of 235.116 um that is 1,225 free tracks of 3,674.
+width of 235.116 um that is 1,225 free tracks of 3,674, one in three rounded
+up. The floorplan of R10 reserved 1,225, and the LEF written by ``make views``
+from R10 leaves the same 1,225 open.
 
 The block puts no shape on these tracks, power included. The M6 to M8 via
 stacks stand on the other two tracks of each three. The LEF view's M7
