@@ -7,13 +7,14 @@ SIM ?= poppy sim
 SIM_FLAGS = --threads $(THREADS) -nospecify
 NETCHECK_DIR := build/netcheck
 STITCHED_NETLIST := $(FLOW_DIR)/stitch.v
-FINAL_NETLIST := $(FLOW_DIR)/final.v
+FINAL_DIR ?= $(FLOW_DIR)
+FINAL_NETLIST := $(FINAL_DIR)/final.v
 CHAIN_FILE := $(FLOW_DIR)/chains.txt
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog
 MACRO_MODELS := model/fakeram_256x64.sv model/fakeram7_64x256.sv model/fakeram_256x128.sv
 
-.PHONY: netlist-checks check-scan check-scan-bad check-reset-x check-reset-x-stitched check-reset-x-bad \
-  check-bist-netlist check-bist-stitched check-bist-final check-bist-netlist-bad
+.PHONY: netlist-checks check-scan check-scan-bad check-reset-x check-reset-x-stitched check-reset-x-final \
+  check-reset-x-bad check-bist-netlist check-bist-stitched check-bist-final check-bist-netlist-bad
 
 netlist-checks: check-scan check-scan-bad check-reset-x check-reset-x-stitched check-reset-x-bad check-bist-netlist \
   check-bist-stitched check-bist-final check-bist-netlist-bad
@@ -75,6 +76,33 @@ check-scan-bad: $(NETCHECK_DIR)/scan_chains.svh $(NETCHECK_DIR)/cells_ff.v $(NET
 	  -o $(NETCHECK_DIR)/scan_chains_no_lockup.svh 2>$(NETCHECK_DIR)/scan_chains_no_lockup.log
 	grep 'without a lockup latch' $(NETCHECK_DIR)/scan_chains_no_lockup.log
 
+# SCAN SHIFT ON THE ROUTED NETLIST
+# The tree and the hold repair put buffers and inverter pairs on the scan nets, and the flops keep their names, so
+# the stitched chain file still gives each chain's depth and inversion. The chains are first traced through the
+# routed netlist to make sure of that. Only HB cells get a delay in the cell models, and the buffers on the scan nets
+# are BUF and INV cells, so hold on those links is left to timing.
+.PHONY: check-scan-final check-scan-final-bad
+
+$(NETCHECK_DIR)/chains_final.txt: $(CHAIN_FILE) $(FINAL_NETLIST) scripts/chain_definitions.py scripts/chain_pattern.py \
+  scripts/gate_netlist.py scripts/liberty.py
+	python3 scripts/chain_definitions.py $(CHAIN_FILE) --netlist $(FINAL_NETLIST) --count $(SCAN_CHAINS) \
+	  $(addprefix --liberty ,$(SS_LIBS)) -o $@
+
+check-scan-final: $(NETCHECK_DIR)/chains_final.txt $(NETCHECK_DIR)/scan_chains.svh $(NETCHECK_DIR)/cells_ff.v \
+  $(NETCHECK_DIR)/cells_ss.v
+	$(call sim_pass,$(NETCHECK_DIR)/scan_final_ff.log,SCAN SHIFT PASS,$(NETCHECK_DIR)/cells_ff.v $(FINAL_NETLIST) $(SCAN_SOURCES))
+	$(call sim_pass,$(NETCHECK_DIR)/scan_final_ff_late.log,SCAN SHIFT PASS,$(NETCHECK_DIR)/cells_ff.v $(FINAL_NETLIST) $(SCAN_SOURCES) +reg_skew_ps=1000)
+	$(call sim_pass,$(NETCHECK_DIR)/scan_final_ff_early.log,SCAN SHIFT PASS,$(NETCHECK_DIR)/cells_ff.v $(FINAL_NETLIST) $(SCAN_SOURCES) +reg_skew_ps=-1000)
+	$(call sim_pass,$(NETCHECK_DIR)/scan_final_ss.log,SCAN SHIFT PASS,$(NETCHECK_DIR)/cells_ss.v $(FINAL_NETLIST) $(SCAN_SOURCES))
+
+# The lockup latch of chain 4 bypassed in the routed netlist, so that its G1 flop takes the G0 value in the same
+# shift cycle.
+$(NETCHECK_DIR)/final_bypass_lockup.v: $(FINAL_NETLIST) $(CHAIN_FILE) scripts/netlist_fault.py
+	python3 scripts/netlist_fault.py bypass-lockup $(FINAL_NETLIST) --chains $(CHAIN_FILE) --chain 4 -o $@
+
+check-scan-final-bad: $(NETCHECK_DIR)/scan_chains.svh $(NETCHECK_DIR)/cells_ff.v $(NETCHECK_DIR)/final_bypass_lockup.v
+	$(call sim_fail,$(NETCHECK_DIR)/scan_final_bypass_lockup.log,^chain  4 .* [1-9][0-9]* mismatches,$(NETCHECK_DIR)/cells_ff.v $(NETCHECK_DIR)/final_bypass_lockup.v $(SCAN_SOURCES))
+
 # FOUR-STATE RESET
 RESET_SOURCES = $(MACRO_MODELS) tests/reset_xcheck_tb.sv --top reset_xcheck_tb
 
@@ -84,6 +112,9 @@ check-reset-x: $(NETCHECK_DIR)/cells_ff.v $(SYNTH_NETLIST)
 
 check-reset-x-stitched: $(NETCHECK_DIR)/cells_ff.v $(FLOW_DIR)/stitch.odb
 	$(call sim_pass,$(NETCHECK_DIR)/reset_stitched.log,RESET XCHECK PASS,$(SIM_FLAGS) $(NETCHECK_DIR)/cells_ff.v $(STITCHED_NETLIST) $(RESET_SOURCES))
+
+check-reset-x-final: $(NETCHECK_DIR)/cells_ff.v $(FINAL_NETLIST)
+	$(call sim_pass,$(NETCHECK_DIR)/reset_final.log,RESET XCHECK PASS,$(SIM_FLAGS) $(NETCHECK_DIR)/cells_ff.v $(FINAL_NETLIST) $(RESET_SOURCES))
 
 # Three bad designs: the core reset synchronizer without its asynchronous clear, so that the core outputs stay
 # unknown while rst_n is low and clk is stopped, and RTL copies whose handshake outputs lose the AND with their
@@ -192,8 +223,8 @@ $(NETCHECK_DIR)/shift_final.vcd: $(NETCHECK_DIR)/scan_chains.svh $(NETCHECK_DIR)
   tests/shift_dump.sv
 	$(call sim_pass,$(NETCHECK_DIR)/shift_dump.log,SCAN SHIFT PASS,$(NETCHECK_DIR)/cells_ff.v $(FINAL_NETLIST) $(SCAN_SOURCES) tests/shift_dump.sv --top shift_dump +dump_file=$@ +dump_cycles=$(SHIFT_CHARGE_CYCLES))
 
-shift-charge: $(NETCHECK_DIR)/shift_final.vcd $(FLOW_DIR)/final.spef
-	python3 scripts/shift_charge.py --vcd $< --netlist $(FINAL_NETLIST) --spef $(FLOW_DIR)/final.spef \
+shift-charge: $(NETCHECK_DIR)/shift_final.vcd $(FINAL_DIR)/final.spef
+	python3 scripts/shift_charge.py --vcd $< --netlist $(FINAL_NETLIST) --spef $(FINAL_DIR)/final.spef \
 	  --chains $(CHAIN_FILE) $(SHIFT_CHARGE_FLAGS) -o $(NETCHECK_DIR)/shift_charge.txt
 
 # The small case must pass, and its copy with a line that is not a value change must be refused.
