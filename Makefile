@@ -1,14 +1,16 @@
 include flow/config.mk
+include eco/config.mk
 include tools/tools.mk
 include tools/pnr.mk
 include tools/sim.mk
 include tools/views.mk
+include tools/eco.mk
 
 .DEFAULT_GOAL := flow-place
 .DELETE_ON_ERROR:
 .PHONY: signoff power-sources ci floorplan pdn place stitch cts route eco gds final views flow-place check-floorplan check-floorplan-chains \
   check-floorplan-bad check-stagger check-stagger-bad check-stagger-final check-stagger-final-bad check-vt-final \
-  check-vt-final-bad check-hold-buffers-bad ir-maps check-ir-map-bad picture early FORCE
+  check-vt-final-bad check-hold-buffers-bad ir-maps check-ir-map-bad picture early FORCE eco-final eco-checks signoff-1.0
 
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -114,31 +116,31 @@ check-stagger-bad: $(FLOW_DIR)/place.odb
 # STAGGER AFTER THE TREE
 # In shift the groups must rise in the order G0 to G3, each at least 0.6 ns after the one before and G3 at least
 # 0.6 ns ahead of the next G0, at the slow and the fast corner, on the routed netlist with its parasitics.
-check-stagger-final: $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef
+check-stagger-final: $(FINAL_DIR)/final.v $(FINAL_DIR)/final.spef
 	status=0; \
 	for corner in SS FF; do \
-	  CORNER=$$corner STAGGER_ORDER=1 STAGGER_NETLIST=$(FLOW_DIR)/final.v STAGGER_SPEF=$(FLOW_DIR)/final.spef \
+	  CORNER=$$corner STAGGER_ORDER=1 STAGGER_NETLIST=$(FINAL_DIR)/final.v STAGGER_SPEF=$(FINAL_DIR)/final.spef \
 	    STAGGER_SDC=constraints/shift.sdc $(STA) -no_splash -exit -threads $(THREADS) scripts/check_stagger.tcl \
-	    >$(FLOW_DIR)/stagger_final_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(parasitics|no parasitics|group|stagger|Error)' $(FLOW_DIR)/stagger_final_$$corner.log \
-	    || tail -n 20 $(FLOW_DIR)/stagger_final_$$corner.log; \
+	    >$(FINAL_DIR)/stagger_final_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(parasitics|no parasitics|group|stagger|Error)' $(FINAL_DIR)/stagger_final_$$corner.log \
+	    || tail -n 20 $(FINAL_DIR)/stagger_final_$$corner.log; \
 	done; \
 	exit $$status
 
 # The check must fail on a copy of the routed netlist whose G3 delay line is built from plain buffers.
-$(FLOW_DIR)/final_fast_g3.v: $(FLOW_DIR)/final.v scripts/netlist_fault.py
-	$(PYTHON) scripts/netlist_fault.py fast-delay-line $(FLOW_DIR)/final.v --group 3 -o $@
+$(FINAL_DIR)/final_fast_g3.v: $(FINAL_DIR)/final.v scripts/netlist_fault.py
+	$(PYTHON) scripts/netlist_fault.py fast-delay-line $(FINAL_DIR)/final.v --group 3 -o $@
 
-check-stagger-final-bad: $(FLOW_DIR)/final_fast_g3.v $(FLOW_DIR)/final.spef
-	! CORNER=SS STAGGER_ORDER=1 STAGGER_NETLIST=$(FLOW_DIR)/final_fast_g3.v STAGGER_SPEF=$(FLOW_DIR)/final.spef \
+check-stagger-final-bad: $(FINAL_DIR)/final_fast_g3.v $(FINAL_DIR)/final.spef
+	! CORNER=SS STAGGER_ORDER=1 STAGGER_NETLIST=$(FINAL_DIR)/final_fast_g3.v STAGGER_SPEF=$(FINAL_DIR)/final.spef \
 	  STAGGER_SDC=constraints/shift.sdc $(STA) -no_splash -exit -threads $(THREADS) scripts/check_stagger.tcl \
-	  >$(FLOW_DIR)/stagger_final_bad.log 2>&1
-	grep -E '^(group G3|stagger order|Error)' $(FLOW_DIR)/stagger_final_bad.log
-	grep -q '^group G3 at SS: .* short$$' $(FLOW_DIR)/stagger_final_bad.log
+	  >$(FINAL_DIR)/stagger_final_bad.log 2>&1
+	grep -E '^(group G3|stagger order|Error)' $(FINAL_DIR)/stagger_final_bad.log
+	grep -q '^group G3 at SS: .* short$$' $(FINAL_DIR)/stagger_final_bad.log
 
 # THRESHOLD SHARE OF THE ROUTED NETLIST
-check-vt-final: $(FLOW_DIR)/final.v
-	$(PYTHON) scripts/check_vt.py --max-slvt $(SLVT_MAX_PCT) $(FLOW_DIR)/final.v
+check-vt-final: $(FINAL_DIR)/final.v
+	$(PYTHON) scripts/check_vt.py --max-slvt $(SLVT_MAX_PCT) $(FINAL_DIR)/final.v
 
 # The small netlist is over the limit once its fillers, taps and decaps are left out, and under it otherwise.
 check-vt-final-bad:
@@ -149,11 +151,12 @@ check-vt-final-bad:
 
 # The hold buffer share check of the route stage, on the final layout with every buffer, delay cell and inverter
 # marked as a hold buffer.
-check-hold-buffers-bad: $(FLOW_DIR)/final.def
-	! $(OPENROAD) -no_splash -exit -threads $(THREADS) tests/cases/hold_buffers_bad.tcl >$(FLOW_DIR)/hold_buffers_bad.log 2>&1
-	grep -E '^(marked|hold buffers)' $(FLOW_DIR)/hold_buffers_bad.log
-	grep -q 'hold buffers take .* of the cell area' $(FLOW_DIR)/hold_buffers_bad.log
-	! grep -q '^hold buffer check passed' $(FLOW_DIR)/hold_buffers_bad.log
+check-hold-buffers-bad: $(FINAL_DIR)/final.def
+	! FLOW_DIR=$(FINAL_DIR) $(OPENROAD) -no_splash -exit -threads $(THREADS) tests/cases/hold_buffers_bad.tcl \
+	  >$(FINAL_DIR)/hold_buffers_bad.log 2>&1
+	grep -E '^(marked|hold buffers)' $(FINAL_DIR)/hold_buffers_bad.log
+	grep -q 'hold buffers take .* of the cell area' $(FINAL_DIR)/hold_buffers_bad.log
+	! grep -q '^hold buffer check passed' $(FINAL_DIR)/hold_buffers_bad.log
 
 # IR MAPS
 # Each rail's static drop from the voltage files of one sign-off run, drawn as runs/ir_NET_VARIANT.png. The shift
@@ -162,14 +165,15 @@ SIGNOFF_OUT ?= build/signoff/gorzowa_cli
 IR_VARIANT ?= func
 IR_SUPPLY_V ?= 0.63
 IR_TEST_DIR ?= build/ir
+IR_PREFIX ?= ir
 ir_workload_func := back-to-back full-rate symbols, eight resources
 ir_workload_shift := random-fill shift at 200 MHz
 
 ir-maps:
 	$(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv --net VDD --supply $(IR_SUPPLY_V) \
-	  --workload '$(ir_workload_$(IR_VARIANT))' -o runs/ir_VDD_$(IR_VARIANT).png
+	  --workload '$(ir_workload_$(IR_VARIANT))' -o runs/$(IR_PREFIX)_VDD_$(IR_VARIANT).png
 	$(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT)/ir/VSS.voltage.csv --net VSS --ground --supply $(IR_SUPPLY_V) \
-	  --workload '$(ir_workload_$(IR_VARIANT))' -o runs/ir_VSS_$(IR_VARIANT).png
+	  --workload '$(ir_workload_$(IR_VARIANT))' -o runs/$(IR_PREFIX)_VSS_$(IR_VARIANT).png
 
 # The map is drawn from the small voltage file and refused for the one with a short row.
 check-ir-map-bad:
@@ -209,18 +213,69 @@ ci: flow-place check-floorplan-bad check-stagger check-stagger-bad early flow-eq
 	$(SIGNOFF) run signoff/gorzowa_cli.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 # SIGN-OFF
-# Every stage to the GDS, the project's own checks on the layout and its netlists, then the whole sign-off run and
-# the shift workload's power and IR as the configuration's power=shift variant. A recorded run takes
-# SIGNOFF_RUN_FLAGS=--record.
+# Release 1.0 is rebuilt to its GDS and the margin ECO runs on it. The project's own checks run on both routed
+# netlists, then the whole sign-off run and the shift workload's power and IR as the configuration's power=shift
+# variant, on the ECO's database, which is the one handed off. A recorded run takes SIGNOFF_RUN_FLAGS=--record.
 OWN_CHECKS := check-floorplan-chains check-stagger-final check-stagger-final-bad check-vt-final check-vt-final-bad \
-  check-hold-buffers-bad check-ir-map-bad check-shift-final check-shift-final-bad check-snap-held netlist-checks
+  check-hold-buffers-bad check-ir-map-bad check-shift-final check-shift-final-bad check-snap-held netlist-checks \
+  check-scan-final check-scan-final-bad check-reset-x-final
+ECO_CHECKS := check-stagger-final check-stagger-final-bad check-vt-final check-hold-buffers-bad check-shift-final \
+  check-scan-final check-scan-final-bad check-reset-x-final check-bist-final
 SIGNOFF_RUN_FLAGS ?=
 
-signoff: final $(OWN_CHECKS)
+signoff: final eco-final $(OWN_CHECKS) eco-checks
+	$(SIGNOFF) run signoff/gorzowa_cli_eco.toml $(SIGNOFF_RUN_FLAGS)
+	$(SIGNOFF) run signoff/gorzowa_cli_eco.toml -D power=shift --only power,ir --out build/signoff/eco-shift
+	$(MAKE) ir-maps IR_PREFIX=ir_eco IR_VARIANT=func SIGNOFF_OUT=build/signoff/gorzowa_cli_eco
+	$(MAKE) ir-maps IR_PREFIX=ir_eco IR_VARIANT=shift SIGNOFF_OUT=build/signoff/eco-shift
+
+# Release 1.0 alone, as it was signed off.
+signoff-1.0: final $(OWN_CHECKS)
 	$(SIGNOFF) run signoff/gorzowa_cli.toml $(SIGNOFF_RUN_FLAGS)
 	$(SIGNOFF) run signoff/gorzowa_cli.toml -D power=shift --only power,ir --out build/signoff/shift
 	$(MAKE) ir-maps IR_VARIANT=func SIGNOFF_OUT=build/signoff/gorzowa_cli
 	$(MAKE) ir-maps IR_VARIANT=shift SIGNOFF_OUT=build/signoff/shift
+
+# MARGIN ECO
+# A scripted stage on the release 1.0 database (eco/margin.tcl). It reruns when the content of its script, the
+# release database or a setting changes.
+ECO_INPUTS := eco/margin.tcl flow/checks.tcl flow/timing.tcl flow/wires.tcl tools/eco.mk $(FLOW_DIR)/final.odb \
+  $(FLOW_DIR)/final.spef $(MODE_SDCS)
+ECO_SETTINGS := ECO_PORT_SKEW ECO_IR_FAR_UM ECO_IR_SEGMENT_UW THREADS ROUTE_THREADS
+
+$(ECO_DIR)/margin.inputs: $(FLOW_DIR)/final.odb FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(ECO_INPUTS); $(foreach setting,$(ECO_SETTINGS),echo '$(setting)=$($(setting))';) } | sha256sum >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DIR)/gds.inputs: $(ECO_DIR)/final.odb FORCE
+	@{ sha256sum scripts/gds_merge.py $(ECO_DIR)/final.def; } | sha256sum >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DIR)/picture.inputs: $(ECO_DIR)/final.odb FORCE
+	@{ sha256sum flow/picture.tcl $(ECO_DIR)/final.def; } | sha256sum >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/gds.inputs
+	$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $(ECO_DIR)/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) \
+	  $(addprefix --gds ,$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[RLS]*_220121a.gds)) \
+	  --allow-empty 'fakeram.*' --output $@ >$(ECO_DIR)/gds.log 2>&1 || { tail -n 20 $(ECO_DIR)/gds.log; exit 1; }
+	@tail -n 3 $(ECO_DIR)/gds.log
+
+$(ECO_DIR)/final.png: $(ECO_DIR)/picture.inputs
+	PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit -threads $(THREADS) flow/picture.tcl >$(ECO_DIR)/picture.log 2>&1 \
+	  || { tail -n 20 $(ECO_DIR)/picture.log; exit 1; }
+	test -s $@
+
+.PHONY: eco-final eco-checks signoff-1.0
+eco-final: $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
+
+# The own checks on the ECO's netlist, with the release database's chain file and their logs beside the ECO.
+eco-checks: eco-final
+	$(MAKE) $(ECO_CHECKS) FINAL_DIR=$(ECO_DIR) NETCHECK_DIR=$(ECO_DIR)/netcheck
+	$(MAKE) eqcheck EQ_NETLIST=$(ECO_DIR)/final.v
 
 # SIGN-OFF FEED POINTS
 # The bump feed points in signoff/power_sources.toml follow the die, and are regenerated and committed after an

@@ -1,0 +1,430 @@
+# LIBRARIES
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+foreach lib [lsort -unique [concat $::env(SS_LIBS) $::env(FF_LIBS)]] {
+  read_liberty $lib
+}
+source flow/checks.tcl
+source flow/timing.tcl
+
+# START
+read_db $::env(ECO_START_DIR)/final.odb
+source flow/wires.tcl
+set_wire_rc -clock -layer M5
+read_modes {func capture}
+read_spef $::env(ECO_START_DIR)/final.spef
+set ::clock_tree_built 1
+read_modes {func capture shift}
+read_spef $::env(ECO_START_DIR)/final.spef
+report_summary "release 1.0"
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master_before([$inst getName]) [[$inst getMaster] getName]
+  set location_before([$inst getName]) [$inst getLocation]
+}
+set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
+
+# Midpoint of the early and late arrival of clk at a clock pin. Flip-flops
+# and the high-enable lockup latches take the rising edge, the clock gates'
+# low-enable latches the falling edge, at which they open.
+proc clock_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene $pin]
+  set cell [get_cells -of_objects $pin]
+  if {[string match DLL* [get_property $cell ref_name]]} {
+    if {[regexp {\(clk v\) r \S+ f ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      return [expr {($early + $late) / 2.0 - $::half_period}]
+    }
+  } elseif {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+# Early and late arrival of a group's own clock at a flop in shift.
+proc group_arrival {pin scene group} {
+  with_output_to_variable text [list report_arrival -scene $scene $pin]
+  if {[regexp "\\(clk_g$group \\^\\) r (\[-0-9.]+):(\[-0-9.]+)" $text -> early late]} {
+    return [list $early $late]
+  }
+  return ""
+}
+
+proc clock_driver {pin} {
+  set net [get_nets -of_objects $pin]
+  return [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+}
+
+# PORT SKEW
+# The tree stage gave each early input register a buffer of its own ahead of
+# its clock pin, judged before routing. Where the routed clock now reaches
+# that register more than ECO_PORT_SKEW after the mean of the port
+# registers in func at SS, the buffer is taken out again and the register
+# hangs on the leaf net as before.
+set data_inputs [get_ports -filter "direction == input" {tone_* est_* rpt_ready}]
+set port_ends [concat [get_fanin -to [all_outputs] -startpoints_only -flat] \
+  [get_fanout -from $data_inputs -endpoints_only -flat]]
+set port_arrivals {}
+foreach cell [get_cells -quiet -of_objects $port_ends] {
+  set name [get_full_name $cell]
+  if {[info exists port_register($name)]} {
+    continue
+  }
+  set port_register($name) 1
+  set pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+  if {[llength $pin] == 1} {
+    set arrival [clock_arrival $pin func_SS]
+    if {$arrival ne ""} {
+      lappend port_arrivals $arrival
+    }
+  }
+}
+set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
+puts [format "port skew: %d port registers, mean arrival %.1f ps in func at SS" [llength $port_arrivals] $port_mean]
+set removed_buffers 0
+set rewired_nets {}
+foreach buffer [get_cells -quiet input_clock*] {
+  set output [get_pins -of_objects $buffer -filter "direction == output"]
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set arrival [clock_arrival $loads func_SS]
+  if {$arrival eq "" || $arrival - $port_mean <= $::env(ECO_PORT_SKEW)} {
+    continue
+  }
+  set input_net [$block findNet [get_full_name [get_nets -of_objects \
+    [get_pins -of_objects $buffer -filter "direction == input"]]]]
+  set load_iterm [$block findITerm [get_full_name $loads]]
+  set inst [$block findInst [get_full_name $buffer]]
+  set output_net [[$inst findITerm Y] getNet]
+  puts [format "port skew: %s %.1f ps after the mean, buffer %s removed" [get_full_name $loads] \
+    [expr {$arrival - $port_mean}] [$inst getName]]
+  $load_iterm disconnect
+  $load_iterm connect $input_net
+  lappend rewired_nets $input_net
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  incr removed_buffers
+}
+puts "port skew: $removed_buffers input clock buffers removed"
+
+# STAGGER FROM G2 TO G3
+# At FF the gap closes between the latest G2 flops, which sit behind clock
+# gates, and the earliest G3 flops, the report queue's registers at the near
+# end of the G3 tree. Those must stay early, because they launch the report
+# outputs that shift times at the pin. So only the clock gates of the G2
+# flops within 10 ps of the latest are sized up one step.
+proc group_flops {group} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set property [odb::dbStringProperty_find $inst scan_group]
+    if {$property ne "NULL" && [$property getValue] eq "G$group" && [$inst findITerm CLK] ne "NULL"} {
+      set pin [get_pins -quiet [get_full_name [get_cells -quiet [$inst getName]]]/CLK]
+      if {[llength $pin] == 1} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+proc stagger_edges {g2_pins g3_pins} {
+  set latest -1e30
+  set late_pins {}
+  foreach pin $g2_pins {
+    set arrival [group_arrival $pin shift_FF 2]
+    if {$arrival ne ""} {
+      lappend late_pins [list [lindex $arrival 1] $pin]
+      set latest [expr {max($latest, [lindex $arrival 1])}]
+    }
+  }
+  set earliest 1e30
+  foreach pin $g3_pins {
+    set arrival [group_arrival $pin shift_FF 3]
+    if {$arrival ne ""} {
+      set earliest [expr {min($earliest, [lindex $arrival 0])}]
+    }
+  }
+  return [list $latest $earliest $late_pins]
+}
+set g2_pins [group_flops 2]
+set g3_pins [group_flops 3]
+lassign [stagger_edges $g2_pins $g3_pins] g2_latest g3_earliest late_pins
+puts [format "stagger: G2 latest %.1f ps, G3 earliest %.1f ps at FF, gap %.1f ps" $g2_latest $g3_earliest \
+  [expr {$g3_earliest - $g2_latest}]]
+set resized_gates 0
+array unset gate_done
+foreach entry $late_pins {
+  lassign $entry arrival pin
+  if {$arrival <= $g2_latest - 10.0} {
+    continue
+  }
+  set gate [clock_driver $pin]
+  set gate_name [get_full_name $gate]
+  set cell_name [get_property $gate ref_name]
+  if {[info exists gate_done($gate_name)] || ![regexp {^AND2x(2|4)_(.*)$} $cell_name -> size flavour]} {
+    continue
+  }
+  set gate_done($gate_name) 1
+  set larger AND2x[expr {$size == 2 ? 4 : 6}]_$flavour
+  replace_cell $gate [get_lib_cells */$larger]
+  puts "stagger: clock gate $gate_name sized from $cell_name to $larger"
+  incr resized_gates
+}
+lassign [stagger_edges $g2_pins $g3_pins] g2_latest g3_earliest late_pins
+puts [format "stagger: %d clock gates sized, G2 latest %.1f ps, gap %.1f ps" $resized_gates $g2_latest \
+  [expr {$g3_earliest - $g2_latest}]]
+
+# IR DROP AT THE CLOCK ROOT
+# The rails are tapped to the M5 straps every 5.4 um, and current goes up to
+# M9 through the stacks under the M8 straps. Under a VSS pad the nearest VDD
+# M9 strap is 15 um away or more, and there the clock root's large buffers
+# (drive 6 and up) share rail segments with the est port's input buffers.
+# Each large clock buffer that is that far from VDD M9 and lies on a VDD rail
+# segment (between two taps) whose cells draw more than ECO_IR_SEGMENT_UW,
+# or that shares its segment with another large clock buffer, moves four, six
+# or two rows to a segment where it breaks neither rule. Power is the
+# timer's estimate in func at SS.
+set tech [ord::get_db_tech]
+set m1 [$tech findLayer M1]
+set m5 [$tech findLayer M5]
+set m9 [$tech findLayer M9]
+set tap_x {}
+set vdd_m9 {}
+foreach wire [[$block findNet VDD] getSWires] {
+  foreach box [$wire getWires] {
+    if {[$box isVia]} {
+      continue
+    }
+    set layer [$box getTechLayer]
+    if {$layer eq $m5} {
+      lappend tap_x [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+    } elseif {$layer eq $m1} {
+      set vdd_rail([expr {([$box yMin] + [$box yMax]) / 2}]) 1
+    } elseif {$layer eq $m9} {
+      lappend vdd_m9 [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+}
+proc rail_segment {inst} {
+  set master [$inst getMaster]
+  lassign [$inst getLocation] x y
+  set rail ""
+  foreach edge [list $y [expr {$y + [$master getHeight]}]] {
+    if {[info exists ::vdd_rail($edge)]} {
+      set rail $edge
+    }
+  }
+  if {$rail eq ""} {
+    return ""
+  }
+  set center [expr {$x + [$master getWidth] / 2}]
+  set left -1
+  set right -1
+  foreach tap $::tap_x {
+    lassign $tap tx y0 y1
+    if {$y0 <= $rail && $rail <= $y1} {
+      if {$tx <= $center && $tx > $left} {
+        set left $tx
+      }
+      if {$tx > $center && ($right < 0 || $tx < $right)} {
+        set right $tx
+      }
+    }
+  }
+  return "$rail:$left:$right"
+}
+proc m9_distance {inst} {
+  lassign [$inst getLocation] x y
+  set distance 1e30
+  foreach strap $::vdd_m9 {
+    lassign $strap x0 x1 y0 y1
+    if {$y0 <= $y && $y <= $y1} {
+      set distance [expr {min($distance, $x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0))}]
+    }
+  }
+  return [expr {$distance / double($::dbu)}]
+}
+proc large_clock_buffer {inst} {
+  if {![regexp {^BUFx(6f|8|10|12|16|24)_} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm Y] getNet]
+  return [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
+}
+
+set_mode func
+with_output_to_variable power_report {report_power -scene func_SS -instances [get_cells *] -digits 10}
+foreach line [split $power_report "\n"] {
+  if {[regexp {^\s*\S+\s+\S+\s+\S+\s+([0-9.eE+-]+)\s+(\S+)$} $line -> total name]} {
+    set power($name) [expr {$total * 1e6}]
+  }
+}
+array unset segment_power
+array unset segment_buffers
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists power($name)]} {
+    continue
+  }
+  set segment [rail_segment $inst]
+  if {$segment eq ""} {
+    continue
+  }
+  set segment_power($segment) [expr {[info exists segment_power($segment)] ? $segment_power($segment) + $power($name) : $power($name)}]
+  if {[large_clock_buffer $inst]} {
+    lappend segment_buffers($segment) $inst
+  }
+}
+proc crowded {segment inst} {
+  set others 0
+  if {[info exists ::segment_buffers($segment)]} {
+    foreach other $::segment_buffers($segment) {
+      if {$other ne $inst} {
+        incr others
+      }
+    }
+  }
+  set load [expr {[info exists ::segment_power($segment)] ? $::segment_power($segment) : 0.0}]
+  return [expr {$others > 0 || $load > $::env(ECO_IR_SEGMENT_UW)}]
+}
+set moved_buffers {}
+foreach segment [lsort [array names segment_buffers]] {
+  set buffers [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $segment_buffers($segment)]
+  foreach inst $buffers {
+    set name [$inst getName]
+    if {[m9_distance $inst] < $::env(ECO_IR_FAR_UM) || ![crowded $segment $inst]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set placed 0
+    foreach rows {-4 4 -6 6 -2 2} {
+      $inst setLocation $x [expr {$y + $rows * 270}]
+      set target [rail_segment $inst]
+      if {$target eq "" || $target eq $segment} {
+        continue
+      }
+      set load [expr {[info exists segment_power($target)] ? $segment_power($target) : 0.0}]
+      if {![info exists segment_buffers($target)] && $load + $power($name) <= $::env(ECO_IR_SEGMENT_UW)} {
+        set segment_buffers($segment) [lsearch -all -inline -not -exact $segment_buffers($segment) $inst]
+        set segment_power($segment) [expr {$segment_power($segment) - $power($name)}]
+        lappend segment_buffers($target) $inst
+        set segment_power($target) [expr {$load + $power($name)}]
+        lappend moved_buffers $inst
+        puts [format "ir: %s (%.1f uW) moves %d rows off rail segment %s" $name $power($name) $rows $segment]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      $inst setLocation $x $y
+      puts "ir: no free rail segment near $name"
+    }
+  }
+}
+puts "ir: [llength $moved_buffers] large clock buffers moved"
+
+# HOLD REPAIR
+# The removed buffer, the sized gates and the moved buffers shift clock
+# arrivals by a few picoseconds. Only endpoints that now fail hold are
+# repaired. With a margin of 0 or more the repair also pads every endpoint
+# that passes narrowly, which the release flow has already done, so the
+# margin is set just below 0.
+remove_fillers
+global_route -start_incremental
+puts "eco hold repair: [mark_new_cells {repair_timing -hold -hold_margin -0.1}] cells added"
+
+# PLACEMENT
+# Every cell that the ECO did not add, resize or move keeps its place.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists master_before($name)] || $master_before($name) ne [[$inst getMaster] getName]
+      || $location_before($name) ne [$inst getLocation]} {
+    lappend changed $inst
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The rule is checked again after legalization.
+array unset segment_buffers
+foreach inst [$block getInsts] {
+  if {[large_clock_buffer $inst]} {
+    set segment [rail_segment $inst]
+    if {$segment ne ""} {
+      lappend segment_buffers($segment) $inst
+    }
+  }
+}
+set shared 0
+foreach segment [array names segment_buffers] {
+  foreach inst $segment_buffers($segment) {
+    if {[m9_distance $inst] >= $::env(ECO_IR_FAR_UM) && [llength $segment_buffers($segment)] > 1} {
+      incr shared
+    }
+  }
+}
+puts "ir: $shared large clock buffers far from VDD M9 share a rail segment after legalization"
+
+# ROUTING
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net $rewired_nets {
+  dict set touched [$net getName] $net
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $changed] cells added, resized or moved, [dict size $touched] nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_DIR)/route_drc.rpt -droute_end_iter 64 -droute_time_limit 3600 -verbose 1
+puts "drc: [detailed_route_num_drvs] violations after the ECO route"
+
+# FILL AND CHECKS
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_supply_pins
+check_placement -verbose
+check_macros
+
+# CHECKPOINT
+write_def $::env(ECO_DIR)/final.def
+write_verilog -remove_cells {TAPCELL* FILLER*} $::env(ECO_DIR)/final.v
+write_db $::env(ECO_DIR)/final.odb
+
+# EXTRACTED TIMING
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_DIR)/final.spef
+read_spef $::env(ECO_DIR)/final.spef
+count_limit_violations "after the margin ECO"
+read_modes {func capture shift}
+read_spef $::env(ECO_DIR)/final.spef
+report_summary "after the margin ECO"
+lassign [stagger_edges [group_flops 2] [group_flops 3]] g2_latest g3_earliest late_pins
+puts [format "stagger: G2 latest %.1f ps, G3 earliest %.1f ps at FF after routing, gap %.1f ps" $g2_latest \
+  $g3_earliest [expr {$g3_earliest - $g2_latest}]]
+report_hold_buffers
+check_hold_buffers
