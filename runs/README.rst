@@ -190,6 +190,33 @@ Runs
      - none
      - 0 (router, ECO)
      - 22,155
+   * - E1a
+     - R10, margin ECO with buffers ahead of the early G3 leaves
+     - ECO route (scratch)
+     - -65.4 in shift at SS, -3.4 in func (ECO's extraction)
+     - -2,827.4 in shift
+     - 0.0
+     - none
+     - 0 (router)
+     - 22,243
+   * - E1b
+     - R10, margin ECO spreading only shared rail segments, hold margin 5 ps
+     - ECO route (scratch)
+     - 0.0 all modes (ECO's extraction)
+     - 0.0
+     - 0.0
+     - none
+     - 0 (router)
+     - 22,168
+   * - E1
+     - R10, margin ECO of release 1.1 (``make eco-final``)
+     - ECO route, fill, GDS; sign-off S8
+     - 0.0 all modes (ECO's extraction); S8 0.0 (a latch's borrowed time)
+     - 0.0
+     - 9.1 ps at FF in shift (S8)
+     - none
+     - 0 (router)
+     - 22,156
 
 Area is the placed design area with the macros (11,387 um2). Timing of the
 placements is at SS with estimated wires and 5% derates; routed timing is the
@@ -204,5 +231,7 @@ Records: ``sizing.rst`` (accumulator set count), ``placement-first.rst``
 (P1 to P3), ``route-first.rst`` (R1 to R3), ``signoff-first.rst``
 (sign-off runs S1 to S4 on R3, R4, R6 and R7), ``signoff-second.rst`` (S5 and
 S6 on R8), ``signoff-third.rst`` (the R9 runs, and S7 on the release build
-R10) and ``release-1.0.rst`` (the release run). The layout pictures are
-``place.png`` (placement of P4) and ``final.png`` (R10).
+R10), ``release-1.0.rst`` (the release run), ``eco-margin.rst`` (the margin
+ECO, E1a to E1, and its sign-off S8) and ``release-1.1.rst``. The layout
+pictures are ``place.png`` (placement of P4), ``final.png`` (R10) and
+``eco.png`` (E1).

@@ -1,0 +1,259 @@
+Margin ECO
+==========
+
+Release 1.0 (layout R10, sign-off S7) passed every check but the gate
+simulation row, with three margins too thin to hand over:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - R10 / S7
+   * - VDD static drop, full-rate workload
+     - 2.4%
+     - 2.34%
+   * - Stagger gap from G2 to G3 at FF
+     - 600 ps
+     - 601.6 ps
+   * - Port skew in func at SS
+     - 44.44 ps
+     - 44.35 ps
+
+The ECO's own targets are a drop of at most 2.2% on each rail, every stagger
+gap at least 620 ps at SS and FF, and every port register within 40 ps of the
+mean at SS. It runs as a scripted stage on R10's final database
+(``eco/margin.tcl``, ``make eco-final``) and writes its own database, DEF,
+netlist, parasitics, GDS and picture to ``build/eco``. Release 1.0's flow is
+unchanged, and ``make final`` still rebuilds R10 exactly: the DEF and netlist
+of a rebuild from main matched R10's byte for byte.
+
+The layout it writes is E1. E1a and E1b are earlier versions of the script,
+run on the same start in scratch folders.
+
+Port skew
+---------
+
+S7's clocks report named the word gate's latch of the estimate port::
+
+  port_skew/func/SS/clk  0.044346 ns (at most 0.04444),
+    u_estimate.u_word_gate.u_latch/CLK at 0.4246, mean 0.3803
+
+Its clock path ends in ``input_clock5212``, one of the buffers that the tree
+stage puts ahead of input registers more than 30 ps early. The latch was early
+at the tree, and with routed wires the buffer's 27.6 ps made it the latest
+port register instead. The ECO measures every port register in func at SS
+(midpoint of early and late arrival, 432 registers, mean 379.0 ps in its own
+timing) and removes each such buffer whose register now comes more than
+30 ps after the mean. It removed only that one (47.0 ps in the ECO's timing)
+and wired the latch to the leaf net again. The next latest port registers
+were the estimate word registers and lane 3's tone registers, about 31 ps and
+29 ps after the mean.
+
+IR drop
+-------
+
+S7's IR check gave::
+
+  drop/VDD  2.3435 % (at most 2.4), 14.8 mV at ram_clock5214 (110.646, 154.71)
+
+The hot spot is one rail in the channel between the two middle estimate RAM
+columns at the north edge. That channel lies under a VSS bump, so its four M9
+straps are VSS, and the nearest VDD M9 straps run 18 to 20 um away on either
+side. The clock root sits there: the stagger, the port buffer of ``clk``, the
+group roots and the RAM clock taps, beside about 60 input buffers of the
+estimate port. Summed from S7's per-instance power, the rail segment between
+the M5 taps at x = 109.38 and 114.78 um carried 33.0 uW (``ram_clock5214``
+14.2 uW and ``clkbuf_0__07041_`` 10.0 uW), and its neighbour at 120.18 to
+125.58 um 30.9 uW. The median segment carries 2.1 uW.
+
+To confirm the cause before writing the script, we moved four of those
+buffers by hand by four or six rows in a scratch copy and ran the grid analysis
+of S7's own IR script (its grid, sources and per-instance powers) on it. That
+probe gave 2.343% on R10, as S7 did, and 2.079% with the buffers moved.
+
+The ECO spreads the cluster. It takes each buffer of drive 6 and more on a
+clock net that lies at least 8 um from a VDD M9 strap and sits on a VDD rail
+segment (between two M5 taps) whose cells draw more than 16 uW by the timer's
+estimate in func at SS, or that shares its segment with another such buffer.
+It moves that buffer four, six or two rows to a segment where it breaks
+neither rule, and legalization places it with every other cell locked. E1b
+moved only buffers that shared a segment (10 buffers) and left
+``ram_clock5217`` on a segment of input buffers, where the probe then read
+2.265%. E1 moved 19 buffers, the probe read VDD 2.101% and VSS 2.080%, and the
+recorded sign-off S8 gives the figures below.
+
+Stagger
+-------
+
+The stagger check of R10 gave, at FF::
+
+  group G2 at FF: root edge 2543 ps,  3646 clock pins, registers rise 2701 to 2775 ps
+  group G3 at FF: root edge 3381 ps,  3638 clock pins, registers rise 3376 to 3577 ps
+  group G3 at FF: 601.6 ps after the latest edge of G2, ok
+
+The latest G2 flops are the estimate word registers and accumulator 2's high
+sums behind their clock gates (2,772 to 2,775 ps). The earliest G3 flops are
+the report queue's registers (``u_filter``) on the first leaves of the G3 tree
+(3,376 ps). Both ends are bulk: 690 G2 flops lie within 15 ps of the latest,
+and 1,416 G3 flops within 24 ps of the earliest. The report queue's
+registers launch the report outputs, which shift times at the pin with 17.5 ps
+of setup at SS.
+
+Three attempts missed the 620 ps target:
+
+* E1a put a buffer ahead of every early G3 leaf, up to three rounds, until the
+  ECO's own timing read 630 ps (317 buffers on 185 leaves). That delayed the
+  report queue's registers too, and shift setup at the report outputs failed
+  by 65.4 ps at SS (59 endpoints), func setup by 3.4 ps, and hold repair added
+  811 cells (4.53% of the cell area).
+* A slower trim cell at the end of the G3 delay line, timed in the ECO's
+  session on R10: HB3 gave 605.7 ps at FF and cut G3 to the next G0 at SS from
+  643.5 to 623.5 ps, HB4 gave 614.5 and 602.3 ps. It also delays the report
+  launches at SS.
+* Sizing up the clock gates of the G2 flops within 10 ps of the latest (nine
+  AND2 cells one step) gained 3.6 ps before routing. In E1 the G2 branch
+  buffer above them also moved for the IR fix, and the routed gap is 601.8 ps.
+
+The target stands in ``signoff/pending`` as ``eco_stagger_gap`` with that
+figure. Moving the report queue's launch later needs room in its shift output
+paths first, and the G2 tree's late end would need its gated branches
+rebalanced, both larger changes than this ECO.
+
+Hold
+----
+
+E1b repaired hold with 5 ps in hand, as the release flow does, and the repair
+padded 305 endpoints that already passed and added 156 cells (4.08%). E1
+repairs only endpoints that fail (margin -0.1 ps), found none and added no
+cell, so the hold buffer share stays at R10's 3.96%.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Cells added, removed, resized, moved
+     - Nets routed again
+     - Timing in the ECO's session
+     - Result
+   * - E1a
+     - Port skew, early G3 leaves buffered, shared segments spread
+     - 1,206 changed, 811 hold cells among them
+     - 1,941
+     - Shift setup -65.4 ps at SS, func setup -3.4 ps
+     - Rejected
+   * - E1b
+     - Port skew, G2 gates sized, shared segments spread, hold margin 5 ps
+     - 156, 1, 53, 10
+     - 438
+     - Clean in every mode
+     - VDD 2.265% in the probe, hold 4.08%
+   * - E1
+     - Port skew, G2 gates sized, crowded segments spread, hold only where it
+       fails
+     - 0, 1, 9, 23 (frozen check of S8)
+     - 61 (frozen check of S8)
+     - Clean in every mode, 0 router violations
+     - S8
+
+The script counts the 19 buffers that it moved and the 48 nets whose wires it
+destroyed. The frozen check of S8 compares E1 with R10's DEF and counts 23
+moved cells and 61 rerouted nets, since legalization and the router also
+touched neighbours.
+
+Sign-off S8
+-----------
+
+S8 is the whole sign-off run of E1 with ``--record``
+(``signoff/gorzowa_cli_eco.toml``), made by ``make signoff`` in the clean
+checkout of release 1.1 (``release-1.1.rst``)::
+
+  SIGNOFF OPEN gorzowa_cli_eco (not signed off): 27 passed; open: gatesim; not
+  applicable: lock, antenna, rebuilt, levels, faults, record
+  PASS  frozen       5 of 5 items passed
+  drop/VDD  2.1019 % (at most 2.4), 13.2 mV at clkbuf_0__07042_ (123.984, 154.71)
+  drop/VSS  2.0806 % (at most 2.4), 13.1 mV at ram_clock5220 (110.376, 123.66)
+  ir_drop_pct  2.1019 (at most 2.2)
+  port_skew/func/SS/clk  0.02805 ns (at most 0.04444),
+    g_lane[3].u_lane.tone_s1[30]$_DFF_P_/CLK at 0.4094, mean 0.3814
+
+The included limits already set ``ir_drop_pct``, and the command refuses a
+second value for it in ``[limits]`` ("already set, to another value, by an
+included file"), so the ECO's 2.2% stands as a ``[[goal]]`` on the same
+figure, which the goals check judges. The gate simulation fails as on R10
+(``scan_out is 1218`` at 10242.55 ns in the shift power run, the other 23
+runs pass), so its ``tool:`` row was carried to the configuration's name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S7 on R10
+     - S8 on E1
+   * - Verdict
+     - OPEN, 26 passed, gatesim open
+     - OPEN, 27 passed (frozen added), gatesim open
+   * - VDD drop, full rate
+     - 2.34%
+     - 2.10%
+   * - VSS drop, full rate
+     - 2.08%
+     - 2.08%
+   * - Drop in shift, VDD and VSS
+     - 0.42%, 0.37%
+     - 0.38%, 0.37%
+   * - Port skew, func at SS
+     - 44.3 ps
+     - 28.1 ps
+   * - Stagger, closest at SS and FF
+     - 646.3 ps, 601.6 ps
+     - 646.1 ps, 601.8 ps
+   * - Setup slack, closest
+     - 0 ps into a latch; output setup in shift 17.5 ps at SS
+     - 0 ps into a latch; output setup in shift 16.8 ps at SS
+   * - Hold slack, closest
+     - 9.3 ps in shift at FF
+     - 9.1 ps in shift at FF
+   * - Hold buffers
+     - 5,165 cells, 3.96%
+     - 5,165 cells, 3.96%
+   * - SLVT share
+     - 10.31%
+     - 10.31%
+   * - Chains, groups
+     - 905 to 926 flops, 24.4 to 25.3%
+     - same
+   * - Power, full rate
+     - 88.72 mW
+     - 88.73 mW
+   * - DRC, LVS, equivalence
+     - pass, pass, pass
+     - pass, pass, pass
+   * - Router violations
+     - 0
+     - 0
+
+The project's own checks on E1 in the same run: the stagger check (above),
+SLVT 10.31%, the hold buffer check's bad case, the shift power run in the
+four-state simulator, the scan shift simulation through every chain on E1's
+netlist (FF, ``reg_clk`` 1 ns late and early, SS: 29,784 bits, and the bypassed
+lockup of chain 4 failing with 947 mismatches), the four-state reset run, BIST
+on the netlist, and eqcheck of E1's netlist against the RTL (EQUIVALENT). The
+same scan shift and reset runs also passed on R10's routed netlist.
+
+What failed or went unchecked
+-----------------------------
+
+* The stagger target of 620 ps is missed at FF (601.8 ps), see above.
+* The hold slack in shift at FF fell from 9.3 to 9.1 ps, and output setup in
+  shift at SS from 17.5 to 16.8 ps. Both pass.
+* The IR probes that guided the fix ran a copy of S7's grid script in a
+  scratch folder with S7's per-instance powers. Only S8's figures are claimed.
+* The scan shift simulation gives delays only to the delay cells, so the hold
+  buffers inside the chains simulate with none, and hold on those links rests
+  on timing.
+* S8 ran the DRC deck on 82 of the die's 408 windows, as the command chooses.
