@@ -12,6 +12,14 @@ Behaviour at the ports and registers is specified in the interface
 specification (``interface.rst``). These notes give what the chip must provide
 and what it receives.
 
+The handed-off layout is that of release 1.1, E1: the margin ECO
+(``eco/margin.tcl``) on release 1.0's routed layout R10, with the same
+outline, pins, netlist logic and power grid. The ECO removed one clock buffer,
+sized nine clock gates and moved 23 cells, and its sign-off S8 passed the
+frozen check on ports, pins, pin order, outline and logic
+(``runs/eco-margin.rst``). Figures below are from E1 and S8 unless they name
+another run.
+
 Outline and pins
 ----------------
 
@@ -128,7 +136,8 @@ clocks, so that the package and the tester see four smaller current pulses
 instead of one. G0 takes ``clk``, G1 takes ``clk`` through a delay line, G2
 takes the falling edge of ``clk`` and G3 takes G2 through a second delay line.
 The rising edges at the registers come in the order G0 to G3, at least 0.6 ns
-apart at SS and FF.
+apart at SS and FF. On E1 the closest gaps are 646.1 ps at SS (G3 to the next
+G0) and 601.8 ps at FF (G2 to G3).
 
 * ``clk`` and ``reg_clk`` are both driven by the tester with a period of
   5.0 ns, rising together.
@@ -278,7 +287,10 @@ time after it.
 In func and capture the delays count from the mean clock arrival at the
 block's registers on that clock, so the chip's edge is taken to reach the
 block's registers at their mean latency. The chip balances its tree to that
-latency, which the Liberty views give as their clock-tree arcs.
+latency, which the Liberty views give as their clock-tree arcs. On E1 every
+port register on ``clk`` lies within 28.1 ps of that mean at SS (S8, against
+the specification's 44.4 ps), and the ``reg_clk`` port registers within
+0.6 ps.
 
 In shift every port counts from its clock pin, because the stagger spreads the
 arrivals by design and no mean arrival stands for the chip's edge. The tester
@@ -298,7 +310,7 @@ kit's track grid, at x = 0.016 + 0.064 k um from the die origin, and the free
 tracks are those with k a multiple of three, one every 192 nm. Over the die
 width of 235.116 um that is 1,225 free tracks of 3,674, one in three rounded
 up. The floorplan of R10 reserved 1,225, and the LEF written by ``make views``
-from R10 leaves the same 1,225 open.
+from E1 leaves the same 1,225 open.
 
 The block puts no shape on these tracks, power included. The M6 to M8 via
 stacks stand on the other two tracks of each three. The LEF view's M7
@@ -396,28 +408,36 @@ shift at 200 MHz.
      - Block drop, VDD and VSS
      - Left for the chip, VDD and VSS
    * - Full rate
-     - Sign-off S7 on R10
+     - Sign-off S8 on E1
      - 88.7 mW
      - 141 mA, about 14 mA a bump
-     - 2.34%, 2.08%
-     - 0.06%, 0.32%
+     - 2.10%, 2.08%
+     - 0.30%, 0.32%
    * - Shift
-     - Shift variant on R10
+     - Shift variant on E1
      - 21.0 mW
      - 33 mA
-     - 0.42%, 0.37%
-     - 1.98%, 2.03%
+     - 0.38%, 0.37%
+     - 2.02%, 2.03%
+   * - Full rate, release 1.0
+     - Sign-off S7 on R10
+     - 88.7 mW
+     - 141 mA
+     - 2.34%, 2.08%
+     - 0.06%, 0.32%
 
-R10 is the release build on the fixed outline. The full-rate workload leaves
-the chip about 0.4 mV on VDD and 2.0 mV on VSS at the computed power, so the
-chip's drop above the pads must be budgeted against the full-rate figure. The
-IR maps of both rails and both workloads are in ``runs/``.
+At the computed power the full-rate workload leaves the chip about 1.9 mV on
+VDD and 2.0 mV on VSS above the pads, so the chip's drop must be budgeted
+against the full-rate figure. The block's worst VDD node is at the clock root
+in the channel between the two middle estimate RAM columns at the north edge,
+under a VSS bump. The IR maps of both rails and both workloads are in
+``runs/``.
 
 Scan
 ----
 
 * 16 chains, ``scan_in[c]`` to ``scan_out[c]``, with lengths within 5% of each
-  other. On the routed layout R10 they hold 905 to 926 flops.
+  other. On the routed layouts R10 and E1 they hold 905 to 926 flops.
 * Every scan port meets a register of the undelayed group, clocked like
   ``clk``, so the port timing does not depend on the stagger.
 * Each ``scan_out`` is the AND of its chain's last flop and ``test_mode``, so
@@ -604,8 +624,9 @@ times the block flat must keep that derate on the macros.
 Hand-off views
 --------------
 
-The views come from the final routed database, after the ECO stage. ``make
-views`` writes them into ``build/views``.
+The views come from the handed-off database, E1 in ``build/eco``. ``make
+views`` writes them into ``build/views``, and ``make views
+VIEWS_SOURCE=build/flow`` writes release 1.0's from R10.
 
 .. list-table::
    :header-rows: 1
@@ -616,7 +637,7 @@ views`` writes them into ``build/views``.
    * - ``gorzowa_cli.gds``
      - Full layout of the block. The kit has no layout of the fakeram macros,
        so they stay empty cells.
-     - Copy of ``build/flow/final.gds`` (``make gds``)
+     - Copy of ``build/eco/final.gds`` (``make eco-final``)
    * - ``gorzowa_cli.lef``
      - Abstract: outline, signal pins, VDD and VSS pins on M9 under each
        pad, obstructions, and the M7 obstruction in bars that leave the free
@@ -631,10 +652,10 @@ views`` writes them into ``build/views``.
      - Written by ``make views``
    * - ``gorzowa_cli.v``
      - Scan-inserted gate-level netlist of the routed block
-     - Copy of ``build/flow/final.v`` (``make eco``)
+     - Copy of ``build/eco/final.v`` (``make eco-final``)
    * - ``gorzowa_cli.spef``
      - Extracted parasitics of the routed block
-     - Copy of ``build/flow/final.spef`` (``make eco``)
+     - Copy of ``build/eco/final.spef`` (``make eco-final``)
    * - ``func.sdc``, ``capture.sdc``, ``shift.sdc``
      - Constraints of the three modes
      - Copies of ``constraints/``
@@ -646,5 +667,6 @@ views`` writes them into ``build/views``.
      - Logs of the two sessions
      - Written by ``make views``
 
-The routed DEF stays in ``build/flow/final.def``, and the IR maps of both
-rails and workloads are pictures in ``runs/``, drawn by ``make signoff``.
+The routed DEF stays in ``build/eco/final.def``, and the IR maps of both
+rails and workloads are pictures in ``runs/`` (``ir_eco_*.png`` for E1),
+drawn by ``make signoff``.

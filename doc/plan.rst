@@ -493,6 +493,16 @@ the G1 line measures 1.76 ns at SS and 0.86 ns at FF from root to root, above
 the estimated ceiling of 1.65 ns, and the measured gaps decide: the closest
 are 646.3 ps at SS (G3 to the next G0) and 601.6 ps at FF (G2 to G3).
 
+The margin ECO of release 1.1 (E1) aimed at 620 ps for every gap and kept the
+lines. Its stagger check gives 646.1 ps at SS (G3 to the next G0) and 601.8 ps
+at FF (G2 to G3). The FF gap lies between the G2 flops behind clock gates at
+the late end of the G2 tree and the report queue's registers at the early end
+of G3's, and those registers launch the report outputs that shift times at the
+pin with 16.8 ps of setup at SS, so they cannot move later. A longer G3 line
+buys the FF gap at about 2.4 times its cost in the SS gap from G3 to the next
+G0 (``runs/eco-margin.rst``). The 620 ps target stays open in
+``signoff/pending``.
+
 Hold between groups
 ~~~~~~~~~~~~~~~~~~~
 
@@ -895,14 +905,46 @@ Via stacks
 
 Current from M8 to M6 passes one V7 and one V6 cut in series, about 8.2 ohm
 each in the platform's parasitic settings (estimate), so about 16.4 ohm a cut
-pair. We give the stacks 1 mV of the 18.9 mV at 1.25 times power. At 110 mA a
-rail that needs at least 0.110 x 16.4 / 0.001 = 1,800 cut pairs in parallel a
-rail, spread so that every 50 um bump tile has about 250.
+pair. We first gave the stacks 1 mV of the 18.9 mV at 1.25 times power and
+sized them for an estimated 110 mA a rail (``RAIL_CURRENT_MA``), which needs
+0.110 x 16.4 / 0.001 = 1,800 cut pairs in parallel a rail.
 
-The power grid of R8 has 2,700 stacks of four cuts on the 15 M8 straps of
-each rail (10,800 cut pairs, 10.2 uA each at 110 mA), well above the 1,800
-needed. The power grid stage reports the current a cut carries at 110 mA a
-rail, and stops if fewer than 90% of the planned stacks find a free site.
+The measured current is higher. Sign-off S7 on R10 sums 141.3 mA through the
+stacks of each rail at full rate, and the margin ECO E1 (sign-off S8) the
+same, since it leaves the grid as it is. At 1.25 times that is 176.6 mA, which
+by the same rule needs 0.1766 x 16.4 / 0.001 = 2,896 cut pairs a rail. The
+grid of R10 and E1 has 2,760 stacks of four cuts on the 15 M8 straps of each
+rail, 11,040 cut pairs, 3.8 times that count.
+
+The current does not spread evenly, though. The stacks next to the bumps
+carry most of it, and sign-off's current report of S8 gives the worst stack
+0.347 mA on VDD and 0.399 mA on VSS at full rate, against a mean of 51 uA.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stack current (S8)
+     - At 1.0 times power
+     - At 1.25 times power
+   * - Mean a stack, a rail
+     - 51 uA, 12.8 uA a cut pair
+     - 64 uA, 16.0 uA a cut pair
+   * - Worst stack, VSS
+     - 0.399 mA, 100 uA a cut pair
+     - 0.499 mA, 125 uA a cut pair
+   * - Drop across the worst stack
+     - 1.6 mV
+     - 2.0 mV
+
+So the worst stack takes twice the 1 mV planned for the stacks, and the even
+sizing rule understates it by a factor of eight. The whole path still passes:
+E1 drops 2.10% on VDD and 2.08% on VSS at full rate against 2.4%, which
+leaves 0.30 and 0.32 points (1.9 and 2.0 mV at the computed power, 2.4 and
+2.5 mV at 1.25 times). Against the ECO's own 2.2% the margin is 0.10 and
+0.12 points. More stacks near the bumps would lower the worst stack's share,
+but the free M7 sites there are already used, so the grid keeps its count.
+``RAIL_CURRENT_MA`` stays at 110 in the frozen flow settings, where it only
+scales the current per cut that the power grid stage prints.
 
 A 2.0 um M8 strap spans 31 M7 tracks, of which 20 or 21 are free, so sites
 are not short. The kit's technology LEF gives no current-density limit, so
@@ -1044,11 +1086,18 @@ and the README's table holds the targets against the latest results.
      - 905 to 926 flops (2.3%), groups 24.4 to 25.3%
      - Stitch of R10
    * - Via stacks
-     - 10,800 cut pairs on each rail
-     - Power grid of R8
+     - 11,040 cut pairs on each rail, worst stack 0.399 mA at full rate
+     - Power grid of R10, kept by E1; current report of S8
    * - Static IR drop, full-rate workload
-     - VDD 2.34%, VSS 2.08% (limit 2.4%), 88.7 mW
-     - Sign-off S7 on R10
+     - VDD 2.10%, VSS 2.08% (limit 2.4%, ECO goal 2.2%), 88.7 mW; R10 had
+       VDD 2.34%
+     - Sign-off S8 on E1; S7 on R10
    * - Static IR drop, shift workload
-     - VDD 0.42%, VSS 0.37%, 21.0 mW
-     - Shift variant on R10
+     - VDD 0.38%, VSS 0.37%, 21.0 mW (R10: 0.42%, 0.37%)
+     - Shift variant on E1 and on R10
+   * - Port skew in func at SS
+     - 28.1 ps (limit 44.4 ps, ECO target 40 ps); R10 had 44.3 ps
+     - S8 on E1; S7 on R10
+   * - Stagger, closest gaps
+     - 646.1 ps at SS, 601.8 ps at FF (ECO target 620 ps, missed)
+     - Stagger check on E1
