@@ -1,0 +1,112 @@
+Release 1.1
+===========
+
+Release 1.1 is commit cdb23ae on main, built from a clean checkout with an
+empty ``build/`` on this machine:
+
+::
+
+  git clone <main> && git checkout cdb23ae
+  make signoff SIGNOFF_RUN_FLAGS=--record THREADS=8 ROUTE_THREADS=8
+  make views THREADS=8
+  signoff run signoff/gorzowa_cli_eco.toml --release --out build/signoff/release-1.1
+
+``make signoff`` ran synthesis, every flow stage of release 1.0 to the GDS,
+the margin ECO (E1) with its GDS and picture, the project's own checks on
+R10's and E1's routed netlists, the whole sign-off run S8 on E1 with
+``--record``, the shift workload's power and IR on E1
+(``-D power=shift --only power,ir``) and the IR maps of both workloads. It
+ended with exit 0 after 5,363 s (1 h 29 min): R10 was routed after 15
+minutes, the ECO took 4, the own checks about 13, S8 about 39 and the shift
+variant about 24. ``make views`` then took 32 s and wrote the hand-off views
+of E1 into ``build/views``.
+
+The rebuilt R10 equals release 1.0's: its final DEF and netlist match R10's
+byte for byte. E1's DEF also matches that of the ECO run made beforehand in
+the working checkout.
+
+Verdicts
+--------
+
+S8, the whole run:
+
+::
+
+  SIGNOFF OPEN gorzowa_cli_eco (not signed off): 27 passed; open: gatesim; not
+  applicable: lock, antenna, rebuilt, levels, faults, record
+
+The release bars, on the same build:
+
+::
+
+  SIGNOFF FAIL gorzowa_cli_eco (not signed off): 28 passed; failed: gatesim; not
+  applicable: lock, antenna, rebuilt, levels, faults
+  fail final/test=shift_power,period_ns=5: fails from seed1, seed2, seed3,
+  ones: BENCH FAIL, after: ERROR 10242.55 ns: scan_out is 1218 in functional
+  mode
+
+The release run took 2,585 s and failed on the one open row of the gate
+simulation, its ``tool:`` row, since the release bars allow no open item. Its
+record check compared the run's figures with those that S8 wrote to
+``runs/signoff.csv``, and all 19 matched. Every other check passed as in S8,
+the frozen check included.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Synthesis
+     - 57,856 cells (57,842 as sign-off counts them), 14,642 registers,
+       SLVT 5.5%
+   * - Outline
+     - Die 235.116 x 167.94 um (1.4:1, 39,485 um2), core 232.956 x
+       165.78 um, unchanged by the ECO
+   * - ECO, frozen check
+     - 0 cells added, 1 removed, 9 resized, 23 moved, 61 nets rerouted
+   * - Placed cells, cell area
+     - 67,890 cells, 10,611 um2 of standard cells, 57.4% utilization
+   * - Timing
+     - 81 of 81 slack items pass; closest setup 0 ps into a latch, output
+       setup in shift 16.8 ps at SS, hold 9.1 ps in shift at FF
+   * - Port skew, func at SS
+     - 28.1 ps (limit 44.4 ps)
+   * - Stagger, closest gaps
+     - 646.1 ps at SS, 601.8 ps at FF
+   * - Power, full rate
+     - 88.7 mW
+   * - Static drop, full rate
+     - VDD 2.10%, VSS 2.08% (limit 2.4%, goal 2.2%)
+   * - Power and drop, shift
+     - 21.0 mW, VDD 0.38%, VSS 0.37%
+   * - Hold buffers, SLVT
+     - 5,165 cells (3.96%), SLVT 10.31%
+   * - Chains
+     - 16, 905 to 926 flops, 12 lockup latches, traced through E1's netlist
+   * - Coverage, mutants
+     - 99.8% lines, 99.1% branches; 100% and 95%
+   * - Own checks on E1
+     - Stagger, SLVT, hold buffer check's bad case, shift power run, scan
+       shift through every chain (FF, ``reg_clk`` 1 ns late and early, SS,
+       and the bad case), four-state reset, BIST, eqcheck EQUIVALENT
+   * - Views
+     - LEF with 1,225 M7 obstruction bars beside the 1,225 free tracks,
+       Liberty at SS and FF with setup and hold clean in their sessions
+
+CI
+--
+
+A clean clone of cdb23ae ran ``.ci/run`` with an empty ``HOME`` to exit 0
+in 665 s.
+
+Not run
+-------
+
+* The lock check is not applicable in the clean checkout, which has no
+  locked copy beside it. ``signoff run --only lock`` passed in the working
+  checkout for both configurations.
+* ``make signoff-1.0`` was not run again. Release 1.0's sign-off S7 stands
+  (``release-1.0.rst``).
