@@ -241,7 +241,8 @@ signoff-1.0: final $(OWN_CHECKS)
 # release database or a setting changes.
 ECO_INPUTS := eco/margin.tcl flow/checks.tcl flow/timing.tcl flow/wires.tcl tools/eco.mk $(FLOW_DIR)/final.odb \
   $(FLOW_DIR)/final.spef $(MODE_SDCS)
-ECO_SETTINGS := ECO_PORT_SKEW ECO_IR_FAR_UM ECO_IR_SEGMENT_UW THREADS ROUTE_THREADS
+ECO_SETTINGS := ECO_PORT_SKEW ECO_IR_FAR_UM ECO_IR_SEGMENT_UW ECO_STAGGER_GAP_FF ECO_STAGGER_GAP_SS THREADS \
+  ROUTE_THREADS
 
 $(ECO_DIR)/margin.inputs: $(FLOW_DIR)/final.odb FORCE
 	@mkdir -p $(@D)

@@ -10,3 +10,9 @@ export ECO_PORT_SKEW ?= 30
 # rail segments whose cells draw more than this estimate, in uW
 export ECO_IR_FAR_UM ?= 8
 export ECO_IR_SEGMENT_UW ?= 16
+
+# The G3 delay line is made LVT and lengthened until G2 to G3 at FF reaches this
+# gap in the ECO's own timing, in ps, as long as G3 to the next G0 at SS keeps
+# the second one
+export ECO_STAGGER_GAP_FF ?= 640
+export ECO_STAGGER_GAP_SS ?= 640

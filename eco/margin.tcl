@@ -116,8 +116,9 @@ puts "port skew: $removed_buffers input clock buffers removed"
 # At FF the gap closes between the latest G2 flops, which sit behind clock
 # gates, and the earliest G3 flops, the report queue's registers at the near
 # end of the G3 tree. Those must stay early, because they launch the report
-# outputs that shift times at the pin. So only the clock gates of the G2
-# flops within 10 ps of the latest are sized up one step.
+# outputs that shift times at the pin. So the clock gates of the G2 flops
+# within 10 ps of the latest are sized up one step, and the G3 delay line
+# is reworked below.
 proc group_flops {group} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -177,6 +178,117 @@ foreach entry $late_pins {
 lassign [stagger_edges $g2_pins $g3_pins] g2_latest g3_earliest late_pins
 puts [format "stagger: %d clock gates sized, G2 latest %.1f ps, gap %.1f ps" $resized_gates $g2_latest \
   [expr {$g3_earliest - $g2_latest}]]
+
+# G3 DELAY LINE
+# Sizing the gates leaves the G2 to G3 gap at FF where it was, and the G2
+# tree's late end is a third of the group. The G3 line sets two gaps at
+# once: G2 to G3 at FF from its fast delay, and G3 to the next G0 at SS from
+# its slow delay. Its RVT cells are about 1.96 times slower at SS than at
+# FF, LVT ones about 1.77 times. So the line's cells become LVT, and LVT
+# cells of the same kind are added at its end until the gap at FF reaches
+# ECO_STAGGER_GAP_FF. The shorter slow delay then widens the SS gap from G3
+# to the next G0 instead of narrowing it. Every G3 flop hangs below the
+# line, so the earliest G3 flop at FF and the latest at SS stay the same
+# flops, and only those two are timed again after each step. The line
+# switches only in shift, so func power is unchanged. The added cells are
+# named inside the stagger (u_clock_stagger.g3_extend), where the stagger
+# check and the netlist fault of the G3 line look for its cells.
+proc rise_arrival {pin scene clock} {
+  with_output_to_variable text [list report_arrival -scene $scene $pin]
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.]+):(\[-0-9.]+)" $text -> early late]} {
+    return [list $early $late]
+  }
+  return ""
+}
+proc extreme_pin {pins scene clock which} {
+  set best ""
+  set best_pin ""
+  foreach pin $pins {
+    set arrival [rise_arrival $pin $scene $clock]
+    if {$arrival eq ""} {
+      continue
+    }
+    set value [lindex $arrival [expr {$which eq "earliest" ? 0 : 1}]]
+    if {$best eq "" || ($which eq "earliest" ? $value < $best : $value > $best)} {
+      set best $value
+      set best_pin $pin
+    }
+  }
+  return [list $best $best_pin]
+}
+# The shift period, from the shift constraints (the timer's clock objects
+# here are those of func).
+set sdc [open constraints/shift.sdc]
+if {![regexp {create_clock -name clk -period ([0-9.]+)} [read $sdc] -> period]} {
+  error "no clk period in constraints/shift.sdc"
+}
+close $sdc
+lassign [extreme_pin [group_flops 0] shift_SS clk earliest] g0_earliest_ss g0_pin
+lassign [extreme_pin $g3_pins shift_FF clk_g3 earliest] g3_earliest g3_early_pin
+lassign [extreme_pin $g3_pins shift_SS clk_g3 latest] g3_latest_ss g3_late_pin
+proc line_gaps {} {
+  set early [lindex [rise_arrival $::g3_early_pin shift_FF clk_g3] 0]
+  set late [lindex [rise_arrival $::g3_late_pin shift_SS clk_g3] 1]
+  return [list [expr {$early - $::g2_latest}] [expr {$::g0_earliest_ss + $::period - $late}]]
+}
+lassign [line_gaps] gap_ff gap_ss
+puts [format "stagger: G2 to G3 %.1f ps at FF, G3 to the next G0 %.1f ps at SS" $gap_ff $gap_ss]
+
+set g3_mux [get_cells -quiet *.u_g3_mux]
+if {[llength $g3_mux] != 1} {
+  error "found [llength $g3_mux] roots of group G3"
+}
+set line_end [get_pins [get_full_name $g3_mux]/B1]
+set line {}
+set pin $line_end
+while 1 {
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  if {![regexp {^HB\dxp67_ASAP7_75t_} [get_property $driver ref_name]]} {
+    break
+  }
+  lappend line $driver
+  set pin [get_pins [get_full_name $driver]/A]
+}
+puts "stagger: G3 delay line of [llength $line] cells, fed by [get_full_name $driver]"
+set line_swapped 0
+foreach cell $line {
+  set master [get_property $cell ref_name]
+  if {[regexp {^(HB\dxp67_ASAP7_75t_)R$} $master -> stem]} {
+    set inst [$block findInst [get_full_name $cell]]
+    $inst setDoNotTouch 0
+    replace_cell $cell [get_lib_cells */${stem}L]
+    $inst setDoNotTouch 1
+    incr line_swapped
+  }
+}
+lassign [line_gaps] gap_ff gap_ss
+puts [format "stagger: %d line cells made LVT, G2 to G3 %.1f ps at FF, G3 to the next G0 %.1f ps at SS" \
+  $line_swapped $gap_ff $gap_ss]
+set stagger_group [$block findGroup clock_stagger]
+lassign [[$block findInst [get_full_name $g3_mux]] getLocation] mux_x mux_y
+set line_added 0
+unset_dont_touch $g3_mux
+while {$gap_ff < $::env(ECO_STAGGER_GAP_FF)} {
+  unset_dont_touch [get_nets -of_objects $line_end]
+  if {$line_added == 8} {
+    error [format "G2 to G3 is still %.1f ps at FF after 8 cells" $gap_ff]
+  }
+  set buffer [insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $line_end -buffer_name u_clock_stagger.g3_extend \
+    -net_name g3_line -location [list [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}]]]
+  set inst [$block findInst [get_full_name $buffer]]
+  if {$stagger_group ne "NULL"} {
+    $stagger_group addInst $inst
+  }
+  $inst setDoNotTouch 1
+  incr line_added
+  lassign [line_gaps] gap_ff gap_ss
+  puts [format "stagger: line cell %d added, G2 to G3 %.1f ps at FF, G3 to the next G0 %.1f ps at SS" \
+    $line_added $gap_ff $gap_ss]
+}
+set_dont_touch [list $g3_mux [get_nets -of_objects $line_end]]
+if {$gap_ss < $::env(ECO_STAGGER_GAP_SS)} {
+  error [format "G3 to the next G0 is %.1f ps at SS, under %s" $gap_ss $::env(ECO_STAGGER_GAP_SS)]
+}
 
 # IR DROP AT THE CLOCK ROOT
 # The rails are tapped to the M5 straps every 5.4 um, and current goes up to

@@ -90,9 +90,10 @@ def open_g2_gate(text):
 
 # DELAY LINE OF PLAIN BUFFERS
 # Every cell of the group's delay line becomes a BUFx2, as a sizing repair would leave it, so the group rises only
-# about a quarter of the intended delay after the group before it (G1 after G0, G3 after G2).
+# about a quarter of the intended delay after the group before it (G1 after G0, G3 after G2). The line's cells are
+# those of the RTL and any that a layout change added at its end (g3_extend).
 def fast_delay_line(text, group):
-    for name in matching_instances(text, rf"(.*\.)?u_clock_stagger\.g{group}_delay\[\d+\]\.u_cell"):
+    for name in matching_instances(text, rf"(.*\.)?u_clock_stagger\.g{group}_(delay\[\d+\]\.u_cell|extend\d+)"):
         start, end = instance_span(text, name)
         text = text[:start] + re.sub(r"^(\s*)\w+", r"\1BUFx2_ASAP7_75t_R", text[start:end], count=1) + text[end:]
     print(f"netlist fault: G{group} delay line made of BUFx2_ASAP7_75t_R")

@@ -22,7 +22,7 @@ max = 2.2
 # The ECO starts from the release 1.0 layout and may only size cells, add or
 # remove buffers and move cells. Left out of keep:
 #   netlist     buffers are added and removed and cells resized
-#   clock_tree  clock buffers move and the early G3 leaves get buffers
+#   clock_tree  clock buffers move, and the G3 delay line's cells become LVT, with LVT cells added at its end
 #   placement   large clock buffers move off shared rail segments, and legalization places the new cells
 #   base_layers new cells and fill change the cell layers
 [frozen]
