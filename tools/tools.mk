@@ -3,7 +3,8 @@ tools_empty :=
 tools_space := $(tools_empty) $(tools_empty)
 tools_comma := ,
 DESIGN_TOP := gorzowa_cli
-FLOW_HOME ?= /opt/orfs/flow
+# Exported, since the synthesis script reads the kit from it.
+export FLOW_HOME ?= /opt/orfs/flow
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
