@@ -12,12 +12,13 @@ Behaviour at the ports and registers is specified in the interface
 specification (``interface.rst``). These notes give what the chip must provide
 and what it receives.
 
-The handed-off layout is that of release 1.1, E1: the margin ECO
+The handed-off layout is that of release 1.1, E2: the margin ECO
 (``eco/margin.tcl``) on release 1.0's routed layout R10, with the same
 outline, pins, netlist logic and power grid. The ECO removed one clock buffer,
-sized nine clock gates and moved 23 cells, and its sign-off S8 passed the
-frozen check on ports, pins, pin order, outline and logic
-(``runs/eco-margin.rst``). Figures below are from E1 and S8 unless they name
+sized nine clock gates, made the 20 cells of the G3 delay line LVT and added
+six LVT delay cells at its end, and moved 25 cells, and its sign-off S9 passed
+the frozen check on ports, pins, pin order, outline and logic
+(``runs/eco-margin.rst``). Figures below are from E2 and S9 unless they name
 another run.
 
 Outline and pins
@@ -136,8 +137,8 @@ clocks, so that the package and the tester see four smaller current pulses
 instead of one. G0 takes ``clk``, G1 takes ``clk`` through a delay line, G2
 takes the falling edge of ``clk`` and G3 takes G2 through a second delay line.
 The rising edges at the registers come in the order G0 to G3, at least 0.6 ns
-apart at SS and FF. On E1 the closest gaps are 646.1 ps at SS (G3 to the next
-G0) and 601.8 ps at FF (G2 to G3).
+apart at SS and FF. On E2 the closest gaps are 682.0 ps at SS (G3 to the next
+G0) and 665.2 ps at FF (G0 to G1); G2 to G3 is 670.5 ps at FF.
 
 * ``clk`` and ``reg_clk`` are both driven by the tester with a period of
   5.0 ns, rising together.
@@ -287,8 +288,8 @@ time after it.
 In func and capture the delays count from the mean clock arrival at the
 block's registers on that clock, so the chip's edge is taken to reach the
 block's registers at their mean latency. The chip balances its tree to that
-latency, which the Liberty views give as their clock-tree arcs. On E1 every
-port register on ``clk`` lies within 28.1 ps of that mean at SS (S8, against
+latency, which the Liberty views give as their clock-tree arcs. On E2 every
+port register on ``clk`` lies within 28.1 ps of that mean at SS (S9, against
 the specification's 44.4 ps), and the ``reg_clk`` port registers within
 0.6 ps.
 
@@ -310,7 +311,7 @@ kit's track grid, at x = 0.016 + 0.064 k um from the die origin, and the free
 tracks are those with k a multiple of three, one every 192 nm. Over the die
 width of 235.116 um that is 1,225 free tracks of 3,674, one in three rounded
 up. The floorplan of R10 reserved 1,225, and the LEF written by ``make views``
-from E1 leaves the same 1,225 open.
+from E2 leaves the same 1,225 open.
 
 The block puts no shape on these tracks, power included. The M6 to M8 via
 stacks stand on the other two tracks of each three. The LEF view's M7
@@ -408,13 +409,13 @@ shift at 200 MHz.
      - Block drop, VDD and VSS
      - Left for the chip, VDD and VSS
    * - Full rate
-     - Sign-off S8 on E1
+     - Sign-off S9 on E2
      - 88.7 mW
      - 141 mA, about 14 mA a bump
      - 2.10%, 2.08%
      - 0.30%, 0.32%
    * - Shift
-     - Shift variant on E1
+     - Shift variant on E2
      - 21.0 mW
      - 33 mA
      - 0.38%, 0.37%
@@ -437,7 +438,7 @@ Scan
 ----
 
 * 16 chains, ``scan_in[c]`` to ``scan_out[c]``, with lengths within 5% of each
-  other. On the routed layouts R10 and E1 they hold 905 to 926 flops.
+  other. On the routed layouts R10 and E2 they hold 905 to 926 flops.
 * Every scan port meets a register of the undelayed group, clocked like
   ``clk``, so the port timing does not depend on the stagger.
 * Each ``scan_out`` is the AND of its chain's last flop and ``test_mode``, so
@@ -624,7 +625,7 @@ times the block flat must keep that derate on the macros.
 Hand-off views
 --------------
 
-The views come from the handed-off database, E1 in ``build/eco``. ``make
+The views come from the handed-off database, E2 in ``build/eco``. ``make
 views`` writes them into ``build/views``, and ``make views
 VIEWS_SOURCE=build/flow`` writes release 1.0's from R10.
 
@@ -668,5 +669,5 @@ VIEWS_SOURCE=build/flow`` writes release 1.0's from R10.
      - Written by ``make views``
 
 The routed DEF stays in ``build/eco/final.def``, and the IR maps of both
-rails and workloads are pictures in ``runs/`` (``ir_eco_*.png`` for E1),
+rails and workloads are pictures in ``runs/`` (``ir_eco_*.png`` for E2),
 drawn by ``make signoff``.

@@ -493,15 +493,20 @@ the G1 line measures 1.76 ns at SS and 0.86 ns at FF from root to root, above
 the estimated ceiling of 1.65 ns, and the measured gaps decide: the closest
 are 646.3 ps at SS (G3 to the next G0) and 601.6 ps at FF (G2 to G3).
 
-The margin ECO of release 1.1 (E1) aimed at 620 ps for every gap and kept the
-lines. Its stagger check gives 646.1 ps at SS (G3 to the next G0) and 601.8 ps
+The margin ECO of release 1.1 aims at 620 ps for every gap. Its first build,
+E1, kept the lines and left 646.1 ps at SS (G3 to the next G0) and 601.8 ps
 at FF (G2 to G3). The FF gap lies between the G2 flops behind clock gates at
 the late end of the G2 tree and the report queue's registers at the early end
-of G3's, and those registers launch the report outputs that shift times at the
-pin with 16.8 ps of setup at SS, so they cannot move later. A longer G3 line
-buys the FF gap at about 2.4 times its cost in the SS gap from G3 to the next
-G0 (``runs/eco-margin.rst``). The 620 ps target stays open in
-``signoff/pending``.
+of G3's, both bulk, and an RVT line buys the FF gap at about three times its
+cost in the SS gap from G3 to the next G0: HB4xp67 in RVT is 1.96 times slower
+at SS than at FF, and the derates add 10%. In LVT the same cell is 1.77 times
+slower. E2 therefore makes the G3 line LVT and lengthens it with LVT cells
+until G2 to G3 reaches 640 ps at FF in the ECO's timing, six cells on R10.
+The line's slow delay falls while its fast delay rises, and the stagger check
+of E2 gives 670.5 ps at FF (G2 to G3) and 682.0 ps at SS (G3 to the next G0).
+The closest gaps are now 665.2 ps at FF (G0 to G1) and 682.0 ps at SS
+(``runs/eco-margin.rst``). A new layout would build both lines in LVT from
+the start.
 
 Hold between groups
 ~~~~~~~~~~~~~~~~~~~
@@ -910,20 +915,20 @@ sized them for an estimated 110 mA a rail (``RAIL_CURRENT_MA``), which needs
 0.110 x 16.4 / 0.001 = 1,800 cut pairs in parallel a rail.
 
 The measured current is higher. Sign-off S7 on R10 sums 141.3 mA through the
-stacks of each rail at full rate, and the margin ECO E1 (sign-off S8) the
-same, since it leaves the grid as it is. At 1.25 times that is 176.6 mA, which
-by the same rule needs 0.1766 x 16.4 / 0.001 = 2,896 cut pairs a rail. The
-grid of R10 and E1 has 2,760 stacks of four cuts on the 15 M8 straps of each
-rail, 11,040 cut pairs, 3.8 times that count.
+stacks of each rail at full rate, and the margin ECO's layouts E1 and E2
+(sign-off S8 and S9) the same, since they leave the grid as it is. At 1.25
+times that is 176.6 mA, which by the same rule needs 0.1766 x 16.4 / 0.001 =
+2,896 cut pairs a rail. The grid of R10, E1 and E2 has 2,760 stacks of four
+cuts on the 15 M8 straps of each rail, 11,040 cut pairs, 3.8 times that count.
 
-The current does not spread evenly, though. The stacks next to the bumps
-carry most of it, and sign-off's current report of S8 gives the worst stack
+The current does not spread evenly, though. The stacks next to the bumps carry
+most of it, and sign-off's current reports of S8 and S9 give the worst stack
 0.347 mA on VDD and 0.399 mA on VSS at full rate, against a mean of 51 uA.
 
 .. list-table::
    :header-rows: 1
 
-   * - Stack current (S8)
+   * - Stack current (S8, S9)
      - At 1.0 times power
      - At 1.25 times power
    * - Mean a stack, a rail
@@ -938,7 +943,7 @@ carry most of it, and sign-off's current report of S8 gives the worst stack
 
 So the worst stack takes twice the 1 mV planned for the stacks, and the even
 sizing rule understates it by a factor of eight. The whole path still passes:
-E1 drops 2.10% on VDD and 2.08% on VSS at full rate against 2.4%, which
+E2 drops 2.10% on VDD and 2.08% on VSS at full rate (S9) against 2.4%, which
 leaves 0.30 and 0.32 points (1.9 and 2.0 mV at the computed power, 2.4 and
 2.5 mV at 1.25 times). Against the ECO's own 2.2% the margin is 0.10 and
 0.12 points. More stacks near the bumps would lower the worst stack's share,
@@ -1063,8 +1068,8 @@ and the README's table holds the targets against the latest results.
    * - Cell area
      - 19,818 um2 with the macros at Liberty area (synthesis estimate);
        8,669 um2 of standard cells and 11,387 um2 of macros by their LEF;
-       10,611 um2 of standard cells after the ECO
-     - Same synthesis, floorplan of R10; S7
+       10,612 um2 of standard cells after the ECO
+     - Same synthesis, floorplan of R10; S9
    * - Threshold voltage share of the cells
      - SLVT 5.5%, LVT 9.7%, RVT 84.9% (synthesis); SLVT 10.3% after
        routing
@@ -1087,17 +1092,18 @@ and the README's table holds the targets against the latest results.
      - Stitch of R10
    * - Via stacks
      - 11,040 cut pairs on each rail, worst stack 0.399 mA at full rate
-     - Power grid of R10, kept by E1; current report of S8
+     - Power grid of R10, kept by E1 and E2; current reports of S8 and S9
    * - Static IR drop, full-rate workload
      - VDD 2.10%, VSS 2.08% (limit 2.4%, ECO goal 2.2%), 88.7 mW; R10 had
        VDD 2.34%
-     - Sign-off S8 on E1; S7 on R10
+     - Sign-off S9 on E2; S7 on R10
    * - Static IR drop, shift workload
      - VDD 0.38%, VSS 0.37%, 21.0 mW (R10: 0.42%, 0.37%)
-     - Shift variant on E1 and on R10
+     - Shift variant on E2 and on R10
    * - Port skew in func at SS
      - 28.1 ps (limit 44.4 ps, ECO target 40 ps); R10 had 44.3 ps
-     - S8 on E1; S7 on R10
+     - S9 on E2; S7 on R10
    * - Stagger, closest gaps
-     - 646.1 ps at SS, 601.8 ps at FF (ECO target 620 ps, missed)
-     - Stagger check on E1
+     - 682.0 ps at SS, 665.2 ps at FF (ECO target 620 ps); E1 had 646.1
+       and 601.8 ps
+     - Stagger check on E2 and on E1

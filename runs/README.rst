@@ -209,11 +209,21 @@ Runs
      - 0 (router)
      - 22,168
    * - E1
-     - R10, margin ECO of release 1.1 (``make eco-final``)
+     - R10, margin ECO of the first release 1.1 build (commit cdb23ae)
      - ECO route, fill, GDS; sign-off S8
      - 0.0 all modes (ECO's extraction); S8 0.0 (a latch's borrowed time)
      - 0.0
      - 9.1 ps at FF in shift (S8)
+     - none
+     - 0 (router)
+     - 22,156
+   * - E2
+     - R10, margin ECO of release 1.1: E1 with the G3 delay line made LVT and
+       lengthened (``make eco-final``)
+     - ECO route, fill, GDS; sign-off S9
+     - 0.0 all modes (ECO's extraction); S9 0.0 (a latch's borrowed time)
+     - 0.0
+     - 9.1 ps at FF in shift (S9)
      - none
      - 0 (router)
      - 22,156
@@ -232,6 +242,6 @@ Records: ``sizing.rst`` (accumulator set count), ``placement-first.rst``
 (sign-off runs S1 to S4 on R3, R4, R6 and R7), ``signoff-second.rst`` (S5 and
 S6 on R8), ``signoff-third.rst`` (the R9 runs, and S7 on the release build
 R10), ``release-1.0.rst`` (the release run), ``eco-margin.rst`` (the margin
-ECO, E1a to E1, and its sign-off S8) and ``release-1.1.rst``. The layout
-pictures are ``place.png`` (placement of P4), ``final.png`` (R10) and
-``eco.png`` (E1).
+ECO, E1a to E2, and its sign-off runs S8 on E1 and S9 on E2) and
+``release-1.1.rst``. The layout pictures are ``place.png`` (placement of P4),
+``final.png`` (R10) and ``eco.png`` (E2).

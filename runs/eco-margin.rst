@@ -28,8 +28,11 @@ netlist, parasitics, GDS and picture to ``build/eco``. Release 1.0's flow is
 unchanged, and ``make final`` still rebuilds R10 exactly: the DEF and netlist
 of a rebuild from main matched R10's byte for byte.
 
-The layout it writes is E1. E1a and E1b are earlier versions of the script,
-run on the same start in scratch folders.
+The layout it writes is E2. E1 is the layout of the first build of release
+1.1 (commit cdb23ae, sign-off S8), which left the stagger target missed; E2
+adds the G3 delay line's rework to it (commit 8cfc034, sign-off S9). E1a and
+E1b are earlier versions of the script, run on the same start in scratch
+folders.
 
 Port skew
 ---------
@@ -100,7 +103,7 @@ and 1,416 G3 flops within 24 ps of the earliest. The report queue's
 registers launch the report outputs, which shift times at the pin with 17.5 ps
 of setup at SS.
 
-Three attempts missed the 620 ps target:
+Three attempts on the two tree ends missed the 620 ps target:
 
 * E1a put a buffer ahead of every early G3 leaf, up to three rounds, until the
   ECO's own timing read 630 ps (317 buffers on 185 leaves). That delayed the
@@ -115,17 +118,56 @@ Three attempts missed the 620 ps target:
   AND2 cells one step) gained 3.6 ps before routing. In E1 the G2 branch
   buffer above them also moved for the IR fix, and the routed gap is 601.8 ps.
 
-The target stands in ``signoff/pending`` as ``eco_stagger_gap`` with that
-figure. Moving the report queue's launch later needs room in its shift output
-paths first, and the G2 tree's late end would need its gated branches
-rebalanced, both larger changes than this ECO.
+E1, the first build of release 1.1 (commit cdb23ae, sign-off S8), listed the
+target as missed with 601.8 ps.
+
+The fourth attempt, E2, works on the ratio between the corners. The G3 line
+sets two gaps: G2 to G3 at FF from its early delay at FF, and G3 to the next
+G0 at SS from its late delay at SS. Both tree ends are bulk, so the line is
+what moves them, and the trim cell showed why lengthening it fails: each
+picosecond gained at FF cost about 3 at SS, since the line's RVT cells are
+1.96 times slower at SS than at FF (HB4xp67 at 20 ps input slew and 1.5 fF,
+from the Liberty tables) and the derates add 10% more. The same cell in LVT is
+1.77 times slower. E2 therefore makes the line's 20 cells LVT, which shortens
+it at both corners and much more at SS, and adds LVT HB4xp67 cells at its end,
+one at a time, until the ECO's own timing reads at least 640 ps from G2 to G3
+at FF, as long as G3 to the next G0 keeps 640 ps at SS. The script finds the
+line from the G3 mux's shift input back through the delay cells to the G2
+gate, and names the added cells inside the stagger (``g3_extend``). The
+ECO's session read, on R10 after the gate sizing::
+
+  stagger: G2 to G3 601.0 ps at FF, G3 to the next G0 643.5 ps at SS
+  stagger: G3 delay line of 20 cells, fed by u_clock_stagger.u_g2_gate
+  stagger: 20 line cells made LVT, G2 to G3 483.8 ps at FF, G3 to the next G0 1086.8 ps at SS
+  stagger: line cell 5 added, G2 to G3 633.7 ps at FF, G3 to the next G0 763.6 ps at SS
+  stagger: line cell 6 added, G2 to G3 663.7 ps at FF, G3 to the next G0 698.7 ps at SS
+
+Each added cell gives 30 ps at FF for 65 ps at SS, and the change as a whole
+gains 62.7 ps at FF and 55.2 ps at SS. The line switches only in shift (the
+G2 gate holds it low in func and capture), so func timing and power are
+unchanged, and the hold repair found nothing to repair. The report queue's
+registers now rise earlier at SS, and output setup in shift at the report
+outputs rose from 16.8 ps (S8) to 54.5 ps (S9) at SS. The stagger check of
+the routed E2, in the release build:
+
+::
+
+  group G3 at FF: 670.5 ps after the latest edge of G2, ok
+  stagger order at FF: pass, G0 to G3 and on to the next G0 at least 600 ps apart, closest 665.2 ps
+  group G0 at SS: 682.0 ps after the latest edge of G3 a period before, ok
+  stagger order at SS: pass, G0 to G3 and on to the next G0 at least 600 ps apart, closest 682.0 ps
+
+Every gap is now at least 665.2 ps (G0 to G1 at FF, which the ECO does not
+touch), and the ``eco_stagger_gap`` row left ``signoff/pending``. The check's
+bad case, the G3 line made of BUFx2 cells, covers the added cells too and
+still fails (410.7 ps at SS).
 
 Hold
 ----
 
 E1b repaired hold with 5 ps in hand, as the release flow does, and the repair
-padded 305 endpoints that already passed and added 156 cells (4.08%). E1
-repairs only endpoints that fail (margin -0.1 ps), found none and added no
+padded 305 endpoints that already passed and added 156 cells (4.08%). E1 and
+E2 repair only endpoints that fail (margin -0.1 ps), found none and added no
 cell, so the hold buffer share stays at R10's 3.96%.
 
 Runs
@@ -159,34 +201,46 @@ Runs
      - 61 (frozen check of S8)
      - Clean in every mode, 0 router violations
      - S8
+   * - E2
+     - E1 with the G3 delay line made LVT and lengthened by six LVT cells
+     - 6, 1, 29, 25 (frozen check of S9)
+     - 75 (frozen check of S9)
+     - Clean in every mode, 0 router violations
+     - S9
 
-The script counts the 19 buffers that it moved and the 48 nets whose wires it
-destroyed. The frozen check of S8 compares E1 with R10's DEF and counts 23
+The E1 script counts the 19 buffers that it moved and the 48 nets whose wires
+it destroyed. The frozen check of S8 compares E1 with R10's DEF and counts 23
 moved cells and 61 rerouted nets, since legalization and the router also
-touched neighbours.
+touched neighbours. E2's script counts 54 cells added, resized or moved and
+75 nets routed again, and S9's frozen check finds 6 cells added (the line
+cells), 1 removed (the port skew buffer), 29 resized (nine clock gates and the
+20 line cells), 25 moved and 75 nets rerouted.
 
-Sign-off S8
------------
+Sign-off S8 and S9
+------------------
 
-S8 is the whole sign-off run of E1 with ``--record``
-(``signoff/gorzowa_cli_eco.toml``), made by ``make signoff`` in the clean
-checkout of release 1.1 (``release-1.1.rst``)::
+S8 is the whole sign-off run of E1 and S9 that of E2, each with ``--record``
+(``signoff/gorzowa_cli_eco.toml``), made by ``make signoff`` in a clean
+checkout of cdb23ae and of 8cfc034 (``release-1.1.rst``). S9::
 
   SIGNOFF OPEN gorzowa_cli_eco (not signed off): 27 passed; open: gatesim; not
   applicable: lock, antenna, rebuilt, levels, faults, record
   PASS  frozen       5 of 5 items passed
-  drop/VDD  2.1019 % (at most 2.4), 13.2 mV at clkbuf_0__07042_ (123.984, 154.71)
+  drop/VDD  2.1021 % (at most 2.4), 13.2 mV at clkbuf_0__07042_ (123.984, 154.71)
   drop/VSS  2.0806 % (at most 2.4), 13.1 mV at ram_clock5220 (110.376, 123.66)
-  ir_drop_pct  2.1019 (at most 2.2)
-  port_skew/func/SS/clk  0.02805 ns (at most 0.04444),
-    g_lane[3].u_lane.tone_s1[30]$_DFF_P_/CLK at 0.4094, mean 0.3814
+  ir_drop_pct  2.1021 (at most 2.2)
+  port_skew/func/SS/clk  0.028096 ns (at most 0.04444),
+    g_lane[3].u_lane.tone_s1[30]$_DFF_P_/CLK at 0.4095, mean 0.3814
+  output_setup/shift/SS  0.054486 ns (at least 0),
+    u_filter.out_word[23]$_DFFE_PP_/QN to rpt_data[23]
 
 The included limits already set ``ir_drop_pct``, and the command refuses a
 second value for it in ``[limits]`` ("already set, to another value, by an
 included file"), so the ECO's 2.2% stands as a ``[[goal]]`` on the same
 figure, which the goals check judges. The gate simulation fails as on R10
 (``scan_out is 1218`` at 10242.55 ns in the shift power run, the other 23
-runs pass), so its ``tool:`` row was carried to the configuration's name.
+runs pass) in S8 and in S9, so its ``tool:`` row was carried to the
+configuration's name.
 
 .. list-table::
    :header-rows: 1
@@ -194,66 +248,89 @@ runs pass), so its ``tool:`` row was carried to the configuration's name.
    * - Figure
      - S7 on R10
      - S8 on E1
+     - S9 on E2
    * - Verdict
      - OPEN, 26 passed, gatesim open
      - OPEN, 27 passed (frozen added), gatesim open
+     - OPEN, 27 passed, gatesim open
    * - VDD drop, full rate
      - 2.34%
      - 2.10%
+     - 2.10%
    * - VSS drop, full rate
+     - 2.08%
      - 2.08%
      - 2.08%
    * - Drop in shift, VDD and VSS
      - 0.42%, 0.37%
      - 0.38%, 0.37%
+     - 0.38%, 0.37%
    * - Port skew, func at SS
      - 44.3 ps
+     - 28.1 ps
      - 28.1 ps
    * - Stagger, closest at SS and FF
      - 646.3 ps, 601.6 ps
      - 646.1 ps, 601.8 ps
+     - 682.0 ps, 665.2 ps (G2 to G3 670.5 ps)
    * - Setup slack, closest
      - 0 ps into a latch; output setup in shift 17.5 ps at SS
      - 0 ps into a latch; output setup in shift 16.8 ps at SS
+     - 0 ps into a latch; output setup in shift 54.5 ps at SS
    * - Hold slack, closest
      - 9.3 ps in shift at FF
      - 9.1 ps in shift at FF
+     - 9.1 ps in shift at FF
    * - Hold buffers
+     - 5,165 cells, 3.96%
      - 5,165 cells, 3.96%
      - 5,165 cells, 3.96%
    * - SLVT share
      - 10.31%
      - 10.31%
+     - 10.31%
    * - Chains, groups
      - 905 to 926 flops, 24.4 to 25.3%
+     - same
      - same
    * - Power, full rate
      - 88.72 mW
      - 88.73 mW
+     - 88.73 mW
    * - DRC, LVS, equivalence
+     - pass, pass, pass
      - pass, pass, pass
      - pass, pass, pass
    * - Router violations
      - 0
      - 0
+     - 0
 
-The project's own checks on E1 in the same run: the stagger check (above),
-SLVT 10.31%, the hold buffer check's bad case, the shift power run in the
-four-state simulator, the scan shift simulation through every chain on E1's
-netlist (FF, ``reg_clk`` 1 ns late and early, SS: 29,784 bits, and the bypassed
-lockup of chain 4 failing with 947 mismatches), the four-state reset run, BIST
-on the netlist, and eqcheck of E1's netlist against the RTL (EQUIVALENT). The
-same scan shift and reset runs also passed on R10's routed netlist.
+The project's own checks on E2 in the same build: the stagger check (above)
+and its bad case, SLVT 10.31%, the hold buffer check's bad case, the shift
+power run in the four-state simulator, the scan shift simulation through every
+chain on E2's netlist (FF, ``reg_clk`` 1 ns late and early, SS: 29,784 bits,
+and the bypassed lockup of chain 4 failing with 947 mismatches), the
+four-state reset run, BIST on the netlist, and eqcheck of E2's netlist against
+the RTL (EQUIVALENT). The same scan shift and reset runs also passed on R10's
+routed netlist. S8's own checks on E1 gave the same results, the stagger
+figures aside.
 
 What failed or went unchecked
 -----------------------------
 
-* The stagger target of 620 ps is missed at FF (601.8 ps), see above.
-* The hold slack in shift at FF fell from 9.3 to 9.1 ps, and output setup in
-  shift at SS from 17.5 to 16.8 ps. Both pass.
+* E1 missed the stagger target at FF (601.8 ps); E2 meets it (above).
+* The hold slack in shift at FF fell from 9.3 to 9.1 ps from R10 to E1 and
+  stays there on E2. It passes.
 * The IR probes that guided the fix ran a copy of S7's grid script in a
-  scratch folder with S7's per-instance powers. Only S8's figures are claimed.
+  scratch folder with S7's per-instance powers. Only S8's and S9's figures are
+  claimed.
+* The G3 line's ratio between the corners comes from the Liberty tables at
+  one slew and load; the routed check is what decides. The G1 line keeps its
+  RVT cells, since its gaps (665.2 ps at FF, 1,369.8 ps at SS) meet the
+  target.
 * The scan shift simulation gives delays only to the delay cells, so the hold
   buffers inside the chains simulate with none, and hold on those links rests
   on timing.
-* S8 ran the DRC deck on 82 of the die's 408 windows, as the command chooses.
+* S8 and S9 ran the DRC deck on 82 of the die's 408 windows, as the command
+  chooses.

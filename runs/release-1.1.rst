@@ -1,34 +1,39 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit cdb23ae on main, built from a clean checkout with an
+Release 1.1 is commit 8cfc034 on main, built from a clean checkout with an
 empty ``build/`` on this machine:
 
 ::
 
-  git clone <main> && git checkout cdb23ae
+  git clone <main> && git checkout 8cfc034
   make signoff SIGNOFF_RUN_FLAGS=--record THREADS=8 ROUTE_THREADS=8
   make views THREADS=8
   signoff run signoff/gorzowa_cli_eco.toml --release --out build/signoff/release-1.1
 
 ``make signoff`` ran synthesis, every flow stage of release 1.0 to the GDS,
-the margin ECO (E1) with its GDS and picture, the project's own checks on
-R10's and E1's routed netlists, the whole sign-off run S8 on E1 with
-``--record``, the shift workload's power and IR on E1
+the margin ECO (E2) with its GDS and picture, the project's own checks on
+R10's and E2's routed netlists, the whole sign-off run S9 on E2 with
+``--record``, the shift workload's power and IR on E2
 (``-D power=shift --only power,ir``) and the IR maps of both workloads. It
-ended with exit 0 after 5,363 s (1 h 29 min): R10 was routed after 15
-minutes, the ECO took 4, the own checks about 13, S8 about 39 and the shift
-variant about 24. ``make views`` then took 32 s and wrote the hand-off views
-of E1 into ``build/views``.
+ended with exit 0 after 6,673 s (1 h 51 min), while a CI run of the same
+commit shared the machine for its first 16 minutes. ``make views`` then took
+34 s and wrote the hand-off views of E2 into ``build/views``.
 
-The rebuilt R10 equals release 1.0's: its final DEF and netlist match R10's
-byte for byte. E1's DEF also matches that of the ECO run made beforehand in
-the working checkout.
+The rebuilt R10 equals release 1.0's: its final DEF matches R10's byte for
+byte. The ECO's session read the same stagger figures as the one run
+beforehand in the working checkout (G2 to G3 666.2 ps at FF after routing).
+
+An earlier build of release 1.1, commit cdb23ae (layout E1, sign-off S8,
+1 h 29 min), passed the same checks but left the ECO's stagger target missed
+at 601.8 ps. Commit 8cfc034 adds the G3 delay line's rework to the ECO
+(``eco-margin.rst``) and supersedes it; S8's figures stay in
+``eco-margin.rst`` for comparison.
 
 Verdicts
 --------
 
-S8, the whole run:
+S9, the whole run:
 
 ::
 
@@ -45,10 +50,10 @@ The release bars, on the same build:
   ones: BENCH FAIL, after: ERROR 10242.55 ns: scan_out is 1218 in functional
   mode
 
-The release run took 2,585 s and failed on the one open row of the gate
+The release run took 2,660 s and failed on the one open row of the gate
 simulation, its ``tool:`` row, since the release bars allow no open item. Its
-record check compared the run's figures with those that S8 wrote to
-``runs/signoff.csv``, and all 19 matched. Every other check passed as in S8,
+record check compared the run's figures with those that S9 wrote to
+``runs/signoff.csv``, and all 19 matched. Every other check passed as in S9,
 the frozen check included.
 
 Figures
@@ -66,16 +71,17 @@ Figures
      - Die 235.116 x 167.94 um (1.4:1, 39,485 um2), core 232.956 x
        165.78 um, unchanged by the ECO
    * - ECO, frozen check
-     - 0 cells added, 1 removed, 9 resized, 23 moved, 61 nets rerouted
+     - 6 cells added, 1 removed, 29 resized, 25 moved, 75 nets rerouted
    * - Placed cells, cell area
-     - 67,890 cells, 10,611 um2 of standard cells, 57.4% utilization
+     - 67,896 cells, 10,612 um2 of standard cells, 57.4% utilization
    * - Timing
      - 81 of 81 slack items pass; closest setup 0 ps into a latch, output
-       setup in shift 16.8 ps at SS, hold 9.1 ps in shift at FF
+       setup in shift 54.5 ps at SS, hold 9.1 ps in shift at FF
    * - Port skew, func at SS
      - 28.1 ps (limit 44.4 ps)
    * - Stagger, closest gaps
-     - 646.1 ps at SS, 601.8 ps at FF
+     - 682.0 ps at SS (G3 to the next G0), 665.2 ps at FF (G0 to G1); G2 to
+       G3 670.5 ps at FF
    * - Power, full rate
      - 88.7 mW
    * - Static drop, full rate
@@ -85,13 +91,14 @@ Figures
    * - Hold buffers, SLVT
      - 5,165 cells (3.96%), SLVT 10.31%
    * - Chains
-     - 16, 905 to 926 flops, 12 lockup latches, traced through E1's netlist
+     - 16, 905 to 926 flops, 12 lockup latches, traced through E2's netlist
    * - Coverage, mutants
      - 99.8% lines, 99.1% branches; 100% and 95%
-   * - Own checks on E1
-     - Stagger, SLVT, hold buffer check's bad case, shift power run, scan
-       shift through every chain (FF, ``reg_clk`` 1 ns late and early, SS,
-       and the bad case), four-state reset, BIST, eqcheck EQUIVALENT
+   * - Own checks on E2
+     - Stagger and its bad case, SLVT, hold buffer check's bad case, shift
+       power run, scan shift through every chain (FF, ``reg_clk`` 1 ns late
+       and early, SS, and the bad case), four-state reset, BIST, eqcheck
+       EQUIVALENT
    * - Views
      - LEF with 1,225 M7 obstruction bars beside the 1,225 free tracks,
        Liberty at SS and FF with setup and hold clean in their sessions
@@ -99,8 +106,10 @@ Figures
 CI
 --
 
-A clean clone of cdb23ae ran ``.ci/run`` with an empty ``HOME`` to exit 0
-in 665 s.
+A clean clone of 8cfc034 ran ``.ci/run`` with an empty ``HOME`` to exit 0
+in 980 s, beside the release build. A first attempt under ``env -i`` stopped
+in synthesis, whose script reads ``FLOW_HOME`` from the environment; a later
+commit exports it from the make include.
 
 Not run
 -------

@@ -20,7 +20,7 @@ gorzowa_cli_eco,bench_shift_end_ns,10228
 gorzowa_cli_eco,bench_shift_filled_ns,5228
 gorzowa_cli_eco,bench_symbol_cycles,3276
 gorzowa_cli_eco,bench_totals_latency_cycles,10
-gorzowa_cli_eco,cell_area_um2,10611.3
+gorzowa_cli_eco,cell_area_um2,10611.9
 gorzowa_cli_eco,core_area_um2,38619.4
 gorzowa_cli_eco,die_area_um2,39485.4
 gorzowa_cli_eco,excepted_endpoints,2154
@@ -28,8 +28,8 @@ gorzowa_cli_eco,exceptions,24
 gorzowa_cli_eco,hold_slack_ns,0.009093
 gorzowa_cli_eco,max_delays_ns,9.8888
 gorzowa_cli_eco,period_ns,0.8888
-gorzowa_cli_eco,power_mw,88.7272
+gorzowa_cli_eco,power_mw,88.7273
 gorzowa_cli_eco,setup_slack_ns,0
 gorzowa_cli_eco,synth_cells,57842
 gorzowa_cli_eco,timed_endpoints,48115
-gorzowa_cli_eco,wire_length_um,493936
+gorzowa_cli_eco,wire_length_um,493945
