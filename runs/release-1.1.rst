@@ -108,8 +108,11 @@ CI
 
 A clean clone of 8cfc034 ran ``.ci/run`` with an empty ``HOME`` to exit 0
 in 980 s, beside the release build. A first attempt under ``env -i`` stopped
-in synthesis, whose script reads ``FLOW_HOME`` from the environment; a later
-commit exports it from the make include.
+in synthesis, whose script reads ``FLOW_HOME`` from the environment; commit
+22fb6b9 exports it from the make include, and a clean clone of 0f37953 then ran
+``.ci/run`` under ``env -i`` (``PATH`` and an empty ``HOME`` only) to exit 0 in
+724 s. A clean clone of 0f37953 with the usual environment and an empty
+``HOME`` also ended with exit 0, in 774 s.
 
 Not run
 -------
