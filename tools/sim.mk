@@ -5,7 +5,7 @@
 # hold only zero delays and zero-width checks. The delays that matter come with the generated cell models.
 SIM ?= poppy sim
 SIM_FLAGS = --threads $(THREADS) -nospecify
-NETCHECK_DIR := build/netcheck
+NETCHECK_DIR ?= build/netcheck
 STITCHED_NETLIST := $(FLOW_DIR)/stitch.v
 FINAL_DIR ?= $(FLOW_DIR)
 FINAL_NETLIST := $(FINAL_DIR)/final.v
@@ -176,7 +176,7 @@ check-bist-netlist-bad: $(NETCHECK_DIR)/cells_ff.v $(SYNTH_NETLIST)
 # The bench's shift power run on the final netlist, four-state with zero-delay cells, and on a copy whose scan_out
 # gates are held open, which must fail. The bench may end that run with a finish after its error limit, so the bad
 # case is judged by its BENCH FAIL line and the expected fault, not by the exit status.
-GATESIM_SOURCES = $(SIM_FLAGS) $(NETCHECK_DIR)/cells_zero.v $(MACRO_MODELS) rtl/cli_pkg.sv model/cli_model_pkg.sv +incdir+tb \
+GATESIM_SOURCES = $(SIM_FLAGS) $(NETCHECK_DIR)/cells_zero.v $(MACRO_MODELS) $(filter %/cli_pkg.sv,$(RTL_FILES)) model/cli_model_pkg.sv +incdir+tb \
   tb/gorzowa_cli_tb.sv --top gorzowa_cli_tb +test=shift_power +period_ns=5
 
 $(NETCHECK_DIR)/cells_zero.v: scripts/cell_models.py

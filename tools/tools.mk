@@ -5,14 +5,15 @@ tools_comma := ,
 DESIGN_TOP := gorzowa_cli
 # Exported, since the synthesis script reads the kit from it.
 export FLOW_HOME ?= /opt/orfs/flow
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SYNTH_DIR := build/synth
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNTH_SDC := constraints/func.sdc
 SYNTH_VT ?= RVT LVT SLVT
 SLVT_MAX_PCT ?= 28
 
-$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) design.json $(RTL_FILES)
+$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(DESIGN_JSON) $(RTL_FILES)
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	SYNTH_VT="$(SYNTH_VT)" gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) \
