@@ -1,5 +1,11 @@
 include flow/config.mk
+# A derivative's settings (VARIANT=r8) take the place of the released block's.
+VARIANT ?=
+ifneq ($(VARIANT),)
+include $(VARIANT)/config.mk
+endif
 include eco/config.mk
+FLOW_CONFIGS = --config flow/config.mk $(if $(VARIANT),--config $(VARIANT)/config.mk)
 include tools/tools.mk
 include tools/pnr.mk
 include tools/sim.mk
@@ -32,7 +38,7 @@ INPUTS_place := $(COMMON_SCRIPTS) flow/place.tcl $(FLOW_DIR)/stagger.odb $(FLOW_
 INPUTS_stitch := $(COMMON_SCRIPTS) flow/stitch.tcl $(FLOW_DIR)/place.odb $(FLOW_SDC)
 # From the tree on, the layout is timed in the sign-off modes.
 MODE_SDCS := constraints/func.sdc constraints/capture.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
-INPUTS_cts := $(COMMON_SCRIPTS) flow/timing.tcl flow/cts.tcl $(FLOW_DIR)/stitch.odb $(MODE_SDCS)
+INPUTS_cts := $(COMMON_SCRIPTS) flow/timing.tcl flow/rails.tcl flow/cts.tcl $(FLOW_DIR)/stitch.odb $(MODE_SDCS)
 INPUTS_route := $(COMMON_SCRIPTS) flow/timing.tcl flow/route.tcl $(FLOW_DIR)/cts.odb $(MODE_SDCS)
 INPUTS_eco := $(COMMON_SCRIPTS) flow/timing.tcl flow/eco.tcl $(FLOW_DIR)/route.odb $(MODE_SDCS)
 INPUTS_gds := scripts/gds_merge.py $(FLOW_DIR)/final.def
@@ -85,16 +91,16 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.inputs
 flow-place: $(FLOW_DIR)/place.odb check-floorplan
 
 check-floorplan: $(FLOW_DIR)/place.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/place.def --config flow/config.mk --tech $(TECH_LEF) \
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/place.def $(FLOW_CONFIGS) --tech $(TECH_LEF) \
 	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
 
 check-floorplan-chains: $(FLOW_DIR)/stitch.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/stitch.def --config flow/config.mk --tech $(TECH_LEF) \
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/stitch.def $(FLOW_CONFIGS) --tech $(TECH_LEF) \
 	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) --chains $(FLOW_DIR)/chains.txt
 
 # The check must fail on the small bad floorplan in tests/cases.
 check-floorplan-bad:
-	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --config flow/config.mk \
+	! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def $(FLOW_CONFIGS) \
 	  --tech $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) --chains tests/cases/chains_bad.txt
 
 # STAGGER BEFORE THE TREE
@@ -239,7 +245,7 @@ signoff-1.0: final $(OWN_CHECKS)
 # MARGIN ECO
 # A scripted stage on the release 1.0 database (eco/margin.tcl). It reruns when the content of its script, the
 # release database or a setting changes.
-ECO_INPUTS := eco/margin.tcl flow/checks.tcl flow/timing.tcl flow/wires.tcl tools/eco.mk $(FLOW_DIR)/final.odb \
+ECO_INPUTS := eco/margin.tcl flow/rails.tcl flow/checks.tcl flow/timing.tcl flow/wires.tcl tools/eco.mk $(FLOW_DIR)/final.odb \
   $(FLOW_DIR)/final.spef $(MODE_SDCS)
 ECO_SETTINGS := ECO_PORT_SKEW ECO_IR_FAR_UM ECO_IR_SEGMENT_UW ECO_STAGGER_GAP_FF ECO_STAGGER_GAP_SS THREADS \
   ROUTE_THREADS
@@ -279,8 +285,32 @@ eco-checks: eco-final
 	$(MAKE) eqcheck EQ_NETLIST=$(ECO_DIR)/final.v
 
 # SIGN-OFF FEED POINTS
-# The bump feed points in signoff/power_sources.toml follow the die, and are regenerated and committed after an
-# outline change.
+# The bump feed points in signoff/power_sources.toml (the derivative's in its own file) follow the die, and are
+# regenerated and committed after an outline change.
+POWER_SOURCES ?= signoff/power_sources.toml
+
 power-sources: $(FLOW_DIR)/final.odb
-	$(PYTHON) scripts/power_sources.py --def $(FLOW_DIR)/final.def --config flow/config.mk \
-	  --output signoff/power_sources.toml
+	$(PYTHON) scripts/power_sources.py --def $(FLOW_DIR)/final.def $(FLOW_CONFIGS) --output $(POWER_SOURCES)
+
+# DERIVATIVE RTL
+# The derivative's RTL is the released RTL with the patches in r8/patches applied in order to copies of the files
+# they touch. A copy is rewritten only when its content changes.
+R8_PATCHES := $(sort $(wildcard r8/patches/*.patch))
+R8_PATCHED := cli_pkg.sv gorzowa_cli.sv clock_stagger.sv
+R8_RTL := $(addprefix build/r8/rtl/,$(R8_PATCHED))
+
+.PHONY: r8-rtl
+r8-rtl: build/r8/rtl/.patched
+
+build/r8/rtl/.patched: $(R8_PATCHES) $(addprefix rtl/,$(R8_PATCHED))
+	rm -rf build/r8/rtl/next
+	mkdir -p build/r8/rtl/next/rtl
+	cp $(addprefix rtl/,$(R8_PATCHED)) build/r8/rtl/next/rtl/
+	for patch in $(R8_PATCHES); do patch -s -p1 -d build/r8/rtl/next --no-backup-if-mismatch <$$patch || exit 1; done
+	for file in $(R8_PATCHED); do \
+	  cmp -s build/r8/rtl/next/rtl/$$file build/r8/rtl/$$file || cp build/r8/rtl/next/rtl/$$file build/r8/rtl/$$file; \
+	done
+	rm -rf build/r8/rtl/next
+	touch $@
+
+$(R8_RTL): build/r8/rtl/.patched ;

@@ -300,144 +300,11 @@ if {$gap_ss < $::env(ECO_STAGGER_GAP_SS)} {
 # or that shares its segment with another large clock buffer, moves four, six
 # or two rows to a segment where it breaks neither rule. Power is the
 # timer's estimate in func at SS.
-set tech [ord::get_db_tech]
-set m1 [$tech findLayer M1]
-set m5 [$tech findLayer M5]
-set m9 [$tech findLayer M9]
-set tap_x {}
-set vdd_m9 {}
-foreach wire [[$block findNet VDD] getSWires] {
-  foreach box [$wire getWires] {
-    if {[$box isVia]} {
-      continue
-    }
-    set layer [$box getTechLayer]
-    if {$layer eq $m5} {
-      lappend tap_x [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
-    } elseif {$layer eq $m1} {
-      set vdd_rail([expr {([$box yMin] + [$box yMax]) / 2}]) 1
-    } elseif {$layer eq $m9} {
-      lappend vdd_m9 [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
-    }
-  }
-}
-proc rail_segment {inst} {
-  set master [$inst getMaster]
-  lassign [$inst getLocation] x y
-  set rail ""
-  foreach edge [list $y [expr {$y + [$master getHeight]}]] {
-    if {[info exists ::vdd_rail($edge)]} {
-      set rail $edge
-    }
-  }
-  if {$rail eq ""} {
-    return ""
-  }
-  set center [expr {$x + [$master getWidth] / 2}]
-  set left -1
-  set right -1
-  foreach tap $::tap_x {
-    lassign $tap tx y0 y1
-    if {$y0 <= $rail && $rail <= $y1} {
-      if {$tx <= $center && $tx > $left} {
-        set left $tx
-      }
-      if {$tx > $center && ($right < 0 || $tx < $right)} {
-        set right $tx
-      }
-    }
-  }
-  return "$rail:$left:$right"
-}
-proc m9_distance {inst} {
-  lassign [$inst getLocation] x y
-  set distance 1e30
-  foreach strap $::vdd_m9 {
-    lassign $strap x0 x1 y0 y1
-    if {$y0 <= $y && $y <= $y1} {
-      set distance [expr {min($distance, $x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0))}]
-    }
-  }
-  return [expr {$distance / double($::dbu)}]
-}
-proc large_clock_buffer {inst} {
-  if {![regexp {^BUFx(6f|8|10|12|16|24)_} [[$inst getMaster] getName]]} {
-    return 0
-  }
-  set net [[$inst findITerm Y] getNet]
-  return [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
-}
-
+source flow/rails.tcl
+read_vdd_grid
 set_mode func
-with_output_to_variable power_report {report_power -scene func_SS -instances [get_cells *] -digits 10}
-foreach line [split $power_report "\n"] {
-  if {[regexp {^\s*\S+\s+\S+\s+\S+\s+([0-9.eE+-]+)\s+(\S+)$} $line -> total name]} {
-    set power($name) [expr {$total * 1e6}]
-  }
-}
-array unset segment_power
-array unset segment_buffers
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![info exists power($name)]} {
-    continue
-  }
-  set segment [rail_segment $inst]
-  if {$segment eq ""} {
-    continue
-  }
-  set segment_power($segment) [expr {[info exists segment_power($segment)] ? $segment_power($segment) + $power($name) : $power($name)}]
-  if {[large_clock_buffer $inst]} {
-    lappend segment_buffers($segment) $inst
-  }
-}
-proc crowded {segment inst} {
-  set others 0
-  if {[info exists ::segment_buffers($segment)]} {
-    foreach other $::segment_buffers($segment) {
-      if {$other ne $inst} {
-        incr others
-      }
-    }
-  }
-  set load [expr {[info exists ::segment_power($segment)] ? $::segment_power($segment) : 0.0}]
-  return [expr {$others > 0 || $load > $::env(ECO_IR_SEGMENT_UW)}]
-}
-set moved_buffers {}
-foreach segment [lsort [array names segment_buffers]] {
-  set buffers [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $segment_buffers($segment)]
-  foreach inst $buffers {
-    set name [$inst getName]
-    if {[m9_distance $inst] < $::env(ECO_IR_FAR_UM) || ![crowded $segment $inst]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set placed 0
-    foreach rows {-4 4 -6 6 -2 2} {
-      $inst setLocation $x [expr {$y + $rows * 270}]
-      set target [rail_segment $inst]
-      if {$target eq "" || $target eq $segment} {
-        continue
-      }
-      set load [expr {[info exists segment_power($target)] ? $segment_power($target) : 0.0}]
-      if {![info exists segment_buffers($target)] && $load + $power($name) <= $::env(ECO_IR_SEGMENT_UW)} {
-        set segment_buffers($segment) [lsearch -all -inline -not -exact $segment_buffers($segment) $inst]
-        set segment_power($segment) [expr {$segment_power($segment) - $power($name)}]
-        lappend segment_buffers($target) $inst
-        set segment_power($target) [expr {$load + $power($name)}]
-        lappend moved_buffers $inst
-        puts [format "ir: %s (%.1f uW) moves %d rows off rail segment %s" $name $power($name) $rows $segment]
-        set placed 1
-        break
-      }
-    }
-    if {!$placed} {
-      $inst setLocation $x $y
-      puts "ir: no free rail segment near $name"
-    }
-  }
-}
-puts "ir: [llength $moved_buffers] large clock buffers moved"
+read_segment_loads func_SS
+set moved_buffers [move_clock_buffers $::env(ECO_IR_FAR_UM) $::env(ECO_IR_SEGMENT_UW)]
 
 # HOLD REPAIR
 # The removed buffer, the sized gates and the moved buffers shift clock
@@ -473,24 +340,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # The rule is checked again after legalization.
-array unset segment_buffers
-foreach inst [$block getInsts] {
-  if {[large_clock_buffer $inst]} {
-    set segment [rail_segment $inst]
-    if {$segment ne ""} {
-      lappend segment_buffers($segment) $inst
-    }
-  }
-}
-set shared 0
-foreach segment [array names segment_buffers] {
-  foreach inst $segment_buffers($segment) {
-    if {[m9_distance $inst] >= $::env(ECO_IR_FAR_UM) && [llength $segment_buffers($segment)] > 1} {
-      incr shared
-    }
-  }
-}
-puts "ir: $shared large clock buffers far from VDD M9 share a rail segment after legalization"
+count_shared_clock_buffers $::env(ECO_IR_FAR_UM)
 
 # ROUTING
 set touched [dict create]

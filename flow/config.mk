@@ -35,12 +35,15 @@ export SIGNAL_LAYERS = M2-M7
 export M7_RESERVED_EVERY = 3
 export M7_RESERVED_PHASE = 0
 export ROUTING_ADJUSTMENT = 0.25
+export STAGGER_Y = north
 
 # POWER
 export BUMP_PITCH = 50.0
 export BUMP_ORIGIN_X = 17.558
 export BUMP_ORIGIN_Y = 8.97
 export BUMP_PAD = 16.0
+export M5_STRAP_PITCH = 5.4
+export M6_STRAP_PITCH = 5.4
 export M8_STRAP_WIDTH = 2.0
 export M9_STRAP_WIDTH = 2.4
 export M9_STRAPS_PER_PAD = 4
@@ -55,6 +58,12 @@ export TAP_DISTANCE = 25
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export STAGGER_REGION = 12.0
+
+# CLOCK TREE
+# Large clock buffers far from VDD M9 leave crowded rail segments when CTS_RAIL_RULE is 1.
+export CTS_RAIL_RULE = 0
+export CTS_IR_FAR_UM = 8
+export CTS_IR_SEGMENT_UW = 16
 
 # SCAN
 export SCAN_CHAINS = 16

@@ -311,12 +311,26 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 puts "hold repair: [mark_new_cells {repair_timing -hold -hold_margin $hold_margin}] cells added"
 
+# CLOCK BUFFERS ON THE RAILS
+# Large clock buffers far from VDD M9 leave crowded VDD rail segments ahead of
+# legalization, by the margin ECO's rule, where CTS_RAIL_RULE is 1.
+if {$::env(CTS_RAIL_RULE)} {
+  source [file join [file dirname [info script]] rails.tcl]
+  read_vdd_grid
+  set_mode func
+  read_segment_loads func_SS
+  move_clock_buffers $::env(CTS_IR_FAR_UM) $::env(CTS_IR_SEGMENT_UW)
+}
+
 # DETAILED PLACEMENT
 detailed_placement
 check_placement -verbose
 check_macros
 check_supply_pins
 estimate_parasitics -placement
+if {$::env(CTS_RAIL_RULE)} {
+  count_shared_clock_buffers $::env(CTS_IR_FAR_UM)
+}
 
 # REPORTS
 report_summary "after repair"

@@ -171,13 +171,23 @@ puts "macros: every signal pin on an M4 track"
 # blockages, so that global placement leaves them to the buffers of the RAM
 # pins while legalization and repair can still use them.
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
-# The north end of the middle channel stays open for the clock stagger.
+# The middle channel stays open for the clock stagger, at its north end or
+# around the height STAGGER_Y.
+if {$::env(STAGGER_Y) eq "north"} {
+  set stagger_spans [list [list $estimate_bottom [expr {$core_top - $::env(STAGGER_REGION)}]]]
+} else {
+  set stagger_spans [list [list $estimate_bottom [expr {$::env(STAGGER_Y) - $::env(STAGGER_REGION) / 2.0}]] \
+    [list [expr {$::env(STAGGER_Y) + $::env(STAGGER_REGION) / 2.0}] $core_top]]
+}
 for {set slice 0} {$slice < 3} {incr slice} {
   set left [expr {$bank_left + $slice * $pair_width + $ram_width}]
-  set top [expr {$slice == 1 ? $core_top - $::env(STAGGER_REGION) : $core_top}]
-  set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($estimate_bottom * $dbu)}] \
-    [expr {round(($left + $channel) * $dbu)}] [expr {round($top * $dbu)}]]
-  $blockage setSoft
+  set spans [expr {$slice == 1 ? $stagger_spans : [list [list $estimate_bottom $core_top]]}]
+  foreach span $spans {
+    lassign $span bottom top
+    set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+      [expr {round(($left + $channel) * $dbu)}] [expr {round($top * $dbu)}]]
+    $blockage setSoft
+  }
 }
 
 # PINS

@@ -141,17 +141,22 @@ foreach root_net $register_roots group $group_names {
 close $listing
 
 # STAGGER PLACEMENT
-# The stagger and its delay lines stand at the north end of the middle RAM
-# channel, next to the clock pin and away from the lanes and accumulator
-# sets, which draw most of the current.
+# The stagger and its delay lines stand in the middle RAM channel under the
+# clock pin, at its north end or around STAGGER_Y, away from the lanes and
+# accumulator sets, which draw most of the current.
 set clock_box [lindex [[$block findBTerm clk] getBPins] 0]
 set clock_x [expr {([[$clock_box getBBox] xMin] + [[$clock_box getBBox] xMax]) / 2}]
 set core [$block getCoreArea]
 set half_width [expr {round($::env(PIN_CHANNEL) * $dbu / 2) - round($::env(MACRO_HALO) * $dbu)}]
 set height [expr {round($::env(STAGGER_REGION) * $dbu)}]
+if {$::env(STAGGER_Y) eq "north"} {
+  set region_top [$core yMax]
+} else {
+  set region_top [expr {round($::env(STAGGER_Y) * $dbu) + $height / 2}]
+}
 set region [odb::dbRegion_create $block clock_stagger]
-odb::dbBox_create $region [expr {$clock_x - $half_width}] [expr {[$core yMax] - $height}] \
-  [expr {$clock_x + $half_width}] [$core yMax]
+odb::dbBox_create $region [expr {$clock_x - $half_width}] [expr {$region_top - $height}] \
+  [expr {$clock_x + $half_width}] $region_top
 set group [odb::dbGroup_create $region clock_stagger]
 # The delay lines are sized for the stagger at both corners, so repair
 # leaves every stagger cell as it is.

@@ -149,13 +149,15 @@ def read_def(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", action="append", required=True, help="flow settings, later files override")
     parser.add_argument("--tech", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--chains")
     args = parser.parse_args()
 
-    settings = read_settings(args.config)
+    settings = {}
+    for path in args.config:
+        settings.update(read_settings(path))
     m7_width = read_layer_width(args.tech, "M7")
     sizes, pin_boxes = read_lef(args.lef)
     design = read_def(args.def_file)
