@@ -34,4 +34,4 @@ $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/fi
 # refused, so the check runs on the stitched netlist.
 .PHONY: flow-equivalence
 flow-equivalence: $(FLOW_DIR)/stitch.odb
-	$(MAKE) eqcheck EQ_NETLIST=$(FLOW_DIR)/stitch.v
+	$(MAKE) equivalence EQ_NETLIST=$(FLOW_DIR)/stitch.v

@@ -195,6 +195,22 @@ check-shift-final-bad: $(NETCHECK_DIR)/cells_zero.v $(NETCHECK_DIR)/final_ungate
 	grep -q '^BENCH FAIL' $(NETCHECK_DIR)/shift_final_bad.log
 	grep -E -m 1 'scan_out is [0-9a-fxzXZ]+ in functional mode' $(NETCHECK_DIR)/shift_final_bad.log
 
+# The bench's shift run starts to watch scan_out 1,000 cycles into shift, and the derivative's chains hold 1,305 to
+# 1,314 flops, so from X its scan_out is still unknown there and the run above fails. The same run from a random
+# start of the netlist's state judges the rest, and the copy with open scan_out gates must fail it.
+SHIFT_RANDOM_START = --two-state=random:1 --two-state-module $(DESIGN_TOP)
+
+.PHONY: check-shift-final-random check-shift-final-random-bad
+check-shift-final-random: $(NETCHECK_DIR)/cells_zero.v $(FINAL_NETLIST)
+	$(call sim_pass,$(NETCHECK_DIR)/shift_final_random.log,BENCH PASS,$(FINAL_NETLIST) $(GATESIM_SOURCES) $(SHIFT_RANDOM_START))
+
+check-shift-final-random-bad: $(NETCHECK_DIR)/cells_zero.v $(NETCHECK_DIR)/final_ungated_scan_out.v
+	@mkdir -p $(NETCHECK_DIR)
+	$(SIM) $(NETCHECK_DIR)/final_ungated_scan_out.v $(GATESIM_SOURCES) $(SHIFT_RANDOM_START) \
+	  >$(NETCHECK_DIR)/shift_final_random_bad.log 2>&1 || true
+	grep -q '^BENCH FAIL' $(NETCHECK_DIR)/shift_final_random_bad.log
+	grep -E -m 1 'scan_out is [0-9a-fxzXZ]+ in functional mode' $(NETCHECK_DIR)/shift_final_random_bad.log
+
 # SNAPSHOT LATENCY UNDER HELD REPORTS
 # The RTL bench's snap_held test in the four-state simulator: full-rate symbols with rpt_ready held low until tone 0
 # has waited 300 cycles, and every window's status due within 12 cycles of its last tone. The sign-off's backpressure

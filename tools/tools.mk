@@ -21,7 +21,7 @@ $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(DESIGN_JSON) $(RTL_FILES)
 	cp $(SYNTH_SDC) $(SYNTH_DIR)/$(DESIGN_TOP).sdc
 	@grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log || true
 
-.PHONY: synth synth-vt eqcheck
+.PHONY: synth synth-vt equivalence
 synth: $(SYNTH_NETLIST) synth-vt
 
 # THRESHOLD SHARE
@@ -41,7 +41,7 @@ EQ_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
   $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
-eqcheck: $(EQ_NETLIST)
+equivalence: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
