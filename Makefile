@@ -11,11 +11,13 @@ include tools/pnr.mk
 include tools/sim.mk
 include tools/views.mk
 include tools/eco.mk
+include tools/probe.mk
+include tools/r8_bench.mk
 
 .DEFAULT_GOAL := flow-place
 .DELETE_ON_ERROR:
 .PHONY: signoff power-sources ci floorplan pdn place stitch cts route eco gds final views flow-place check-floorplan check-floorplan-chains \
-  check-floorplan-bad check-stagger check-stagger-bad check-stagger-final check-stagger-final-bad check-vt-final \
+  check-floorplan-final check-floorplan-bad check-stagger check-stagger-bad check-stagger-final check-stagger-final-bad check-vt-final \
   check-vt-final-bad check-hold-buffers-bad ir-maps check-ir-map-bad picture early FORCE eco-final eco-checks signoff-1.0
 
 PYTHON ?= python3
@@ -97,6 +99,12 @@ check-floorplan: $(FLOW_DIR)/place.odb
 check-floorplan-chains: $(FLOW_DIR)/stitch.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/stitch.def $(FLOW_CONFIGS) --tech $(TECH_LEF) \
 	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) --chains $(FLOW_DIR)/chains.txt
+
+# On the routed layout the same check reads the wires too, so that no shape stands on a reserved M7 track. Fill and
+# decap cells are left out of its utilization.
+check-floorplan-final: $(FINAL_DIR)/final.def
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DIR)/final.def $(FLOW_CONFIGS) --tech $(TECH_LEF) \
+	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
 
 # The check must fail on the small bad floorplan in tests/cases.
 check-floorplan-bad:
@@ -193,6 +201,18 @@ check-ir-map-bad:
 	grep -q 'line 4: 5 fields, the header has 6' $(IR_TEST_DIR)/ir_malformed.log
 	test ! -e $(IR_TEST_DIR)/ir_malformed.png
 
+# GRID PROBE MAPS
+# The current drawn in each tile as text, and each rail's drop as a picture, from the probe's output.
+probe_workload = grid probe, $(if $(PROBE_POWER_MW),$(PROBE_POWER_MW) mW,computed power)
+
+.PHONY: probe-maps
+probe-maps: probe
+	$(PYTHON) scripts/ir_probe_map.py $(PROBE_DIR)/tiles.csv >$(PROBE_DIR)/current.txt
+	$(PYTHON) scripts/ir_map.py $(PROBE_DIR)/VDD.voltage.csv --net VDD --supply $(IR_SUPPLY_V) \
+	  --workload '$(probe_workload)' -o $(PROBE_DIR)/VDD.png
+	$(PYTHON) scripts/ir_map.py $(PROBE_DIR)/VSS.voltage.csv --net VSS --ground --supply $(IR_SUPPLY_V) \
+	  --workload '$(probe_workload)' -o $(PROBE_DIR)/VSS.png
+
 # PICTURE
 picture: $(FLOW_DIR)/place.png
 
@@ -215,18 +235,25 @@ early: $(FLOW_DIR)/stitch.odb
 	$(SIGNOFF) run signoff/gorzowa_cli.toml --early $(FLOW_DIR)/stitch.def
 
 # CI
+# The derivative's lock, design and bench at eight sets, and its synthesis and placement with the floorplan check.
 ci: flow-place check-floorplan-bad check-stagger check-stagger-bad early flow-equivalence
 	$(SIGNOFF) run signoff/gorzowa_cli.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	$(SIGNOFF) run signoff/gorzowa_cli_eco.toml --only lock --out build/signoff/ci-eco
+	$(MAKE) r8-rtl
+	$(SIGNOFF) run signoff/gorzowa_cli_r8.toml --only lock,design,bench --out build/signoff/ci-r8
+	$(MAKE) check-eight-sets check-eight-sets-bad
+	$(MAKE) VARIANT=r8 flow-place
 
 # SIGN-OFF
 # Release 1.0 is rebuilt to its GDS and the margin ECO runs on it. The project's own checks run on both routed
 # netlists, then the whole sign-off run and the shift workload's power and IR as the configuration's power=shift
 # variant, on the ECO's database, which is the one handed off. A recorded run takes SIGNOFF_RUN_FLAGS=--record.
-OWN_CHECKS := check-floorplan-chains check-stagger-final check-stagger-final-bad check-vt-final check-vt-final-bad \
-  check-hold-buffers-bad check-ir-map-bad check-shift-final check-shift-final-bad check-snap-held netlist-checks \
-  check-scan-final check-scan-final-bad check-reset-x-final
-ECO_CHECKS := check-stagger-final check-stagger-final-bad check-vt-final check-hold-buffers-bad check-shift-final \
-  check-scan-final check-scan-final-bad check-reset-x-final check-bist-final
+OWN_CHECKS := check-floorplan-chains check-floorplan-final check-stagger-final check-stagger-final-bad \
+  check-vt-final check-vt-final-bad check-hold-buffers-bad check-ir-map-bad check-shift-final \
+  check-shift-final-bad check-snap-held netlist-checks check-scan-final check-scan-final-bad check-reset-x-final
+ECO_CHECKS := check-floorplan-final check-stagger-final check-stagger-final-bad check-vt-final \
+  check-hold-buffers-bad check-shift-final check-scan-final check-scan-final-bad check-reset-x-final \
+  check-bist-final
 SIGNOFF_RUN_FLAGS ?=
 
 signoff: final eco-final $(OWN_CHECKS) eco-checks
@@ -241,6 +268,38 @@ signoff-1.0: final $(OWN_CHECKS)
 	$(SIGNOFF) run signoff/gorzowa_cli.toml -D power=shift --only power,ir --out build/signoff/shift
 	$(MAKE) ir-maps IR_VARIANT=func SIGNOFF_OUT=build/signoff/gorzowa_cli
 	$(MAKE) ir-maps IR_VARIANT=shift SIGNOFF_OUT=build/signoff/shift
+
+# DERIVATIVE SIGN-OFF
+# gorzowa_cli_r8 is built to its GDS from its own netlist and settings (VARIANT=r8). Its own checks run on its
+# stitched and routed netlists, then the whole sign-off run and the shift workload's power and IR on its database.
+R8_CHECKS := check-floorplan check-floorplan-chains check-floorplan-final check-stagger-final \
+  check-stagger-final-bad check-vt-final check-shift-final check-shift-final-bad check-scan-final \
+  check-scan-final-bad check-reset-x-final check-bist-final
+
+.PHONY: r8-final r8-checks r8-equivalence signoff-r8
+r8-final:
+	$(MAKE) VARIANT=r8 final
+
+# Every check runs even where one fails (-k). The bench's shift run from X fails on the derivative's longer chains
+# and stays in as a listed miss beside its run from a random start.
+r8-checks: r8-final
+	$(MAKE) -k VARIANT=r8 $(R8_CHECKS) check-shift-final-random check-shift-final-random-bad check-eight-sets \
+	  check-eight-sets-bad r8-equivalence
+
+# The synthesized, stitched and routed netlists against the patched RTL, with VARIANT=r8.
+r8-equivalence:
+	$(MAKE) equivalence
+	$(MAKE) flow-equivalence
+	$(MAKE) equivalence EQ_NETLIST=$(FLOW_DIR)/final.v
+
+# A failed check does not hold back the sign-off runs, but the target fails at the end.
+signoff-r8: r8-final
+	$(MAKE) r8-checks; echo $$? >build/r8/checks.status
+	$(SIGNOFF) run signoff/gorzowa_cli_r8.toml $(SIGNOFF_RUN_FLAGS)
+	$(SIGNOFF) run signoff/gorzowa_cli_r8.toml -D power=shift --only power,ir --out build/signoff/r8-shift
+	$(MAKE) ir-maps IR_PREFIX=ir_r8 IR_VARIANT=func SIGNOFF_OUT=build/signoff/gorzowa_cli_r8
+	$(MAKE) ir-maps IR_PREFIX=ir_r8 IR_VARIANT=shift SIGNOFF_OUT=build/signoff/r8-shift
+	test "$$(cat build/r8/checks.status)" = 0 || { echo "own checks of the derivative failed (make r8-checks)"; exit 1; }
 
 # MARGIN ECO
 # A scripted stage on the release 1.0 database (eco/margin.tcl). It reruns when the content of its script, the
@@ -282,7 +341,7 @@ eco-final: $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
 # The own checks on the ECO's netlist, with the release database's chain file and their logs beside the ECO.
 eco-checks: eco-final
 	$(MAKE) $(ECO_CHECKS) FINAL_DIR=$(ECO_DIR) NETCHECK_DIR=$(ECO_DIR)/netcheck
-	$(MAKE) eqcheck EQ_NETLIST=$(ECO_DIR)/final.v
+	$(MAKE) equivalence EQ_NETLIST=$(ECO_DIR)/final.v
 
 # SIGN-OFF FEED POINTS
 # The bump feed points in signoff/power_sources.toml (the derivative's in its own file) follow the die, and are

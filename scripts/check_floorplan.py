@@ -131,19 +131,41 @@ def read_def(path):
             layer, width, rest = statement.group(1), int(statement.group(2) or 0), statement.group(3)
             if name == "NETS":
                 design["nets_layers"].add(layer)
-            points = [(int(x), int(y)) for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*) \)",
-                                                             rest.replace("*", "0"))]
-            via = re.search(r"\)\s+(\S+)\s*$", rest.strip())
-            if via and via.group(1) in design["vias"] and points:
-                x, y = points[-1]
-                for via_layer, a, b, c, d in design["vias"][via.group(1)]:
-                    design["shapes"].append((via_layer, x + a, y + b, x + c, y + d))
-            elif len(points) >= 2:
-                half = width // 2
-                for (x0, y0), (x1, y1) in zip(points, points[1:]):
-                    design["shapes"].append((layer, min(x0, x1) - half, min(y0, y1) - half,
-                                             max(x0, x1) + half, max(y0, y1) + half))
+            design["shapes"].extend(route_shapes(layer, width, rest, design["vias"]))
     return design
+
+
+def route_shapes(layer, width, rest, vias):
+    """Shapes of one DEF routing statement: its wire segments, RECT patches and the via at its last point. A '*'
+    repeats the previous point's coordinate, and a third number in a point is its extension."""
+    shapes, points, last = [], [], None
+    tokens = re.findall(r"\(([^)]*)\)|(RECT)|([A-Za-z_]\w*)", rest)
+    index = 0
+    while index < len(tokens):
+        group, rect, word = tokens[index]
+        if rect:
+            index += 1
+            numbers = [int(value) for value in tokens[index][0].split()] if index < len(tokens) else []
+            if len(numbers) != 4 or last is None:
+                raise ValueError("RECT without a point or four numbers: %s" % rest.strip()[:80])
+            x, y = last
+            shapes.append((layer, x + numbers[0], y + numbers[1], x + numbers[2], y + numbers[3]))
+        elif group:
+            values = group.split()
+            if len(values) not in (2, 3):
+                raise ValueError("point with %d values: %s" % (len(values), rest.strip()[:80]))
+            x = last[0] if values[0] == "*" else int(values[0])
+            y = last[1] if values[1] == "*" else int(values[1])
+            last = (x, y)
+            points.append(last)
+        elif word in vias and last is not None:
+            for via_layer, a, b, c, d in vias[word]:
+                shapes.append((via_layer, last[0] + a, last[1] + b, last[0] + c, last[1] + d))
+        index += 1
+    half = width // 2
+    for (x0, y0), (x1, y1) in zip(points, points[1:]):
+        shapes.append((layer, min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half))
+    return shapes
 
 
 def main():
@@ -193,6 +215,8 @@ def main():
             fault("%s is not placed" % name)
             continue
         box = (component["x"], component["y"], component["x"] + width, component["y"] + height)
+        if component["master"].startswith(("FILLER", "DECAP")):
+            continue
         if component["master"].startswith("fakeram"):
             macros[name] = dict(component, box=box)
             macro_area += width * height

@@ -33,4 +33,9 @@ SPECIALNETS 1 ;
     - VDD ( * VDD ) + USE POWER
       + ROUTED M7 32 + SHAPE STRIPE ( 208 10000 ) ( 208 11600 ) ;
 END SPECIALNETS
+NETS 1 ;
+    - feed ( u_lane.acc_q[0] D )
+      + ROUTED M7 ( 400 5000 ) ( * 9000 )
+      NEW M6 ( 300 9000 ) ( 500 * ) ;
+END NETS
 END DESIGN
