@@ -5,6 +5,8 @@ NETCHECK_DIR = build/r8/netcheck
 POWER_SOURCES = signoff/power_sources_r8.toml
 export NETLIST = build/r8/synth/gorzowa_cli.v
 export FLOW_DIR = build/r8/flow
+VIEWS_DIR = build/r8/views
+VIEWS_SOURCE = build/r8/flow
 
 # FLOORPLAN
 # k = 333: the smallest 1.4:1 die on the row and site grid whose core holds the first eight-set netlist's

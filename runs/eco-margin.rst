@@ -71,9 +71,34 @@ the M5 taps at x = 109.38 and 114.78 um carried 33.0 uW (``ram_clock5214``
 125.58 um 30.9 uW. The median segment carries 2.1 uW.
 
 To confirm the cause before writing the script, we moved four of those
-buffers by hand by four or six rows in a scratch copy and ran the grid analysis
-of S7's own IR script (its grid, sources and per-instance powers) on it. That
-probe gave 2.343% on R10, as S7 did, and 2.079% with the buffers moved.
+buffers by hand by four or six rows in a scratch copy and reran a copy of the
+sign-off command's own IR script (its grid, sources and per-instance powers)
+on it, which gave 2.343% on R10, as S7 did, and 2.079% with the buffers
+moved. The project does not copy or rerun the command's checks, so these
+figures, and those of the same copy below, are not claimed. The project's
+grid probe (``make probe``, the place-and-route tool's own power grid analysis
+at the sign-off feed points, cells scaled to 88.73 mW in all) was run later on
+the rebuilt R10 and E2 with their extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe, full rate
+     - VDD
+     - VSS
+     - Worst VDD point
+   * - R10
+     - 2.62%
+     - 2.85%
+     - ``ram_clock5214`` at the clock root, (110.6, 154.7) um
+   * - E2
+     - 2.34%
+     - 2.01%
+     - a mask buffer gate on the south edge, (84.5, 5.7) um
+
+The probe reads about 12% above sign-off on VDD (S7 2.34%, S9 2.10%), since
+it scales every cell's power alike, but it finds the same worst node on R10
+and shows the clock root's hot spot gone on E2.
 
 The ECO spreads the cluster. It takes each buffer of drive 6 and more on a
 clock net that lies at least 8 um from a VDD M9 strap and sits on a VDD rail
@@ -82,8 +107,8 @@ estimate in func at SS, or that shares its segment with another such buffer.
 It moves that buffer four, six or two rows to a segment where it breaks
 neither rule, and legalization places it with every other cell locked. E1b
 moved only buffers that shared a segment (10 buffers) and left
-``ram_clock5217`` on a segment of input buffers, where the probe then read
-2.265%. E1 moved 19 buffers, the probe read VDD 2.101% and VSS 2.080%, and the
+``ram_clock5217`` on a segment of input buffers, where that copy then read
+2.265%. E1 moved 19 buffers, the copy read VDD 2.101% and VSS 2.080%, and the
 recorded sign-off S8 gives the figures below.
 
 Stagger
@@ -193,7 +218,7 @@ Runs
      - 156, 1, 53, 10
      - 438
      - Clean in every mode
-     - VDD 2.265% in the probe, hold 4.08%
+     - VDD 2.265% in the copy of the IR script, hold 4.08%
    * - E1
      - Port skew, G2 gates sized, crowded segments spread, hold only where it
        fails
@@ -311,7 +336,7 @@ and its bad case, SLVT 10.31%, the hold buffer check's bad case, the shift
 power run in the four-state simulator, the scan shift simulation through every
 chain on E2's netlist (FF, ``reg_clk`` 1 ns late and early, SS: 29,784 bits,
 and the bypassed lockup of chain 4 failing with 947 mismatches), the
-four-state reset run, BIST on the netlist, and eqcheck of E2's netlist against
+four-state reset run, BIST on the netlist, and the equivalence checker on E2's netlist against
 the RTL (EQUIVALENT). The same scan shift and reset runs also passed on R10's
 routed netlist. S8's own checks on E1 gave the same results, the stagger
 figures aside.
@@ -322,8 +347,9 @@ What failed or went unchecked
 * E1 missed the stagger target at FF (601.8 ps); E2 meets it (above).
 * The hold slack in shift at FF fell from 9.3 to 9.1 ps from R10 to E1 and
   stays there on E2. It passes.
-* The IR probes that guided the fix ran a copy of S7's grid script in a
-  scratch folder with S7's per-instance powers. Only S8's and S9's figures are
+* The IR checks that guided the fix ran a copy of S7's grid script in a
+  scratch folder with S7's per-instance powers, which the project no longer
+  does. Only S8's and S9's figures and the project's own probe above are
   claimed.
 * The G3 line's ratio between the corners comes from the Liberty tables at
   one slew and load; the routed check is what decides. The G1 line keeps its

@@ -133,5 +133,6 @@ Not run or not checked
   routed netlist and extraction from the project's checkout, since the target
   is not part of ``make signoff``.
 * The equivalence proofs of the stitched and routed netlists against the RTL
-  (``make eqcheck``) were run on this build from the project's checkout;
+  (``make equivalence``, then under another name) were run on this build from
+  the project's checkout;
   sign-off's own equiv check passed in S7.

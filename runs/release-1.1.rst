@@ -97,8 +97,8 @@ Figures
    * - Own checks on E2
      - Stagger and its bad case, SLVT, hold buffer check's bad case, shift
        power run, scan shift through every chain (FF, ``reg_clk`` 1 ns late
-       and early, SS, and the bad case), four-state reset, BIST, eqcheck
-       EQUIVALENT
+       and early, SS, and the bad case), four-state reset, BIST, the equivalence
+       checker EQUIVALENT
    * - Views
      - LEF with 1,225 M7 obstruction bars beside the 1,225 free tracks,
        Liberty at SS and FF with setup and hold clean in their sessions
