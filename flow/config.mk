@@ -65,6 +65,10 @@ export CTS_RAIL_RULE = 0
 export CTS_IR_FAR_UM = 8
 export CTS_IR_SEGMENT_UW = 16
 
+# POST-ROUTE ECO
+# The clock driver of port registers later than their mean by more than LATE_PORT_PS moves up a buffer (0: off).
+export LATE_PORT_PS = 0
+
 # SCAN
 export SCAN_CHAINS = 16
 export SCAN_GROUPS = 4

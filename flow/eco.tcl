@@ -17,6 +17,64 @@ set_wire_rc -clock -layer M5
 # the second reading of the modes, as set_load needs.
 read_modes {func capture}
 read_spef $::env(FLOW_DIR)/route.spef
+
+# LATE PORT REGISTERS
+# Where LATE_PORT_PS is above 0, the buffer or clock gate that clocks a port
+# register of clk later than the port registers' mean by more than that at
+# SS in func takes its clock from one buffer further up the tree. Its old and
+# new clock nets are routed again with the repair's. Arrivals are read while
+# only func and capture are loaded, since shift's group clocks reach the same
+# pins up to 4 ns later.
+set rewired {}
+if {$::env(LATE_PORT_PS) > 0} {
+  set data_inputs [get_ports -filter "direction == input" {tone_* est_* rpt_ready}]
+  set port_pins {}
+  foreach cell [get_cells -quiet -of_objects [concat [get_fanin -to [all_outputs] -startpoints_only -flat] \
+      [get_fanout -from $data_inputs -endpoints_only -flat]]] {
+    set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $pin] == 1 && "clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne "" && abs($arrival) < 1e9} {
+        lappend port_pins [list $pin $arrival]
+      }
+    }
+  }
+  set port_mean [expr {[tcl::mathop::+ {*}[lmap item $port_pins {lindex $item 1}]] / [llength $port_pins]}]
+  set late 0
+  foreach item $port_pins {
+    lassign $item pin arrival
+    if {$arrival <= $port_mean + $::env(LATE_PORT_PS)} {
+      continue
+    }
+    incr late
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL" || [lsearch -exact $rewired [$driver getInst]] >= 0} {
+      continue
+    }
+    # The clock input is the one driven by a clock buffer.
+    foreach input [[$driver getInst] getITerms] {
+      set net [$input getNet]
+      if {![$input isInputSignal] || $net eq "NULL" || [set source [$net getFirstOutput]] eq "NULL"} {
+        continue
+      }
+      set source_cell [$source getInst]
+      if {![string match BUF* [[$source_cell getMaster] getName]]} {
+        continue
+      }
+      set parent [[$source_cell findITerm A] getNet]
+      if {$parent ne "NULL"} {
+        $input disconnect
+        $input connect $parent
+        lappend rewired [$driver getInst] $source_cell
+        puts "late port registers: [[$driver getInst] getName] takes its clock ahead of [$source_cell getName]"
+      }
+      break
+    }
+  }
+  puts [format "late port registers: mean %.1f ps at SS, %d later than %s ps after it, %d drivers moved up" \
+    $port_mean $late $::env(LATE_PORT_PS) [expr {[llength $rewired] / 2}]]
+}
+
 set ::clock_tree_built 1
 read_modes {func capture shift}
 read_spef $::env(FLOW_DIR)/route.spef
@@ -33,6 +91,7 @@ count_limit_violations "before the ECO"
 foreach inst [[ord::get_db_block] getInsts] {
   set master_before([$inst getName]) [[$inst getMaster] getName]
 }
+
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
@@ -48,6 +107,9 @@ foreach inst [$block getInsts] {
   if {![info exists master_before($name)] || $master_before($name) ne [[$inst getMaster] getName]} {
     lappend changed $inst
   }
+}
+if {[llength $rewired] > 0} {
+  set changed [lsort -unique [concat $changed $rewired]]
 }
 puts "eco: [llength $changed] cells added or resized"
 set locked {}

@@ -20,6 +20,14 @@ export STAGGER_Y = 140.99
 # The 50 um array registered to the centre of the die.
 export BUMP_ORIGIN_X = 27.386
 export BUMP_ORIGIN_Y = 15.99
+# Straps every 3.6 um, so that M8 crosses the core every 3.6 um and reaches within 3 um of its top and bottom rows
+# (sign-off S10 on D1: 2.58% on VDD at the top of the middle RAM channel with straps every 5.4 um).
+export M5_STRAP_PITCH = 3.6
+export M6_STRAP_PITCH = 3.6
 
 # CLOCK TREE
 export CTS_RAIL_RULE = 1
+
+# POST-ROUTE ECO
+# The est port's input registers behind their word gates came 54 ps after the port registers' mean in S10.
+export LATE_PORT_PS = 30
