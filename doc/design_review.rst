@@ -231,3 +231,48 @@ widths, the word counts of the estimate banks and the filter RAM, the
 throughput of 3,276 cycles a symbol, the combiner and filter rates, the
 fakeram clock-to-output (218 ps) and setup (50 ps), the shift hold pairs (only
 G0 to G1 and G2 to G3) and the IR scaling of 3% at 1.25 times power to 2.4%.
+
+Derivative gorzowa_cli_r8
+-------------------------
+
+The plan of the eight-set derivative (``gorzowa_cli_r8.rst``) was reviewed in
+the same way before its first synthesis, and two faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - r8-1
+     - At eight sets G0 gains set 1, its partial-sum ring and the register
+       file's extra schedule entries, because the group of each common unit
+       is a constant in ``rtl/gorzowa_cli.sv`` and set j takes group 4j/8.
+       The first eight-set synthesis puts 6,191 of 21,019 flops (29.5%) into
+       G0, against 22 to 28%.
+     - High
+     - Patch 02 of ``r8/patches`` moves set 1's ring to G3 and the Gold
+       generator to G2, from the table of flops per group at eight sets:
+       G0 26.6%, G1 24.1%, G2 24.2%, G3 25.1% by that count.
+     - The chain and group check on the derivative's stitch (D1: G0 26.2%,
+       G1 24.0%, G2 24.2%, G3 25.1%, chains within 0.7%, pass), equivalence
+       of the synthesized, stitched and routed netlists with the patched RTL
+       (EQUIVALENT), and the bench on the patched RTL (12 of 12 runs pass).
+   * - r8-2
+     - The derivative's die holds the same 5 x 4 pads as gorzowa_cli's, so
+       the current a bump rises with power, and the worst point of R10 lay
+       at the clock root under a VSS pad, far from VDD M9. Scaled from R10
+       the drop reaches 2.9 to 3.2%, against 2.4%.
+     - High
+     - The stagger stands where the VDD pad of row 2 and the VSS pad of row
+       3 of the middle column meet, and the tree stage moves large clock
+       buffers off crowded rail segments far from VDD M9. After the first
+       sign-off, whose drop peaked in the top row of the middle RAM channel,
+       the M5 and M6 straps were set every 3.6 um, which brings M8 within
+       3 um of the core's top and bottom rows.
+     - The grid probe at placement and sign-off's IR on both workloads. D1
+       (straps every 5.4 um): VDD 2.58% and VSS 2.23% at full rate in S10,
+       a fail. Trial D2 (every 3.6 um): 1.42% and 1.45%.

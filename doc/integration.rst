@@ -671,3 +671,80 @@ VIEWS_SOURCE=build/flow`` writes release 1.0's from R10.
 The routed DEF stays in ``build/eco/final.def``, and the IR maps of both
 rails and workloads are pictures in ``runs/`` (``ir_eco_*.png`` for E2),
 drawn by ``make signoff``.
+
+Derivative gorzowa_cli_r8
+-------------------------
+
+gorzowa_cli_r8 is the same engine with eight accumulator sets
+(``gorzowa_cli_r8.rst``), a hard block of its own for a chip that measures up
+to eight resources in one symbol. Its ports, clocks, modes, mode-change rule,
+resets, port budgets, scan ports and chain format are those of gorzowa_cli
+above. What differs is listed here, and the figures come from its handed-off
+layout D3 and sign-off S11 (``runs/r8-closure.rst``).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 254.772 x 181.98 um (1.4:1, 46,363 um2), with the core 1.08 um
+inside it on every side (252.612 x 179.82 um). Pins use the same layers and
+edges as gorzowa_cli's, within these spans, and the LEF view gives their
+exact positions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Span (um from the die origin)
+   * - Tone input
+     - West
+     - y 55.03 to 126.95
+   * - Estimate data
+     - North
+     - ``est_data[64s+63:64s]`` over estimate RAM column s, at x 51.30 to
+       102.02, 102.02 to 152.74 and 152.74 to 203.46
+   * - Estimate control
+     - North
+     - x 115.38 to 125.38
+   * - ``clk``, ``rst_n``
+     - North
+     - x 126.38 to 128.38, over the middle pin channel
+   * - Reports
+     - East
+     - y 135.01 to 180.90, above the filter RAM
+   * - Register port, ``reg_clk``, ``reg_rst_n``
+     - East
+     - y 1.08 to 47.01, below the filter RAM
+   * - Test inputs
+     - South
+     - x 1.08 to 108.75, west of the mask RAM
+   * - Test outputs
+     - South
+     - x 146.00 to 253.69, east of the mask RAM
+
+Every third M7 track is free for the chip as on gorzowa_cli, 1,327 tracks
+over this die.
+
+Bump registration
+~~~~~~~~~~~~~~~~~
+
+The same 50 um checkerboard, registered to this die's centre: bump (i, j)
+at x = 27.386 + 50 i um and y = 15.99 + 50 j um, VDD where i + j is even.
+The die holds 20 pads in 5 columns and 4 rows, 10 on each rail, as
+gorzowa_cli's does, so the chip must place the block with its bumps on these
+points. A sixth column would need 266 um of width and does not fall on the
+die.
+
+Grid
+~~~~
+
+The layers and their use are gorzowa_cli's. The M5 and M6 straps are a pair
+every 3.6 um, so M8 straps of each net cross the core every 7.2 um (24 of
+VDD, 25 of VSS), and 4,800 and 5,000 stacks join M6 to M8. M9 is as on
+gorzowa_cli.
+
+Shift clocking
+~~~~~~~~~~~~~~
+
+Both delay lines are 25 LVT HB4xp67 cells and an LVT trim cell. The rules on
+the tester's clocks and on mode changes are gorzowa_cli's.

@@ -73,6 +73,32 @@ if {$::env(LATE_PORT_PS) > 0} {
   }
   puts [format "late port registers: mean %.1f ps at SS, %d later than %s ps after it, %d drivers moved up" \
     $port_mean $late $::env(LATE_PORT_PS) [expr {[llength $rewired] / 2}]]
+
+  # A buffer left with no load goes, with its net, which would otherwise stay
+  # in the netlist unrouted and without parasitics.
+  set sources [dict create]
+  set moved {}
+  foreach {driver source} $rewired {
+    lappend moved $driver
+    dict set sources [$source getName] $source
+  }
+  dict for {name source} $sources {
+    set output [[$source findITerm Y] getNet]
+    set loads 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$output getBTerms]] == 0} {
+      odb::dbInst_destroy $source
+      odb::dbNet_destroy $output
+      puts "late port registers: $name has no load left and is removed"
+    } else {
+      lappend moved $source
+    }
+  }
+  set rewired $moved
 }
 
 set ::clock_tree_built 1
