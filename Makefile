@@ -238,7 +238,7 @@ early: $(FLOW_DIR)/stitch.odb
 # The derivative's lock, design and bench at eight sets, and its synthesis and placement with the floorplan check.
 ci: flow-place check-floorplan-bad check-stagger check-stagger-bad early flow-equivalence
 	$(SIGNOFF) run signoff/gorzowa_cli.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
-	$(SIGNOFF) run signoff/gorzowa_cli_eco.toml --only lock --out build/signoff/ci-eco
+	$(SIGNOFF) run signoff/gorzowa_cli_eco.toml --only lock,design --out build/signoff/ci-eco
 	$(MAKE) r8-rtl
 	$(SIGNOFF) run signoff/gorzowa_cli_r8.toml --only lock,design,bench --out build/signoff/ci-r8
 	$(MAKE) check-eight-sets check-eight-sets-bad

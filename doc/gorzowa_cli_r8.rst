@@ -161,6 +161,88 @@ edge over the same channel. The tree stage moves large clock buffers that lie
 8 um or more from VDD M9 off crowded VDD rail segments, the rule of the margin
 ECO (``CTS_RAIL_RULE``).
 
+The lanes and sets are placed by timing and are not fenced, as on
+gorzowa_cli. On D1 all eight sets spread together over the south-west (their
+centroids within 3 um of x = 62, y = 54 um) and the lanes lie at x = 20 to
+73 um, so the plan's picture of two sets under each lane is not what the
+placer builds.
+
+Power grid
+----------
+
+The grid is gorzowa_cli's but for the M5 and M6 strap pitch, which is 3.6 um
+(``M5_STRAP_PITCH``, ``M6_STRAP_PITCH``). M8 straps of 2.0 um run over every
+second M6 strap of each net, so each net crosses the core every 7.2 um, 24
+straps of VDD and 25 of VSS, and the outermost lie within 3 um of the core's
+top and bottom rows. M9 has four 2.4 um straps under each pad and a mesh of
+four between the pad columns.
+
+The first layout, D1, kept gorzowa_cli's 5.4 um pitch, and its sign-off S10
+read 2.58% on VDD at the top row of the middle RAM channel, under the VSS pad
+of row 3, 6.5 um above the last VDD M8 strap. Its current map at placement
+(``make VARIANT=r8 probe-maps``) showed 13 to 14 mA in each 10 um band of the
+south half and 8 to 10 mA under the RAMs, but the peak was not a current
+peak: the cells at that spot draw 0.14 mW, and the drop rose by 0.6 points in
+its top 5 um. The finer pitch adds M8 near the edge rows and a third more M8
+everywhere (``runs/r8-closure.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Straps every 5.4 um (D1)
+     - Straps every 3.6 um (D3)
+   * - Probe at placement, 93.4 mW, VDD and VSS
+     - 1.73%, 1.68%
+     - 1.01%, 1.09%
+   * - Sign-off drop at full rate, VDD and VSS
+     - 2.58%, 2.23% (S10)
+     - 1.42%, 1.45% (S11)
+   * - M6 to M8 stacks, VDD and VSS
+     - 3,200 and 3,200
+     - 4,800 and 5,000
+
+Via stacks
+~~~~~~~~~~
+
+Each stack joins M6 to M8 through four V6 cuts and V7 cuts along one bar on a
+free M7 track. With the plan's 16.4 ohm a cut pair and 1 mV for the stacks at
+1.25 times power, the measured current sets the count. S11 sums 149.7 mA on
+VDD and 150.5 mA on VSS through the stacks at full rate, 187 mA at 1.25
+times, which needs 0.188 x 16.4 / 0.001 = 3,080 cut pairs a rail. D3 has
+19,200 on VDD and 20,000 on VSS. The worst stack carries 0.329 mA on VDD and
+0.339 mA on VSS (S11's current report), 85 uA a cut pair, and at 1.25 times
+106 uA, 1.7 mV across the stack.
+
+Stagger
+-------
+
+Both delay lines are 25 LVT HB4xp67 cells and an LVT trim cell from the first
+build (patch 03). The routed stagger check gives these gaps on the handed-off
+layout D4 (``make VARIANT=r8 check-stagger-final``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap
+     - SS (ps)
+     - FF (ps)
+   * - G0 to G1
+     - 1,280.6
+     - 702.5
+   * - G1 to G2
+     - 735.1
+     - 1,534.6
+   * - G2 to G3
+     - 1,190.8
+     - 644.9
+   * - G3 to the next G0
+     - 670.8
+     - 1,512.7
+
+The closest are 670.8 ps at SS and 644.9 ps at FF, above the 620 ps goal at
+both corners.
+
 Bench at eight sets
 -------------------
 
@@ -211,3 +293,47 @@ passes, and fails on a copy whose ``scan_out`` gates are held open
 (``make check-shift-final-random`` and ``check-shift-final-random-bad``). The
 shift workload's power window, which starts at the same cycle, therefore
 opens about 310 cycles before the longest chain is full.
+
+Size and power against the plan
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - Measured
+     - Run
+   * - Cells after synthesis
+     - 80,000
+     - 80,267, 21,019 registers
+     - ``runs/r8-trial.rst``
+   * - Standard cell area
+     - 12,100 um2 synthesized
+     - 12,155 um2 synthesized, 15,095 um2 routed
+     - synthesis, S11
+   * - Placed cells, taps and fill left out
+     - about 95,000
+     - 96,267
+     - S11
+   * - Die
+     - 254.8 x 182.0 um, 46,363 um2
+     - 254.772 x 181.98 um, 46,363 um2
+     - ``r8/config.mk``
+   * - Power at SS, full rate
+     - 110 to 120 mW
+     - 93.8 mW
+     - S11
+   * - Static drop at full rate
+     - 2.6 to 3.2% with gorzowa_cli's grid
+     - 2.58% and 2.23% with gorzowa_cli's grid (D1, S10); 1.42% and 1.45%
+       with straps every 3.6 um
+     - S10, S11
+   * - Port skew, func at SS
+     - at most 40 ps
+     - 30.8 ps
+     - S11
+
+The plan scaled R10's power by the register count, but the sets' clock gates
+stay closed between updates, so power rose by 5.1 mW rather than by 20 to
+30 mW. Power in the shift workload is given in the integration notes.

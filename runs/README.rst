@@ -227,6 +227,44 @@ Runs
      - none
      - 0 (router)
      - 22,156
+   * - D1
+     - gorzowa_cli_r8, eight sets, patches 01 to 03, grid straps every 5.4 um
+     - ECO stage, GDS; sign-off S10
+     - 0.0 all modes (flow extraction); S10 0.0
+     - 0.0
+     - 10.0 ps (S10)
+     - none
+     - 0 (router)
+     - 26,610
+   * - D2
+     - D1 with M5 and M6 straps every 3.6 um, trial of the grid and of the
+       first late port register step
+     - ECO stage, GDS; sign-off power and IR only
+     - 0.0 all modes; -1.0 ps hold at FF in the flow's extraction
+     - 0.0
+     - -1.0 ps (flow)
+     - none
+     - 0 (router)
+     - 26,693
+   * - D3
+     - D2's grid, late port registers read in func and capture
+     - ECO stage, GDS; sign-off S11
+     - 0.0 all modes; S11 0.0
+     - 0.0
+     - 8.6 ps at FF in shift (S11)
+     - none
+     - 0 (router)
+     - 26,657
+   * - D4
+     - D3 with the emptied clock buffer removed, built from a clean checkout
+       (``make signoff-r8``)
+     - ECO stage, GDS; sign-off S12 (recorded)
+     - 0.0 all modes (flow extraction)
+     - 0.0
+     - see S12
+     - none
+     - 0 (router)
+     - 26,657
 
 Area is the placed design area with the macros (11,387 um2). Timing of the
 placements is at SS with estimated wires and 5% derates; routed timing is the
@@ -242,6 +280,8 @@ Records: ``sizing.rst`` (accumulator set count), ``placement-first.rst``
 (sign-off runs S1 to S4 on R3, R4, R6 and R7), ``signoff-second.rst`` (S5 and
 S6 on R8), ``signoff-third.rst`` (the R9 runs, and S7 on the release build
 R10), ``release-1.0.rst`` (the release run), ``eco-margin.rst`` (the margin
-ECO, E1a to E2, and its sign-off runs S8 on E1 and S9 on E2) and
-``release-1.1.rst``. The layout pictures are ``place.png`` (placement of P4),
-``final.png`` (R10) and ``eco.png`` (E2).
+ECO, E1a to E2, and its sign-off runs S8 on E1 and S9 on E2),
+``release-1.1.rst``, and for the derivative gorzowa_cli_r8 ``r8-trial.rst``
+(first synthesis at eight sets), ``r8-first.rst`` (D1 and S10) and
+``r8-closure.rst`` (D2 to D4, S11 and S12). The layout pictures are ``place.png`` (placement of P4),
+``final.png`` (R10), ``eco.png`` (E2) and ``r8.png`` (D4).
