@@ -65,3 +65,69 @@ A first version read the arrivals with the shift mode loaded, where the group
 clocks reach the same pins up to 4 ns later. It took a mean of 3,250 ps and
 moved ten G3 buffers of the report outputs instead (trial D2). The arrivals
 are now read with only func and capture loaded.
+
+Sign-off S11 on D3
+------------------
+
+``signoff run signoff/gorzowa_cli_r8.toml`` on D3 (in the working build)
+passed every check but gatesim, whose row is the same ``tool:`` fault as on
+gorzowa_cli, and the record, and it showed the pending rows of S10 for drop,
+the drop goal and port skew to be out of date::
+
+  FAIL  ir           2 of 3 items passed, 1697 s
+        fail pending/drop/VDD: nothing fails under the pending row gorzowa_cli_r8:ir:drop/VDD: remove the row
+  FAIL  clocks       33 of 34 items passed, 2905 s
+        fail pending/port_skew/*: nothing fails under the pending row gorzowa_cli_r8:clocks:port_skew/*: remove the row
+
+Its figures: 93.79 mW, VDD 1.42% and VSS 1.45%, port skew 30.8 ps, setup
+slack 0 (a latch's borrowed time), hold 8.6 ps in shift at FF. The three rows
+were taken out.
+
+The own checks on D3 then found one clock net without parasitics: the late
+port step had moved all six word gate copies off ``clkbuf_leaf_37__11593_``,
+whose output was left driving nothing, unrouted and without parasitics, and
+the routed stagger check refuses a clock net without them::
+
+  no parasitics on clock net clknet_leaf_37__11593_
+  Error: check_stagger.tcl, 189 1 clock nets of the stagger and the group trees lack parasitics
+
+The ECO stage now removes such a buffer with its net. D4 is D3 with that
+change, built from a clean checkout (``/var/cache``, empty ``build/``) of
+commit 910af0f, whose flow code is that of the final commit::
+
+  late port registers: mean 437.6 ps at SS, 74 later than 30 ps after it, 6 drivers moved up
+  late port registers: clkbuf_leaf_37__11593_ has no load left and is removed
+  drc: 0 violations after the ECO route
+  hold buffers: 8246 cells, 671.5 um2, 4.45% of 15093.5 um2 of standard cells
+
+Own checks on D4
+----------------
+
+``make r8-checks`` in the same checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Floorplan, chains and groups, routed layout with the M7 reservation
+     - pass; 16 chains of 1,305 to 1,314 flops, groups G0 26.2%, G1 24.0%,
+       G2 24.2%, G3 25.1%
+   * - Stagger at SS and FF
+     - pass, closest 670.8 ps at SS (G3 to the next G0) and 644.9 ps at FF
+       (G2 to G3); the bad case fails at 374.0 ps
+   * - SLVT share
+     - 14.07%
+   * - Scan shift through every chain (FF, ``reg_clk`` 1 ns late and early,
+       SS), and the bypassed lockup
+     - pass, 42,007 bits; the bad case fails
+   * - Four-state reset, BIST on the netlist
+     - pass
+   * - Shift run of the bench from X
+     - fails (listed miss, as on D1)
+   * - The same run from a random start, and its bad case
+     - pass; the bad case fails
+   * - Eight distinct resources in one symbol, and its bad cases
+     - pass; both bad cases fail
+   * - Equivalence of the synthesized, stitched and routed netlists
+     - EQUIVALENT, all three

@@ -33,3 +33,20 @@ gorzowa_cli_eco,setup_slack_ns,0
 gorzowa_cli_eco,synth_cells,57842
 gorzowa_cli_eco,timed_endpoints,48115
 gorzowa_cli_eco,wire_length_um,493945
+gorzowa_cli_r8,bench_shift_end_ns,10228
+gorzowa_cli_r8,bench_shift_filled_ns,5228
+gorzowa_cli_r8,bench_symbol_cycles,3276
+gorzowa_cli_r8,bench_totals_latency_cycles,10
+gorzowa_cli_r8,cell_area_um2,15093.5
+gorzowa_cli_r8,core_area_um2,45424.7
+gorzowa_cli_r8,die_area_um2,46363.4
+gorzowa_cli_r8,excepted_endpoints,2154
+gorzowa_cli_r8,exceptions,24
+gorzowa_cli_r8,hold_slack_ns,0.008592
+gorzowa_cli_r8,max_delays_ns,9.8888
+gorzowa_cli_r8,period_ns,0.8888
+gorzowa_cli_r8,power_mw,93.7872
+gorzowa_cli_r8,setup_slack_ns,0
+gorzowa_cli_r8,synth_cells,80267
+gorzowa_cli_r8,timed_endpoints,67153
+gorzowa_cli_r8,wire_length_um,736353
