@@ -274,5 +274,7 @@ the same way before its first synthesis, and two faults were found.
        the M5 and M6 straps were set every 3.6 um, which brings M8 within
        3 um of the core's top and bottom rows.
      - The grid probe at placement and sign-off's IR on both workloads. D1
-       (straps every 5.4 um): VDD 2.58% and VSS 2.23% at full rate in S10,
-       a fail. Trial D2 (every 3.6 um): 1.42% and 1.45%.
+       (straps every 5.4 um): probe 1.73% and 1.68%, sign-off S10 VDD 2.58%
+       and VSS 2.23% at full rate, a fail. D4 (every 3.6 um): probe 1.01%
+       and 1.09%, sign-off S12 1.42% and 1.45% at full rate, a pass, and the
+       shift workload's variant on D4 (``runs/r8-closure.rst``).

@@ -748,3 +748,49 @@ Shift clocking
 
 Both delay lines are 25 LVT HB4xp67 cells and an LVT trim cell. The rules on
 the tester's clocks and on mode changes are gorzowa_cli's.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The same 2.4% a rail is shared between the block and the chip, with the same
+workloads and macro powers as gorzowa_cli's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Run
+     - Power at SS
+     - Rail current through the stacks
+     - Block drop, VDD and VSS
+     - Left for the chip, VDD and VSS
+   * - Full rate
+     - Sign-off S12 on D4
+     - 93.8 mW
+     - 150 mA, about 15 mA a bump
+     - 1.42%, 1.45%
+     - 0.98%, 0.95%
+   * - Shift
+     - Shift variant on D4
+     - 25.9 mW
+     -
+     - 0.26%, 0.30%
+     - 2.14%, 2.10%
+
+At the computed power the derivative leaves the chip about 6.2 mV on VDD and
+6.0 mV on VSS above the pads at full rate, three times what gorzowa_cli
+leaves. Its worst VDD node is in the top row of the middle RAM channel, under
+the VSS pad of row 3, and its worst VSS node at a RAM clock tap in the top row
+of the west channel. The shift workload's figure starts about 310 cycles
+before the longest chain is full, because the bench's window opens at cycle
+1,000. The IR maps are ``runs/ir_r8_*.png``.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make VARIANT=r8 views`` writes the same set of views as gorzowa_cli's into
+``build/r8/views``, from D4: the abstract LEF with 1,327 M7 bars beside the
+free tracks, Liberty at SS and FF, each written in a session of its own, the
+chain definitions traced through the routed netlist (16 chains, 20,936 flops,
+12 lockup latches), and copies of the netlist, SPEF, GDS and mode
+constraints.

@@ -131,3 +131,63 @@ Own checks on D4
      - pass; both bad cases fail
    * - Equivalence of the synthesized, stitched and routed netlists
      - EQUIVALENT, all three
+
+Sign-off S12 on D4
+------------------
+
+In the same checkout, at commit 5a022bf (which changes only
+``signoff/pending`` from 910af0f), ``signoff run signoff/gorzowa_cli_r8.toml
+--record`` took 45 minutes and ended::
+
+  PASS  ir           2 of 2 items passed, 1662 s
+  PASS  clocks       33 of 33 items passed, 2696 s
+  PASS  goals        4 of 4 items passed, 0 s
+  figures: ... cell_area_um2=15094 wire_length_um=7.3635e+05 power_mw=93.787 period_ns=0.8888 setup_slack_ns=0 hold_slack_ns=0.008592 ...
+  SIGNOFF OPEN gorzowa_cli_r8 (not signed off): 26 passed; open: gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check is not applicable there, because that checkout has no locked
+files beside it; ``signoff run --only lock`` passes for all three
+configurations in the project's checkout. Its figures are in
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - D1 (S10)
+     - D4 (S12)
+   * - Static drop at full rate, VDD and VSS
+     - 2.58%, 2.23%
+     - 1.42%, 1.45%
+   * - Worst node, VDD
+     - top of the middle channel, 134.5 um
+     - the same place, 133.8 um
+   * - Port skew, func at SS
+     - 54.3 ps
+     - 29.9 ps
+   * - Power at SS, full rate
+     - 93.39 mW
+     - 93.79 mW
+   * - Hold slack, worst
+     - 10.0 ps
+     - 8.6 ps (shift at FF)
+   * - Placed cells
+     - 95,908
+     - 96,246
+   * - Verdict
+     - FAIL, 24 passed
+     - OPEN, 26 passed, gatesim's ``tool:`` row
+
+The stacks carry 149.7 mA on VDD and 150.5 mA on VSS, the worst one 0.329 and
+0.339 mA (S12's current reports, as S11's).
+
+The shift variant (``-D power=shift --only power,ir``, its own folder) gave
+25.88 mW, VDD 0.26% and VSS 0.30%, both passing. ``make ir-maps`` drew
+``runs/ir_r8_VDD_func.png``, ``ir_r8_VSS_func.png``, ``ir_r8_VDD_shift.png``
+and ``ir_r8_VSS_shift.png`` from these two runs, and ``make VARIANT=r8
+views`` wrote the derivative's views from D4 (``doc/integration.rst``).
+
+Not checked: the shift power window opens 1,000 cycles into shift, before
+the longest chain of 1,314 flops is full, so the shift figure leaves out
+about 310 cycles of full chains; the four-state shift run from X fails for the
+same reason and stays listed.
