@@ -62,3 +62,38 @@ seeds 2 to 8.
 
 Together the eight runs covered 245 of the 408 windows (60%) with no
 violation. The other 163 windows were not checked by the deck.
+
+gorzowa_cli_r8, D4
+------------------
+
+Four runs on the derivative's handed-off layout D4, in the clean checkout
+that built it: the command's own sample in S12 and seeds 2 to 4. Its die has
+494 windows, of which each run checks 99.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Windows
+     - Result
+     - Markers in stock rules, not judged
+   * - default (S12)
+     - 99 of 494
+     - PASS, 0 violations
+     - 108,027
+   * - seed 2
+     - 99
+     - PASS, 0 violations
+     - 109,254
+   * - seed 3
+     - 99
+     - PASS, 0 violations
+     - 106,473
+   * - seed 4
+     - 99
+     - PASS, 0 violations
+     - 109,551
+
+Together they covered 237 of the 494 windows (48%) with no violation, and
+257 windows were not checked by the deck. Detailed routing and the ECO route
+of D4 ended with 0 violations over the whole die.
