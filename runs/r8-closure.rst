@@ -191,3 +191,19 @@ Not checked: the shift power window opens 1,000 cycles into shift, before
 the longest chain of 1,314 flops is full, so the shift figure leaves out
 about 310 cycles of full chains; the four-state shift run from X fails for the
 same reason and stays listed.
+
+gorzowa_cli in the same checkout
+--------------------------------
+
+The same clean checkout rebuilt R10 and E2 with the final flow code (910af0f)
+and their DEF, netlist and parasitics equal release 1.1's byte for byte. The
+released block's own checks (``OWN_CHECKS`` and ``eco-checks``) passed on
+them, and ``signoff run signoff/gorzowa_cli_eco.toml`` (S13, at 5a022bf)
+ended::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF OPEN gorzowa_cli_eco (not signed off): 28 passed; open: gatesim; not applicable: lock, antenna, rebuilt, levels, faults
+
+so the released block's sign-off stands, with its figures within the recorded
+ones of S9. ``make views`` for gorzowa_cli and the release bars
+(``--release``) of either design were not run in this checkout.
