@@ -331,7 +331,7 @@ Size and power against the plan
      - S10, S11
    * - Port skew, func at SS
      - at most 40 ps
-     - 30.8 ps
+     - 23.9 ps (30.8 ps at FF)
      - S11
 
 The plan scaled R10's power by the register count, but the sets' clock gates

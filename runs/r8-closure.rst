@@ -79,7 +79,7 @@ the drop goal and port skew to be out of date::
   FAIL  clocks       33 of 34 items passed, 2905 s
         fail pending/port_skew/*: nothing fails under the pending row gorzowa_cli_r8:clocks:port_skew/*: remove the row
 
-Its figures: 93.79 mW, VDD 1.42% and VSS 1.45%, port skew 30.8 ps, setup
+Its figures: 93.79 mW, VDD 1.42% and VSS 1.45%, port skew 23.9 ps in func at SS (30.8 ps at FF), setup
 slack 0 (a latch's borrowed time), hold 8.6 ps in shift at FF. The three rows
 were taken out.
 
@@ -162,9 +162,9 @@ configurations in the project's checkout. Its figures are in
    * - Worst node, VDD
      - top of the middle channel, 134.5 um
      - the same place, 133.8 um
-   * - Port skew, func at SS
-     - 54.3 ps
-     - 29.9 ps
+   * - Port skew, func at SS (FF)
+     - 54.3 ps (43.6 ps)
+     - 23.9 ps (29.9 ps)
    * - Power at SS, full rate
      - 93.39 mW
      - 93.79 mW
