@@ -283,5 +283,7 @@ R10), ``release-1.0.rst`` (the release run), ``eco-margin.rst`` (the margin
 ECO, E1a to E2, and its sign-off runs S8 on E1 and S9 on E2),
 ``release-1.1.rst``, and for the derivative gorzowa_cli_r8 ``r8-trial.rst``
 (first synthesis at eight sets), ``r8-first.rst`` (D1 and S10) and
-``r8-closure.rst`` (D2 to D4, S11 and S12). The layout pictures are ``place.png`` (placement of P4),
+``r8-closure.rst`` (D2 to D4, S11 and S12), ``drc-coverage.rst`` (DRC
+runs with further seeds on E2 and D4) and ``release-2.0.rst`` (the release
+build of both designs, S14 and S15, and the derivative's release run). The layout pictures are ``place.png`` (placement of P4),
 ``final.png`` (R10), ``eco.png`` (E2) and ``r8.png`` (D4).
