@@ -60,6 +60,11 @@ recording run does not judge. The gate simulation was tried again in both and
 failed as before on its ``tool:`` row: ``scan_out is 1218 in functional
 mode`` on E2 and ``dabd`` on D4, at 10242.55 ns, from all four starts.
 
+Release 1.0's configuration on R10 was tried again alone in the same
+checkout (``signoff run signoff/gorzowa_cli.toml --only gatesim``, 283 s): 23
+of 24 items passed and the same run stayed open on its ``tool:`` row, with
+``scan_out is 1218 in functional mode`` at 10242.55 ns.
+
 The derivative's release bars, on the same build:
 
 ::
