@@ -236,7 +236,7 @@ early: $(FLOW_DIR)/stitch.odb
 
 # CI
 # The derivative's lock, design and bench at eight sets, and its synthesis and placement with the floorplan check.
-ci: flow-place check-floorplan-bad check-stagger check-stagger-bad early flow-equivalence
+ci: flow-place check-floorplan-bad check-stagger check-stagger-bad early flow-equivalence check-shift-window-bad
 	$(SIGNOFF) run signoff/gorzowa_cli.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(SIGNOFF) run signoff/gorzowa_cli_eco.toml --only lock,design --out build/signoff/ci-eco
 	$(MAKE) r8-rtl
@@ -250,7 +250,8 @@ ci: flow-place check-floorplan-bad check-stagger check-stagger-bad early flow-eq
 # variant, on the ECO's database, which is the one handed off. A recorded run takes SIGNOFF_RUN_FLAGS=--record.
 OWN_CHECKS := check-floorplan-chains check-floorplan-final check-stagger-final check-stagger-final-bad \
   check-vt-final check-vt-final-bad check-hold-buffers-bad check-ir-map-bad check-shift-final \
-  check-shift-final-bad check-snap-held netlist-checks check-scan-final check-scan-final-bad check-reset-x-final
+  check-shift-final-bad check-snap-held netlist-checks check-scan-final check-scan-final-bad check-reset-x-final \
+  check-shift-window-bad
 ECO_CHECKS := check-floorplan-final check-stagger-final check-stagger-final-bad check-vt-final \
   check-hold-buffers-bad check-shift-final check-scan-final check-scan-final-bad check-reset-x-final \
   check-bist-final
@@ -261,6 +262,7 @@ signoff: final eco-final $(OWN_CHECKS) eco-checks
 	$(SIGNOFF) run signoff/gorzowa_cli_eco.toml -D power=shift --only power,ir --out build/signoff/eco-shift
 	$(MAKE) ir-maps IR_PREFIX=ir_eco IR_VARIANT=func SIGNOFF_OUT=build/signoff/gorzowa_cli_eco
 	$(MAKE) ir-maps IR_PREFIX=ir_eco IR_VARIANT=shift SIGNOFF_OUT=build/signoff/eco-shift
+	$(MAKE) check-shift-window SHIFT_RUN=build/signoff/eco-shift
 
 # Release 1.0 alone, as it was signed off.
 signoff-1.0: final $(OWN_CHECKS)
@@ -296,10 +298,27 @@ r8-equivalence:
 signoff-r8: r8-final
 	$(MAKE) r8-checks; echo $$? >build/r8/checks.status
 	$(SIGNOFF) run signoff/gorzowa_cli_r8.toml $(SIGNOFF_RUN_FLAGS)
-	$(SIGNOFF) run signoff/gorzowa_cli_r8.toml -D power=shift --only power,ir --out build/signoff/r8-shift
+	$(SIGNOFF) run signoff/gorzowa_cli_r8.toml -D power=shift_r8 --only power,ir --out build/signoff/r8-shift
 	$(MAKE) ir-maps IR_PREFIX=ir_r8 IR_VARIANT=func SIGNOFF_OUT=build/signoff/gorzowa_cli_r8
 	$(MAKE) ir-maps IR_PREFIX=ir_r8 IR_VARIANT=shift SIGNOFF_OUT=build/signoff/r8-shift
+	$(MAKE) VARIANT=r8 check-shift-window SHIFT_RUN=build/signoff/r8-shift
 	test "$$(cat build/r8/checks.status)" = 0 || { echo "own checks of the derivative failed (make r8-checks)"; exit 1; }
+
+# SHIFT POWER WINDOW
+# The shift workload's power must be counted once the longest chain is full, for 1,000 cycles at least.
+SHIFT_RUN ?= build/signoff/eco-shift
+
+.PHONY: check-shift-window check-shift-window-bad
+check-shift-window:
+	$(PYTHON) scripts/shift_window.py $(SHIFT_RUN) --chains $(FLOW_DIR)/chains.txt
+
+# The released block's window on chains of 1,314 flops must be refused.
+check-shift-window-bad:
+	@mkdir -p build/power
+	! $(PYTHON) scripts/shift_window.py tests/cases/shift_window_early --chains tests/cases/shift_window_chains.txt \
+	  >build/power/shift_window_early.log 2>&1
+	cat build/power/shift_window_early.log
+	grep -q 'opens 314 cycles before the longest chain is full' build/power/shift_window_early.log
 
 # MARGIN ECO
 # A scripted stage on the release 1.0 database (eco/margin.tcl). It reruns when the content of its script, the

@@ -2,8 +2,9 @@ include = ["signoff/gorzowa_cli_r8.limits.toml", "signoff/power_sources_r8.toml"
   "signoff/gorzowa_cli.common.toml"]
 design = "r8/design.json"
 
-# The shift workload for the second IR figure runs with -D power=shift. A
-# trial layout in another folder of build/r8 is read with -D layout=NAME.
+# The shift workload for the second IR figure runs with -D power=shift_r8,
+# whose window opens once the longest chain is full. A trial layout in
+# another folder of build/r8 is read with -D layout=NAME.
 [vars]
 power = "func"
 layout = "flow"
