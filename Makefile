@@ -236,7 +236,8 @@ early: $(FLOW_DIR)/stitch.odb
 
 # CI
 # The derivative's lock, design and bench at eight sets, and its synthesis and placement with the floorplan check.
-ci: flow-place check-floorplan-bad check-stagger check-stagger-bad early flow-equivalence check-shift-window-bad
+ci: flow-place check-floorplan-bad check-stagger check-stagger-bad early flow-equivalence check-power-breakdown-bad \
+  check-shift-window-bad
 	$(SIGNOFF) run signoff/gorzowa_cli.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(SIGNOFF) run signoff/gorzowa_cli_eco.toml --only lock,design --out build/signoff/ci-eco
 	$(MAKE) r8-rtl
@@ -251,7 +252,7 @@ ci: flow-place check-floorplan-bad check-stagger check-stagger-bad early flow-eq
 OWN_CHECKS := check-floorplan-chains check-floorplan-final check-stagger-final check-stagger-final-bad \
   check-vt-final check-vt-final-bad check-hold-buffers-bad check-ir-map-bad check-shift-final \
   check-shift-final-bad check-snap-held netlist-checks check-scan-final check-scan-final-bad check-reset-x-final \
-  check-shift-window-bad
+  check-power-breakdown-bad check-shift-window-bad
 ECO_CHECKS := check-floorplan-final check-stagger-final check-stagger-final-bad check-vt-final \
   check-hold-buffers-bad check-shift-final check-scan-final check-scan-final-bad check-reset-x-final \
   check-bist-final
@@ -303,6 +304,30 @@ signoff-r8: r8-final
 	$(MAKE) ir-maps IR_PREFIX=ir_r8 IR_VARIANT=shift SIGNOFF_OUT=build/signoff/r8-shift
 	$(MAKE) VARIANT=r8 check-shift-window SHIFT_RUN=build/signoff/r8-shift
 	test "$$(cat build/r8/checks.status)" = 0 || { echo "own checks of the derivative failed (make r8-checks)"; exit 1; }
+
+# POWER BREAKDOWN
+# Each sign-off power run of the handed-off layouts by unit and by kind, written to runs/power_NAME.csv, and the
+# block's power with each macro at the specification's figure alone (1.5 mW at full rate, 0.1 mW in shift).
+E2_RUN ?= sign-off
+D4_RUN ?= sign-off
+POWER_RUNS := e2_func:build/signoff/gorzowa_cli_eco:1.5:$(E2_RUN) e2_shift:build/signoff/eco-shift:0.1:$(E2_RUN) \
+  d4_func:build/signoff/gorzowa_cli_r8:1.5:$(D4_RUN) d4_shift:build/signoff/r8-shift:0.1:$(D4_RUN)
+
+.PHONY: power-breakdown check-power-breakdown-bad
+power-breakdown:
+	$(foreach run,$(POWER_RUNS),$(PYTHON) scripts/power_breakdown.py $(word 2,$(subst :, ,$(run)))/report.json \
+	  $(word 2,$(subst :, ,$(run)))/power/instances.tsv --macro-mw $(word 3,$(subst :, ,$(run))) \
+	  --label '$(word 4,$(subst :, ,$(run))) $(word 1,$(subst :, ,$(run)))' -o runs/power_$(word 1,$(subst :, ,$(run))).csv &&) true
+
+# An instance whose parts do not add up to its total must be refused.
+check-power-breakdown-bad:
+	@mkdir -p build/power
+	$(PYTHON) scripts/power_breakdown.py tests/cases/power_small.json tests/cases/power_small.tsv --macro-mw 1.5 \
+	  --label 'small test case' -o build/power/small.csv
+	! $(PYTHON) scripts/power_breakdown.py tests/cases/power_small.json tests/cases/power_unbalanced.tsv --macro-mw 1.5 \
+	  --label 'unbalanced test case' -o build/power/unbalanced.csv 2>build/power/unbalanced.log
+	cat build/power/unbalanced.log
+	grep -q 'parts do not add up' build/power/unbalanced.log
 
 # SHIFT POWER WINDOW
 # The shift workload's power must be counted once the longest chain is full, for 1,000 cycles at least.
