@@ -258,7 +258,7 @@ ECO_CHECKS := check-floorplan-final check-stagger-final check-stagger-final-bad 
   check-bist-final
 SIGNOFF_RUN_FLAGS ?=
 
-signoff: final eco-final $(OWN_CHECKS) eco-checks
+signoff: final eco-final $(OWN_CHECKS) eco-checks check-drc-map-bad
 	$(SIGNOFF) run signoff/gorzowa_cli_eco.toml $(SIGNOFF_RUN_FLAGS)
 	$(SIGNOFF) run signoff/gorzowa_cli_eco.toml -D power=shift --only power,ir --out build/signoff/eco-shift
 	$(MAKE) ir-maps IR_PREFIX=ir_eco IR_VARIANT=func SIGNOFF_OUT=build/signoff/gorzowa_cli_eco
@@ -277,7 +277,7 @@ signoff-1.0: final $(OWN_CHECKS)
 # stitched and routed netlists, then the whole sign-off run and the shift workload's power and IR on its database.
 R8_CHECKS := check-floorplan check-floorplan-chains check-floorplan-final check-stagger-final \
   check-stagger-final-bad check-vt-final check-shift-final check-shift-final-bad check-scan-final \
-  check-scan-final-bad check-reset-x-final check-bist-final
+  check-scan-final-bad check-reset-x-final check-bist-final check-drc-map-bad
 
 .PHONY: r8-final r8-checks r8-equivalence signoff-r8
 r8-final:
@@ -328,6 +328,32 @@ check-power-breakdown-bad:
 	  --label 'unbalanced test case' -o build/power/unbalanced.csv 2>build/power/unbalanced.log
 	cat build/power/unbalanced.log
 	grep -q 'parts do not add up' build/power/unbalanced.log
+
+# DRC WINDOWS
+# The windows that sign-off DRC runs checked (DRC_RUNS, NAME=FOLDER each) are added to runs/drc_windows_LAYOUT.csv,
+# and the map of the handed-off layout says what each window never checked holds.
+DRC_LAYOUT := $(if $(VARIANT),d4,e2)
+DRC_GRID := $(shell $(PYTHON) -c 'import math; print(math.ceil($(DIE_WIDTH) / 10), math.ceil($(DIE_HEIGHT) / 10))')
+DRC_WINDOW_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+.PHONY: drc-windows drc-map check-drc-map-bad
+drc-windows:
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py --grid $(DRC_GRID) --die $(DIE_WIDTH) $(DIE_HEIGHT) \
+	  --previous runs/drc_windows_$(DRC_LAYOUT).csv $(addprefix --run ,$(DRC_RUNS)) -o runs/drc_windows_$(DRC_LAYOUT).csv
+
+drc-map:
+	$(KLAYOUT_PYTHON) scripts/drc_window_map.py --def $(VIEWS_SOURCE)/final.def $(addprefix --lef ,$(DRC_WINDOW_LEFS)) \
+	  --grid $(DRC_GRID) --windows runs/drc_windows_$(DRC_LAYOUT).csv --name $(if $(VARIANT),D4,E2) \
+	  -o runs/drc_map_$(DRC_LAYOUT).csv --png runs/drc_map_$(DRC_LAYOUT).png
+
+# A window outside the grid must be refused.
+check-drc-map-bad:
+	@mkdir -p build/drc
+	! $(KLAYOUT_PYTHON) scripts/drc_window_map.py --def $(VIEWS_SOURCE)/final.def $(addprefix --lef ,$(DRC_WINDOW_LEFS)) \
+	  --grid $(DRC_GRID) --windows tests/cases/drc_windows_outside.csv -o build/drc/outside.csv \
+	  --png build/drc/outside.png 2>build/drc/outside.log
+	cat build/drc/outside.log
+	grep -q 'lies outside the' build/drc/outside.log
 
 # SHIFT POWER WINDOW
 # The shift workload's power must be counted once the longest chain is full, for 1,000 cycles at least.
