@@ -371,6 +371,38 @@ check-shift-window-bad:
 	cat build/power/shift_window_early.log
 	grep -q 'opens 314 cycles before the longest chain is full' build/power/shift_window_early.log
 
+# VIEW MANIFEST
+# The digest of each hand-off view and of the DEF that it was written from, compared with the release's manifest in
+# runs/ by make check-manifest. GDS dates are zeroed before hashing.
+MANIFEST_NAME := gorzowa_cli$(if $(VARIANT),_$(VARIANT))
+RELEASE_MANIFEST ?= runs/manifest-2.1.csv
+MANIFEST_VIEWS := def=$(VIEWS_SOURCE)/final.def netlist=$(VIEWS_DIR)/$(DESIGN).v spef=$(VIEWS_DIR)/$(DESIGN).spef \
+  gds=$(VIEWS_DIR)/$(DESIGN).gds lef=$(VIEWS_DIR)/$(DESIGN).lef liberty_ss=$(VIEWS_DIR)/$(DESIGN)_SS.lib \
+  liberty_ff=$(VIEWS_DIR)/$(DESIGN)_FF.lib chains=$(VIEWS_DIR)/$(DESIGN)_chains.txt sdc_func=$(VIEWS_DIR)/func.sdc \
+  sdc_shift=$(VIEWS_DIR)/shift.sdc sdc_capture=$(VIEWS_DIR)/capture.sdc
+
+.PHONY: manifest release-manifest check-manifest check-manifest-bad
+manifest: $(VIEWS)
+	$(PYTHON) scripts/view_manifest.py write --design $(MANIFEST_NAME) $(addprefix --view ,$(MANIFEST_VIEWS)) \
+	  -o $(VIEWS_DIR)/manifest.csv
+
+release-manifest:
+	$(MAKE) manifest
+	$(MAKE) VARIANT=r8 manifest
+	$(PYTHON) scripts/view_manifest.py merge build/views/manifest.csv build/r8/views/manifest.csv -o $(RELEASE_MANIFEST)
+
+check-manifest: manifest
+	$(PYTHON) scripts/view_manifest.py compare $(RELEASE_MANIFEST) $(VIEWS_DIR)/manifest.csv
+
+# One digest of the release's manifest changed must be caught.
+check-manifest-bad: manifest
+	sed -E '/^$(MANIFEST_NAME),gds,/s/,([0-9a-f])([0-9a-f]{63}),/,\2\1,/' $(RELEASE_MANIFEST) >$(VIEWS_DIR)/manifest_bad.csv
+	! cmp -s $(RELEASE_MANIFEST) $(VIEWS_DIR)/manifest_bad.csv
+	! $(PYTHON) scripts/view_manifest.py compare $(VIEWS_DIR)/manifest_bad.csv $(VIEWS_DIR)/manifest.csv \
+	  >$(VIEWS_DIR)/manifest_bad.log 2>&1
+	cat $(VIEWS_DIR)/manifest_bad.log
+	grep -q '^manifest: 1 views differ' $(VIEWS_DIR)/manifest_bad.log
+
 # MARGIN ECO
 # A scripted stage on the release 1.0 database (eco/margin.tcl). It reruns when the content of its script, the
 # release database or a setting changes.
