@@ -128,6 +128,20 @@ def main():
             out.write(f"{name},{entry['cells']},{entry['flops']},{entry['gates']},{entry['total']:.3f},"
                       f"{entry['flop_mw']:.3f},{entry['macro_mw']:.3f},{share:.1f}\n")
 
+    # Units of one kind, such as the lanes or the accumulator sets, together
+    kinds = {}
+    for name, entry in units.items():
+        kind = re.sub(r'\[\d+\]$', '[*]', name)
+        total = kinds.setdefault(kind, [0, 0, 0.0, 0.0])
+        total[0] += 1
+        total[1] += entry['flops']
+        total[2] += entry['total'] - entry['macro_mw']
+        total[3] += entry['flop_mw']
+    for kind, (count, flops, power, flop_power) in sorted(kinds.items(), key=lambda item: -item[1][2]):
+        if count > 1:
+            print(f'{args.label}: {count} x {kind}: {flops} flops, logic {power:.2f} mW ({100 * power / logic:.1f}% of '
+                  f'the logic), flops {flop_power:.2f} mW')
+
     leakage_macros = sum(row[2] for row in macros)
     print(f'{args.label}: power {figures["power_mw"]:.2f} mW, logic {logic:.2f} mW (sequential '
           f'{figures["sequential_power_mw"]:.2f}, combinational {figures["combinational_power_mw"]:.2f}, clock '
