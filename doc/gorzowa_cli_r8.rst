@@ -290,9 +290,18 @@ chains hold up to 1,314, so on its routed netlist from an unknown start
 ``scan_out`` is still unknown at that cycle and the four-state run fails
 (``make check-shift-final``, a listed miss). The same run from a random start
 passes, and fails on a copy whose ``scan_out`` gates are held open
-(``make check-shift-final-random`` and ``check-shift-final-random-bad``). The
-shift workload's power window, which starts at the same cycle, therefore
-opens about 310 cycles before the longest chain is full.
+(``make check-shift-final-random`` and ``check-shift-final-random-bad``).
+
+The shift workload's power is therefore taken in a variant of its own
+(``signoff/power_shift_r8.toml``): the bench shifts for 2,400 cycles and power
+is counted from cycle 1,400 (7,228 ns) to the end. The longest chain is full
+at cycle 1,314 (6,798 ns), so the window holds the same 1,000 full-chain
+cycles as gorzowa_cli's. ``make check-shift-window`` reads the bench's shift
+figures and the run's window and fails on gorzowa_cli's window with chains of
+1,314 flops (``check-shift-window-bad``). On D4 this variant gives 25.70 mW and
+a drop of 0.26% on VDD and 0.29% on VSS (S17). The earlier window, which
+opened about 310 cycles before the chains were full, gave 25.88 mW, 0.26% and
+0.30% (S12, S15).
 
 Size and power against the plan
 -------------------------------
@@ -322,8 +331,8 @@ Size and power against the plan
      - ``r8/config.mk``
    * - Power at SS, full rate
      - 110 to 120 mW
-     - 93.8 mW
-     - S11
+     - 93.8 mW as judged, 49.6 mW with each macro at 1.5 mW alone
+     - S11, S17
    * - Static drop at full rate
      - 2.6 to 3.2% with gorzowa_cli's grid
      - 2.58% and 2.23% with gorzowa_cli's grid (D1, S10); 1.42% and 1.45%
@@ -334,6 +343,13 @@ Size and power against the plan
      - 23.9 ps (30.8 ps at FF)
      - S11
 
-The plan scaled R10's power by the register count, but the sets' clock gates
-stay closed between updates, so power rose by 5.1 mW rather than by 20 to
-30 mW. Power in the shift workload is given in the integration notes.
+The plan scaled all of R10's power by the register count, the macros' share
+with the rest. The 14 macros are the same in both designs and draw the same
+65.24 mW as judged (44.24 mW from the kit's Liberty, nearly all of it their
+clock pins, and 21.0 mW added at 1.5 mW each), so only the logic grew. It rose
+from 23.49 mW in E2 to 28.55 mW in D4 (S16 and S17, ``runs/power-breakdown.rst``).
+The four extra sets add 2.38 mW, and all eight take 5.27 mW, 18.5% of the
+logic, at 0.66 mW a set. The register file, whose flops have no clock gate,
+adds 1.49 mW, the clock tree and other logic at the top 1.55 mW and the
+combiner 0.14 mW, while the lanes draw 0.71 mW less. Power in the shift
+workload is given in the integration notes.

@@ -394,38 +394,61 @@ share that limit, because their drops add. The block's figures run from the
 M9 straps under the pads to the cells, and the rest of the 2.4% is left for
 the package, the bumps and the chip above the pads.
 
-Power is taken at SS (0.63 V, 100 C), with each macro at 1.5 mW in functional
-mode and 0.1 mW in shift. The full-rate workload is back-to-back full-rate
-symbols with eight resources in a slot, and the shift workload is random-fill
-shift at 200 MHz.
+Power is taken at SS (0.63 V, 100 C). The full-rate workload is back-to-back
+full-rate symbols with eight resources in a slot, and the shift workload is
+random-fill shift at 200 MHz. Sign-off gives each macro the power of the
+kit's fakeram Liberty and adds the specification's figure on top (1.5 mW in
+functional mode, 0.1 mW in shift). The Liberty part is 3.16 mW a macro at full
+rate and 0.67 mW in shift, nearly all of it the clock pin's energy on every
+edge, so the judged power carries each macro at 4.66 mW and 0.77 mW. The drop
+below is signed off on that power, the stricter case, and the chip's IR budget
+takes it as it stands. The chip's power budget takes the block with each
+macro at the specification's figure alone, derived from the same run
+(``runs/power-breakdown.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - Workload
      - Run
-     - Power at SS
+     - Power at SS, as judged
+     - Power with the specification's macro figures (derived)
      - Rail current
      - Block drop, VDD and VSS
      - Left for the chip, VDD and VSS
    * - Full rate
-     - Sign-off S9 on E2
+     - Sign-off S9 and S16 on E2
      - 88.7 mW
+     - 44.5 mW
      - 141 mA, about 14 mA a bump
      - 2.10%, 2.08%
      - 0.30%, 0.32%
    * - Shift
-     - Shift variant on E2
+     - Shift variant on E2 (S16)
      - 21.0 mW
+     - 11.6 mW
      - 33 mA
      - 0.38%, 0.37%
      - 2.02%, 2.03%
    * - Full rate, release 1.0
      - Sign-off S7 on R10
      - 88.7 mW
+     - not split
      - 141 mA
      - 2.34%, 2.08%
      - 0.06%, 0.32%
+
+Of the judged 88.7 mW, the logic draws 23.5 mW (sequential 11.9, combinational
+7.1, clock tree 4.6) and the 14 macros 65.2 mW (44.2 mW from Liberty, 21.0 mW
+added). The largest idle consumers are these:
+
+* The RAM clocks, which run every cycle. In the kit's model each clock edge
+  costs a macro 2.69 pJ whether it is accessed or not, 42.4 mW for the 14
+  macros at full rate. The chip's own RAM models decide how much of this is
+  real.
+* The register file, whose 1,911 flops have no clock gate and draw 1.96 mW
+  at full rate although they change only on a register write.
+* The hold buffers, 0.82 mW.
 
 At the computed power the full-rate workload leaves the chip about 1.9 mV on
 VDD and 2.0 mV on VSS above the pads, so the chip's drop must be budgeted
@@ -753,37 +776,43 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 The same 2.4% a rail is shared between the block and the chip, with the same
-workloads and macro powers as gorzowa_cli's.
+macro powers as gorzowa_cli's. The full-rate workload is gorzowa_cli's. The
+shift workload runs 2,400 cycles and its power is counted from cycle 1,400,
+once the longest chain of 1,314 flops is full, for the same 1,000 cycles as
+gorzowa_cli's window (``signoff/power_shift_r8.toml``).
 
 .. list-table::
    :header-rows: 1
 
    * - Workload
      - Run
-     - Power at SS
+     - Power at SS, as judged
+     - Power with the specification's macro figures (derived)
      - Rail current through the stacks
      - Block drop, VDD and VSS
      - Left for the chip, VDD and VSS
    * - Full rate
-     - Sign-off S12 on D4
+     - Sign-off S12 and S17 on D4
      - 93.8 mW
+     - 49.6 mW
      - 150 mA, about 15 mA a bump
      - 1.42%, 1.45%
      - 0.98%, 0.95%
    * - Shift
-     - Shift variant on D4
-     - 25.9 mW
+     - Shift variant on D4 (S17)
+     - 25.7 mW
+     - 16.3 mW
      -
-     - 0.26%, 0.30%
-     - 2.14%, 2.10%
+     - 0.26%, 0.29%
+     - 2.14%, 2.11%
 
 At the computed power the derivative leaves the chip about 6.2 mV on VDD and
 6.0 mV on VSS above the pads at full rate, three times what gorzowa_cli
 leaves. Its worst VDD node is in the top row of the middle RAM channel, under
 the VSS pad of row 3, and its worst VSS node at a RAM clock tap in the top row
-of the west channel. The shift workload's figure starts about 310 cycles
-before the longest chain is full, because the bench's window opens at cycle
-1,000. The IR maps are ``runs/ir_r8_*.png``.
+of the west channel. The IR maps are ``runs/ir_r8_*.png``. Its logic draws
+28.6 mW at full rate, of which the eight accumulator sets take 5.3 mW and the
+register file, with 3,255 flops and no clock gate, 3.5 mW.
 
 Hand-off views
 ~~~~~~~~~~~~~~
