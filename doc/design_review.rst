@@ -278,3 +278,53 @@ the same way before its first synthesis, and two faults were found.
        and VSS 2.23% at full rate, a fail. D4 (every 3.6 um): probe 1.01%
        and 1.09%, sign-off S12 1.42% and 1.45% at full rate, a pass, and the
        shift workload's variant on D4 (``runs/r8-closure.rst``).
+
+Hand-off of release 2.0
+-----------------------
+
+Release 2.0 was read as a chip team taking the block would read it, and
+rebuilt once from a clean checkout. Two more faults were found, each with the
+run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - h-1
+     - S14's report gives 88.73 mW with the macros at 65.24 mW. Sign-off adds
+       ``power.macro_mw`` to the power that the kit's fakeram Liberty already
+       gives each macro, 3.16 mW at full rate (the clock pin's energy on
+       every edge and leakage), so each macro counts 4.66 mW. The README and
+       the integration notes stated the macros at 1.5 mW, and the
+       derivative's notes explained its 93.8 mW by closed set clock gates.
+     - Medium
+     - The power of every sign-off run is split by kind and by unit
+       (``scripts/power_breakdown.py``). The notes give the judged power, on
+       which the drop is signed off, and the power with each macro at the
+       specification's figure alone, derived from the same run, which the
+       chip's power budget takes. The derivative's explanation is the
+       measured one, and the ungated register file and RAM clocks are
+       listed as power weaknesses.
+     - ``make power-breakdown`` on S16 and S17 and their shift variants
+       (``runs/power-breakdown.rst``), and its bad case
+       ``check-power-breakdown-bad``.
+   * - h-2
+     - The deck checked 245 of E2's 408 windows over eight runs and 237 of
+       D4's 494 over four. The windows left lie mostly over and between the
+       estimate RAMs and over the filter and mask RAMs, where M5 to M7 carry
+       the RAM buses, the M8 and M9 grid crosses the RAMs and the clock root
+       sits.
+     - Medium
+     - Further seeds on both layouts, until the session's time ran out (four
+       runs in a row without a new window were not reached), and a class
+       and a map for every window (``scripts/drc_window_map.py``). The
+       README states how many windows the deck checked and that the router's
+       own check alone covers the rest.
+     - ``signoff run --only drc`` with seeds 9 to 26 on E2 and 5 to 19 on
+       D4, all passing: 303 of 408 and 347 of 494 windows checked, 105 and
+       147 never (``runs/drc-coverage.rst``), and ``check-drc-map-bad``.
