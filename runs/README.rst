@@ -284,6 +284,10 @@ ECO, E1a to E2, and its sign-off runs S8 on E1 and S9 on E2),
 ``release-1.1.rst``, and for the derivative gorzowa_cli_r8 ``r8-trial.rst``
 (first synthesis at eight sets), ``r8-first.rst`` (D1 and S10) and
 ``r8-closure.rst`` (D2 to D4, S11 and S12), ``drc-coverage.rst`` (DRC
-runs with further seeds on E2 and D4) and ``release-2.0.rst`` (the release
-build of both designs, S14 and S15, and the derivative's release run). The layout pictures are ``place.png`` (placement of P4),
+runs with further seeds on E2 and D4, the window lists ``drc_windows_*.csv``
+and maps ``drc_map_*``), ``release-2.0.rst`` (the release build of both
+designs, S14 and S15, and the derivative's release run),
+``power-breakdown.rst`` (power of S16 and S17 by kind and by unit, with
+``power_*.csv``) and ``release-2.1.rst`` (the release build, S16 and S17, and
+the view manifest ``manifest-2.1.csv``). The layout pictures are ``place.png`` (placement of P4),
 ``final.png`` (R10), ``eco.png`` (E2) and ``r8.png`` (D4).
