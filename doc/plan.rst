@@ -895,9 +895,11 @@ final database:
 
 * Full rate. Back-to-back full-rate symbols with eight resources in a slot,
   every set measuring in every window (four resources a symbol at
-  ``N_ACC`` = 4), macros at 1.5 mW each, in the main run.
-* Shift. Random-fill shift at 200 MHz, macros at 0.1 mW each, in a ``-D``
-  variant of the same configuration with the power mode set to shift.
+  ``N_ACC`` = 4), in the main run. Each macro counts the kit's fakeram
+  Liberty power plus the specification's 1.5 mW (``runs/power-breakdown.rst``).
+* Shift. Random-fill shift at 200 MHz, each macro at Liberty's power plus
+  0.1 mW, in a ``-D`` variant of the same configuration with the power mode
+  set to shift.
 
 The grid is checked against the current of these two workloads as the
 placement distributes it, not against a uniform worst case, as in
