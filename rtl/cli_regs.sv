@@ -59,7 +59,8 @@ module cli_regs #(
   } port_state_t;
 
   typedef enum logic [2:0] {
-    CORE_WAIT_LOW,
+    CORE_DOWN,
+    CORE_RELEASE,
     CORE_IDLE,
     CORE_EXEC,
     CORE_COMMIT,
@@ -68,7 +69,8 @@ module cli_regs #(
 
   // REGISTER PORT SIDE (reg_clk)
   logic reg_reset_n;
-  logic core_rst_reg_n;                              // core reset as seen in reg_clk
+  logic core_rst_reg_n;                              // core reset in reg_clk, asserted asynchronously
+  logic core_up;                                     // the same, one synchronous view
   port_state_t port_state;
   logic [2:0] settle_count;
   logic port_req;
@@ -80,13 +82,20 @@ module cli_regs #(
   logic err_q;
   logic ack_sync;
   logic idle_sync;
+  logic down_sync;
+  logic down_late;
+  logic down_seen;                                   // core reset seen, no request out
   logic core_ready;
   logic forward;
 
   // CORE SIDE (clk)
   core_state_t core_state;
   logic req_sync;
+  logic seen_sync;
+  logic core_down;                                   // core reset not yet seen by the port
   logic core_ack;
+  logic ack_set;
+  logic commit_hit;
   logic core_idle;
   logic [31:0] core_rdata;
   logic core_err;
@@ -131,6 +140,12 @@ module cli_regs #(
   );
 
   // SYNCHRONIZERS
+  sync_2ff u_core_up_sync (
+    .clk(reg_clk),
+    .d(core_rst_reg_n),
+    .q(core_up)
+  );
+
   sync_2ff u_ack_sync (
     .clk(reg_clk),
     .d(core_ack),
@@ -143,24 +158,45 @@ module cli_regs #(
     .q(idle_sync)
   );
 
+  sync_2ff u_down_sync (
+    .clk(reg_clk),
+    .d(core_down),
+    .q(down_sync)
+  );
+
   sync_2ff u_req_sync (
     .clk(clk),
     .d(port_req),
     .q(req_sync)
   );
 
+  sync_2ff u_seen_sync (
+    .clk(clk),
+    .d(down_seen),
+    .q(seen_sync)
+  );
+
   // PORT STATE MACHINE
-  // After a reset the idle flag is trusted only once the settle count has run out, because a request cut short by
-  // the reset can still reach the core and clear its idle flag a few cycles later. Seven cycles cover a core clock
-  // as slow as reg_clk.
+  // Every decision here is taken from flops of reg_clk, so the flops behind it agree at each edge. The core reset
+  // is seen through two more flops, and the register reset is only their synchronous clear, so a forward cut short
+  // by it still leaves a whole access in the fields. After reg_rst_n the idle flag is trusted only once the settle
+  // count has run out, because a request cut short by the reset can still reach the core and clear its idle flag a
+  // few cycles later. Seven cycles cover a core clock as slow as reg_clk.
   assign core_ready = (settle_count == 3'd0) & idle_sync & ~ack_sync;
-  assign forward = (port_state == PORT_IDLE) & reg_req & core_rst_reg_n & core_ready;
+  assign forward = (port_state == PORT_IDLE) & reg_req & core_up & ~down_sync & core_ready;
+
+  // A forwarded access is failed on the core's reset only a cycle after its flag arrives, so that an acknowledge
+  // the core raised before the reset, one flop ahead of the flag, is taken first.
+  always_ff @(posedge reg_clk) begin
+    down_late <= down_sync;
+  end
 
   always_ff @(posedge reg_clk) begin
     if (!reg_reset_n) begin
       port_state <= PORT_IDLE;
       settle_count <= 3'd7;
       port_req <= 1'b0;
+      down_seen <= 1'b0;
       ack_q <= 1'b0;
       rdata_q <= 32'd0;
       err_q <= 1'b0;
@@ -168,9 +204,10 @@ module cli_regs #(
       if (settle_count != 3'd0) begin
         settle_count <= settle_count - 3'd1;
       end
+      down_seen <= down_sync & ~port_req;
       case (port_state)
         PORT_IDLE: begin
-          if (reg_req & ~core_rst_reg_n) begin
+          if (reg_req & ~core_up) begin
             ack_q <= 1'b1;
             rdata_q <= 32'd0;
             err_q <= 1'b1;
@@ -181,17 +218,17 @@ module cli_regs #(
           end
         end
         PORT_WAIT: begin
-          if (!core_rst_reg_n) begin
-            port_req <= 1'b0;
-            ack_q <= 1'b1;
-            rdata_q <= 32'd0;
-            err_q <= 1'b1;
-            port_state <= PORT_ACK;
-          end else if (ack_sync) begin
+          if (ack_sync) begin
             port_req <= 1'b0;
             ack_q <= 1'b1;
             rdata_q <= core_rdata;
             err_q <= core_err;
+            port_state <= PORT_ACK;
+          end else if (down_late) begin
+            port_req <= 1'b0;
+            ack_q <= 1'b1;
+            rdata_q <= 32'd0;
+            err_q <= 1'b1;
             port_state <= PORT_ACK;
           end
         end
@@ -205,10 +242,10 @@ module cli_regs #(
     end
   end
 
-  // The access fields have no reset. They change only while the core is idle, so that a request cut off by a reset
-  // still reaches the core whole.
+  // ACCESS FIELDS
+  // No reset, so that an access forwarded at the edge where reg_rst_n arrives still reaches the core whole.
   always_ff @(posedge reg_clk) begin
-    if (forward & reg_reset_n) begin
+    if (forward) begin
       port_we <= reg_we;
       port_addr <= reg_addr;
       port_wdata <= reg_wdata;
@@ -221,15 +258,17 @@ module cli_regs #(
   assign reg_err = err_q;
 
   // CORE STATE MACHINE
-  // The core leaves reset waiting for the request to be low, so that a request from before the reset is never
-  // served. An access whose request is withdrawn is finished without an acknowledge.
+  // A core reset holds core_down until the port has seen it with no request out, and the core serves nothing until
+  // the port has seen it fall. A request forwarded around the reset is therefore failed by the port and never
+  // served, however short the reset. An access whose request is withdrawn by reg_rst_n is finished without an
+  // acknowledge.
+  assign commit_hit = access_we & low_hit & (offset == 8'h28);
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      core_state <= CORE_WAIT_LOW;
-      core_ack <= 1'b0;
+      core_state <= CORE_DOWN;
+      core_down <= 1'b1;
       core_idle <= 1'b0;
-      core_rdata <= 32'd0;
-      core_err <= 1'b0;
       access_we <= 1'b0;
       access_addr <= 12'd0;
       access_wdata <= 32'd0;
@@ -238,8 +277,14 @@ module cli_regs #(
     end else begin
       core_idle <= (core_state == CORE_IDLE) & ~req_sync;
       case (core_state)
-        CORE_WAIT_LOW: begin
-          if (!req_sync) begin
+        CORE_DOWN: begin
+          if (seen_sync & ~req_sync) begin
+            core_down <= 1'b0;
+            core_state <= CORE_RELEASE;
+          end
+        end
+        CORE_RELEASE: begin
+          if (!seen_sync) begin
             core_state <= CORE_IDLE;
           end
         end
@@ -252,14 +297,11 @@ module cli_regs #(
           end
         end
         CORE_EXEC: begin
-          core_rdata <= access_we ? 32'd0 : read_data;
-          core_err <= unmapped;
-          if (access_we & low_hit & (offset == 8'h28)) begin
+          if (commit_hit) begin
             mask_commit_req <= 1'b1;
             mask_commit_addr <= access_wdata[5:0];
             core_state <= CORE_COMMIT;
           end else if (req_sync) begin
-            core_ack <= 1'b1;
             core_state <= CORE_ACK;
           end else begin
             core_state <= CORE_IDLE;
@@ -268,21 +310,36 @@ module cli_regs #(
         CORE_COMMIT: begin
           if (mask_commit_done) begin
             mask_commit_req <= 1'b0;
-            if (req_sync) begin
-              core_ack <= 1'b1;
-              core_state <= CORE_ACK;
-            end else begin
-              core_state <= CORE_IDLE;
-            end
+            core_state <= req_sync ? CORE_ACK : CORE_IDLE;
           end
         end
         default: begin
           if (!req_sync) begin
-            core_ack <= 1'b0;
             core_state <= CORE_IDLE;
           end
         end
       endcase
+    end
+  end
+
+  // CORE ANSWER
+  // The acknowledge and its data have no core reset. An access finished before a core reset is still answered with
+  // its data, and the acknowledge falls only with the request.
+  assign ack_set = req_sync & (((core_state == CORE_EXEC) & ~commit_hit)
+                               | ((core_state == CORE_COMMIT) & mask_commit_done));
+
+  always_ff @(posedge clk) begin
+    if (core_state == CORE_EXEC) begin
+      core_rdata <= access_we ? 32'd0 : read_data;
+      core_err <= unmapped;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!req_sync) begin
+      core_ack <= 1'b0;
+    end else if (ack_set & core_rst_n) begin
+      core_ack <= 1'b1;
     end
   end
 

@@ -95,8 +95,8 @@ reason = "in test mode both reset synchronizers pass their pin straight through,
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.port_req", "u_regs.core_ack", "u_regs.core_idle"]
-reason = "four-phase handshake of the register port: the request into clk and the acknowledge and core-idle flag into reg_clk, each through two flops"
+from = ["u_regs.port_req", "u_regs.core_ack", "u_regs.core_idle", "u_regs.core_down", "u_regs.down_seen"]
+reason = "four-phase handshakes of the register port, each signal through two flops: the request into clk and the acknowledge and core-idle flag into reg_clk, and the core's reset flag into reg_clk with the port's answer that it has seen it back into clk"
 
 [[crossing]]
 scheme = "qualified"
