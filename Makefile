@@ -235,15 +235,15 @@ early: $(FLOW_DIR)/stitch.odb
 	$(SIGNOFF) run signoff/gorzowa_cli.toml --early $(FLOW_DIR)/stitch.def
 
 # CI
-# The derivative's lock, design and bench at eight sets, and its synthesis and placement with the floorplan check.
-ci: flow-place check-floorplan-bad check-stagger check-stagger-bad early flow-equivalence check-power-breakdown-bad \
-  check-shift-window-bad
+# The chain check on both stitched designs, and the derivative's lock, design and bench at eight sets.
+ci: flow-place check-floorplan-bad check-floorplan-chains check-stagger check-stagger-bad early flow-equivalence \
+  check-power-breakdown-bad check-shift-window-bad
 	$(SIGNOFF) run signoff/gorzowa_cli.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(SIGNOFF) run signoff/gorzowa_cli_eco.toml --only lock,design --out build/signoff/ci-eco
 	$(MAKE) r8-rtl
 	$(SIGNOFF) run signoff/gorzowa_cli_r8.toml --only lock,design,bench --out build/signoff/ci-r8
 	$(MAKE) check-eight-sets check-eight-sets-bad
-	$(MAKE) VARIANT=r8 flow-place
+	$(MAKE) VARIANT=r8 flow-place check-floorplan-chains
 
 # SIGN-OFF
 # Release 1.0 is rebuilt to its GDS and the margin ECO runs on it. The project's own checks run on both routed
