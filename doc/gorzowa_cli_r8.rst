@@ -62,7 +62,12 @@ patch begins with the finding or run that calls for it.
 
 The testbench and the model follow ``cli_pkg::N_ACC``, so the locked bench
 runs unchanged. At eight sets a mask word holds 32 PRBs, a group 9 words and a
-page 3 groups, 24 masks. Totals latency does not depend on the set count.
+page 3 groups, 24 masks. Totals latency, the wait of tone 0 for its
+preparation and the symbol period do not depend on the set count. The
+combiner's work on a window does, so in the case of the interface
+specification's table in Flow control, a legal tone 0 after a discarded symbol
+waits 1,959 cycles at eight sets, 1,455 while the resources' filter state is
+invalid and 279 when no set has LAST.
 
 Size
 ----

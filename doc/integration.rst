@@ -147,9 +147,44 @@ G0) and 665.2 ps at FF (G0 to G1); G2 to G3 is 670.5 ps at FF.
   with margin for the difference of the two trees inside the block, and the
   shift constraints time these links with the 1.0 ns added in both
   directions.
-* ``clk`` must have a 50% duty cycle. G2 and G3 take their edge from the
-  falling edge of ``clk``, and the stagger margins leave about 0.13 ns for
-  duty-cycle error (estimate).
+* ``clk`` must have a 50% duty cycle within the margins below. G2 and G3
+  take their edge from the falling edge of ``clk``, so a high phase longer
+  than 2.5 ns by some amount shortens the gap from G3 to the next G0 by that
+  amount, and a shorter one the gap from G1 to G2. Each margin is that gap,
+  as the routed stagger check measured it, less 0.6 ns, and the high phase
+  must stay within the smaller margin of the two corners.
+
+.. list-table:: Duty-cycle margins of ``clk`` in shift
+   :header-rows: 1
+
+   * - Layout
+     - High phase
+     - Gap it shortens
+     - Margin at SS
+     - Margin at FF
+   * - E2, build of S9
+     - Longer
+     - G3 to the next G0
+     - 82.0 ps
+     - at least 65.2 ps
+   * - E2, build of S9
+     - Shorter
+     - G1 to G2
+     - at least 82.0 ps
+     - at least 65.2 ps
+   * - D4 of gorzowa_cli_r8, build of S12
+     - Longer
+     - G3 to the next G0
+     - 70.8 ps
+     - 912.7 ps
+   * - D4 of gorzowa_cli_r8, build of S12
+     - Shorter
+     - G1 to G2
+     - 135.1 ps
+     - 934.6 ps
+
+For E2 only the closest gap at each corner was recorded (682.0 ps at SS,
+665.2 ps at FF), so the margins marked "at least" are bounds.
 
 Mode changes
 ~~~~~~~~~~~~
@@ -181,8 +216,9 @@ can be asserted alone in mid-traffic.
      - ``rst_n`` (core)
      - ``reg_rst_n`` (register port)
    * - Alone
-     - Clears the core registers. RAM contents are kept but are no longer
-       valid, and reports not yet taken are lost.
+     - Clears the core registers. The mask RAM keeps its words and the
+       engine goes on using them, the estimate pages and the filter state
+       are no longer valid, and reports not yet taken are lost.
      - Clears only the register port's own state. The engine keeps running
        with its configuration.
    * - Quiet ports
@@ -770,7 +806,8 @@ Shift clocking
 ~~~~~~~~~~~~~~
 
 Both delay lines are 25 LVT HB4xp67 cells and an LVT trim cell. The rules on
-the tester's clocks and on mode changes are gorzowa_cli's.
+the tester's clocks and on mode changes are gorzowa_cli's, and D4's
+duty-cycle margins are in the table under Shift clocking above.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~

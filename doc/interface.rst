@@ -42,10 +42,11 @@ Each reset acts on its own domain only.
 
 * ``rst_n`` low clears every core register: configuration, schedule table,
   estimate page state, filter valid bits, status, counters, and the engine.
-  RAM contents are kept but are no longer valid (see the estimate and filter
-  sections). From the instant ``rst_n`` falls, ``tone_tready``, ``est_ready``
-  and ``rpt_valid`` are low, and stay low until the core leaves reset.
-  Reports not yet taken are lost.
+  The mask RAM keeps its words, and the engine goes on using them. The
+  estimate pages and the filter state are kept but are no longer valid (see
+  the estimate and filter sections). From the instant ``rst_n`` falls,
+  ``tone_tready``, ``est_ready`` and ``rpt_valid`` are low, and stay low
+  until the core leaves reset. Reports not yet taken are lost.
 * ``reg_rst_n`` low clears only the register port's own state. ``reg_ack``
   is low from the instant ``reg_rst_n`` falls. The engine keeps running with
   its configuration, and the core finishes an access that it had started,
@@ -106,18 +107,42 @@ Flow control
 
 * From the acceptance of tone 0 until the acceptance of tone 3275 (or until
   the symbol is discarded), ``tone_tready`` is high in every cycle.
-* Before tone 0 of a symbol, ``tone_tready`` is low while the engine
-  prepares the symbol: at most 8 cycles after the previous symbol's last
-  tone, as long as the reports are taken.
+* Before tone 0 of a symbol, ``tone_tready`` is low while no tone is
+  offered and while the engine prepares the symbol. Preparation begins when
+  tone 0 is offered, or after the previous symbol's last tone if tone 0 is
+  offered earlier. From that point tone 0 waits 5 cycles for
+  ``tone_tready``. An estimate page completed during the preparation moves
+  the end of the wait to 4 cycles after the acceptance of its ``est_last``
+  word, so that the symbol takes the newest page. At most two pages can
+  complete during one preparation (both are free only until a page has been
+  taken into use after reset or BIST), so the wait is 13 cycles at most.
 * ``tone_tready`` is also low while ``CTRL.ENABLE`` is 0, while memory BIST
-  runs, while the core is in reset, and before tone 0 for as long as the
-  combiner still holds the snapshot of the symbol before the previous one,
-  or while occasions that the previous symbol's start closed still wait for
-  the filter (both only happen when ``rpt_ready`` has been held low).
+  runs and while the core is in reset.
 * The engine never drops a tone of a legal stream that it has accepted.
 * ``CTRL.ENABLE`` is sampled before each tone 0: clearing it lets a symbol
   in progress finish, and setting it during BIST has effect only after BIST
   ends.
+* Preparation also waits until the combiner has taken the previous symbol's
+  window. The combiner takes a window once it has finished the window before
+  it and closed the occasions that the previous symbol's start closed (see
+  `Filter and reports`_ for its pace). This wait happens when ``rpt_ready``
+  has been held low, and also with ``rpt_ready`` high when the previous
+  symbol was discarded sooner than the combiner finished the window before
+  it. The table gives the wait of a legal tone 0 offered two cycles after an
+  offending tone 0 that carries ``tone_tlast``, with ``rpt_ready`` high and
+  every set enabled in the legal window before it.
+
+.. list-table:: Wait of tone 0 after a discarded symbol, four sets
+   :header-rows: 1
+
+   * - Legal window before the discarded symbol
+     - Wait (cycles)
+   * - Every set has LAST, resources' filter state valid
+     - 863
+   * - Every set has LAST, resources' filter state invalid
+     - 647
+   * - No set has LAST
+     - 143
 
 Stream errors
 ~~~~~~~~~~~~~
@@ -134,7 +159,9 @@ A discarded symbol increments ``STREAM_ERRORS`` (once per symbol) and sets
 ``STATUS.STREAM_ERR``. Its energies contribute nothing, and its window is
 marked discarded for the schedule. The offending tone is accepted and
 dropped, a tone 0 included, and so is the tone accepted in the cycle after
-it, because the check of a tone ends one cycle after its acceptance.
+it, because the check of a tone ends one cycle after its acceptance. That
+second tone is dropped without a check and never counted, even a tone 0
+whose symbol or slot field is out of range.
 Outside a symbol (after a discard, or when the first tone after enable is
 not tone 0), tones with a non-zero index are accepted and dropped without
 further counting until a tone 0 arrives, which starts the next symbol. A
@@ -182,8 +209,8 @@ A word is written on a rising edge of ``clk`` with ``est_valid`` and
 ``est_ready`` both high, into the PRB ``est_prb`` of the write page. PRBs
 may come in any order. A word with ``est_prb`` above 272 is accepted and
 dropped, and sets ``STATUS.EST_ERR``. The word that carries ``est_last``
-completes the page, and the completed page also takes the current value of
-``EST_SHIFT``.
+completes the page, also when its ``est_prb`` is above 272, and the
+completed page also takes the current value of ``EST_SHIFT``.
 
 Pages
 ~~~~~
@@ -194,7 +221,9 @@ There are two pages. Each is free, complete (waiting) or in use.
 * ``est_ready`` is high when a free page exists and the core is enabled for
   writes (not in reset, no BIST). With one page in use and the other
   complete, or both complete, ``est_ready`` is low until the next symbol
-  start frees a page.
+  start frees a page. ``est_ready`` rises at most 2 cycles after the symbol
+  start that frees a page, 6 cycles after the core leaves reset and 3 cycles
+  after BIST ends.
 * At each symbol start (acceptance of tone 0) the engine switches to the
   newest complete page, if any. The page it used before and any older
   complete page become free. A symbol uses one page for all its tones.
@@ -296,7 +325,10 @@ stable; the block raises ``reg_ack`` with ``reg_rdata`` and ``reg_err``; the
 host lowers ``reg_req``; the block lowers ``reg_ack``. The host holds its
 signals until it sees ``reg_ack``, and raises no new request until it has
 seen ``reg_ack`` low. An access takes about 5 ``reg_clk`` and 6 ``clk``
-cycles. A mask commit can wait up to one symbol (about 3,300 ``clk`` cycles).
+cycles. A mask commit to a page that the symbol in progress reads waits until
+that symbol ends (see `Mask RAM layout`_), however long the source takes to
+deliver it (3,276 ``clk`` cycles at full rate), and the port serves no other
+access meanwhile.
 
 After ``reg_rst_n`` is released, a request is accepted only once the core
 side is idle (it has finished and withdrawn any access that was cut off by
@@ -329,7 +361,8 @@ Register map
      - ``STATUS``
      - RO, W1C
      - [0] STREAM_ERR, [1] EST_ERR, [2] BIST_REFUSED (sticky, write 1 to
-       clear); [8] BUSY, [9] COMMIT_WAIT (read-only)
+       clear, and an event in the cycle of the clearing write sets the bit
+       again); [8] BUSY, [9] COMMIT_WAIT (read-only)
    * - 0x003
      - ``STREAM_ERRORS``
      - RW
@@ -404,17 +437,20 @@ Register map
      - RO
      - Energy e of set j in the last ended legal window, 44 bits: h = 0
        gives [31:0], h = 1 gives [43:32] in [11:0]. e = 4 x kind + antenna.
-       0 before the first legal window
+       0 before the first legal window. The halves are read separately, so
+       a window that ends between the two reads gives halves of two windows
 
 ``STATUS.BUSY`` is 1 while a symbol is in progress, or the combiner, the
-filter or the report queue holds work. ``STATUS.COMMIT_WAIT`` is 1 while a
-mask commit waits for its page. A read of a write-only register returns 0
-without error.
+filter or the report queue holds work. Open occasions alone leave it at 0.
+``STATUS.COMMIT_WAIT`` reads 0 in every read, because ``reg_ack`` of
+``MASK_COMMIT`` follows the write and the port answers no other request
+while a commit waits, not even after a ``reg_rst_n``. A read of a
+write-only register returns 0 without error.
 
 When configuration takes effect:
 
 * ``RS_K0``, ``RS_SYMBOLS``, ``SCRAMBLING_ID`` and the schedule are sampled
-  when the engine prepares a symbol, at most 8 cycles before its tone 0 is
+  when the engine prepares a symbol, at most 11 cycles before its tone 0 is
   accepted, and ``EST_SHIFT`` when a page is completed. Preparation counts
   as part of the symbol for mask commits.
 * ``FILTER_K`` and ``RECIP0`` to ``RECIP3`` are read when an occasion is
@@ -463,8 +499,9 @@ Slot n uses page n mod 2. An occasion keeps the page of the slot in which
 its first window lay, so a resource that straddles a slot boundary reads
 the outgoing page in its last window.
 
-A commit to a page is held while a symbol in progress reads that page, and
-is written at the first free RAM cycle after that symbol ends. ``reg_ack``
+A symbol reads the page of every set with EN, masks 24 to 31 included. A
+commit to a page is held while a symbol in progress reads that page, and is
+written at the first free RAM cycle after that symbol ends. ``reg_ack``
 follows the write. A commit to a page that no symbol in progress reads is
 written within a few cycles. Writes to the staging registers never wait.
 A symbol start never waits for a commit: a commit still waiting when the
@@ -526,10 +563,10 @@ for the next symbol. Sets without EN sum nothing.
 The window status (``SNAP_INFO``, ``SNAP_LATENCY`` and ``SNAP[j][e]``) shows
 a legal window from the cycle its sums are final, whatever the combiner, the
 filter or the report queue are doing, so ``SNAP_LATENCY`` is at most 12 in
-every case. A discarded window is shown at its end, but never ahead of the
-legal window before it. The combiner takes its own copy of the sums when it
-takes the window, which can be much later while reports are held (see
-`Filter and reports`_).
+every case. A discarded window is shown 3 cycles after the acceptance of
+its offending tone, but never ahead of the legal window before it. The
+combiner takes its own copy of the sums when it takes the window, which can
+be much later while reports are held (see `Filter and reports`_).
 
 Occasions and the combiner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -580,6 +617,14 @@ before the previous one, the next symbol start waits (``tone_tready`` low
 before tone 0) until the combiner takes the previous window. Reports are
 never lost or reordered, however long ``rpt_ready`` stays low.
 
+With ``rpt_ready`` high, the combiner spends about 34 cycles on each set
+with EN in a legal window (eight multiply-accumulates), and hands each
+closed occasion to the filter once the filter has finished the one before.
+The filter takes about 202 cycles for a valid occasion while the resource's
+state is invalid, 274 while it is valid, and about 26 for an invalid
+occasion. Eight occasions on resources with valid state take about 2,200
+cycles.
+
 Memory BIST
 -----------
 
@@ -593,7 +638,8 @@ lasts exactly 2,564 ``clk`` cycles. At the end, DONE = 1, PASS = 1 when the
 fail mask is zero. An accepted start clears DONE, PASS, REFUSED and the
 mask. A refused start only sets REFUSED, and a start while BIST runs is
 ignored. Afterwards the estimate pages are free, the filter state is
-invalid, and the mask RAM contents are undefined.
+invalid, and the mask RAM contents are undefined. Open occasions keep their
+partial sums and page, and the first symbol after BIST continues them.
 
 .. list-table::
    :header-rows: 1

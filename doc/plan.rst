@@ -210,9 +210,10 @@ Throughput and latency
 
 * Throughput. A legal symbol is 3,276 tones at one tone per cycle, so it takes
   3,276 cycles from its first accepted tone to its last (limit 3,300, figure
-  ``bench_symbol_cycles``). The engine prepares the next symbol in at most 8
-  cycles, so back-to-back symbols repeat every 3,284 cycles at most, still
-  inside 3,300.
+  ``bench_symbol_cycles``). Tone 0 of the next symbol waits 5 cycles for its
+  preparation, and up to 13 when estimate pages complete meanwhile
+  (``interface.rst``, Flow control), so back-to-back symbols repeat every
+  3,289 cycles at most while the reports are taken, still inside 3,300.
 * Latency. The totals of the last tone are in the snapshot 10 cycles after
   that tone is accepted (limit 12, figure ``bench_totals_latency_cycles``).
   Two more stages can still be added where timing needs them.
@@ -472,9 +473,7 @@ Delay line bounds
   the late derate 5% of d (estimates). At d = 1.8 ns that puts G3 at
   4.43 ns, only 0.57 ns from G0, which fails. At d = 1.65 ns it lands at
   about 4.27 ns and leaves 0.73 ns, or 0.13 ns for skew between the G3 and G0
-  trees. So d is at most 1.65 ns at SS. The same 0.13 ns is all that is left
-  for error in the tester's 50% duty cycle, since G2 and G3 take their edges
-  from the falling edge of ``clk``.
+  trees. So d is at most 1.65 ns at SS.
 * Linking the corners. Delay cells are about 2.0 to 2.2 times slower at SS
   than at FF. At a ratio of 2.0, a line of 0.8 ns at FF reaches 1.6 ns at SS,
   inside the ceiling. At 2.2 it reaches 1.65 ns at SS from 0.75 ns at FF, so
