@@ -96,7 +96,8 @@ proc take_nearest {pool_name point count} {
 # The first stage of a synchronizer is followed in its chain by its own
 # second stage, so that no chain ends on it and its output reaches no other
 # register. A first stage is a scan flop whose D comes, through buffers and
-# inverters only, from a register or input port of the other clock.
+# inverters only, from a register or input port of the other clock, or the
+# first flop of a sync_2ff, which also takes a reset synchronizer's output.
 proc source_of {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -154,7 +155,7 @@ foreach group {G0 G1 G2 G3 R} {
     } else {
       set crossing [expr {[info exists port_clock($object)] && $port_clock($object) ne [family $inst]}]
     }
-    if {!$crossing} {
+    if {!$crossing && ![regexp {_sync\.meta} [$inst getName]]} {
       continue
     }
     set second {}

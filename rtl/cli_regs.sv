@@ -323,8 +323,8 @@ module cli_regs #(
   end
 
   // CORE ANSWER
-  // The acknowledge and its data have no core reset. An access finished before a core reset is still answered with
-  // its data, and the acknowledge falls only with the request.
+  // The acknowledge and its data have no core reset. An access finished at the edge where a core reset arrives, a
+  // mask commit included, is still answered with its data, and the acknowledge falls only with the request.
   assign ack_set = req_sync & (((core_state == CORE_EXEC) & ~commit_hit)
                                | ((core_state == CORE_COMMIT) & mask_commit_done));
 
@@ -338,7 +338,7 @@ module cli_regs #(
   always_ff @(posedge clk) begin
     if (!req_sync) begin
       core_ack <= 1'b0;
-    end else if (ack_set & core_rst_n) begin
+    end else if (ack_set) begin
       core_ack <= 1'b1;
     end
   end
