@@ -40,8 +40,10 @@ the test or run planned to cover each case.
        answered.
      - High
      - The core reset is synchronized into ``reg_clk``. Requests during it
-       get ``reg_err`` at once, an acknowledge in flight is discarded, and a
-       new request is taken only after request and acknowledge were both low.
+       get ``reg_err`` at once, the core's read data keep no reset, so an
+       acknowledge in flight returns the data of the access that it ends,
+       and a new request is taken only after request and acknowledge were
+       both low.
      - Bench runs ``test=reset_core`` and ``test=reset_reg``.
    * - 3
      - A mode change with ``clk`` high moves the G2 and G3 select from a low
@@ -328,3 +330,50 @@ run that shows it.
      - ``signoff run --only drc`` with seeds 9 to 26 on E2 and 5 to 19 on
        D4, all passing: 303 of 408 and 347 of 494 windows checked, 105 and
        147 never (``runs/drc-coverage.rst``), and ``check-drc-map-bad``.
+
+Resets at a clock edge
+----------------------
+
+Both resets may fall at any instant, so a reset synchronizer's output can
+change inside the setup and hold window of an edge. A reading of the register
+port found two faults of this kind, which a zero-delay simulation resolves
+for every flop alike and cannot show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - r-1
+     - ``reg_rst_n`` falls just before the ``reg_clk`` edge that forwards a
+       write. The request flop and the 45 unreset access fields, whose
+       enable took the register reset, resolve on their own, so the core
+       can write an address or data that the host never sent.
+     - High
+     - The fields load on the forward alone, which comes from flops of
+       ``reg_clk``, so they always hold the host's request when the request
+       can rise.
+     - ``make check-port-reset``, scenario a, which fails on the port from
+       before the fix (``check-port-reset-bad``).
+   * - r-2
+     - ``rst_n`` falls just before the edge that forwards a request. The
+       request flop and the port's state take the core reset's view on their
+       own, so the request can stay high after the error answer and the core
+       waits for it to fall for ever. Seeing the core reset two flops later
+       alone still lets a request forwarded in those edges be served after
+       a short core reset and answered with ``reg_err``.
+     - High
+     - The port sees the core reset through two more flops. The core holds
+       a reset flag until the port has failed any request it forwarded and
+       seen the flag fall, and serves nothing meanwhile. The acknowledge
+       keeps no core reset and is taken ahead of the flag.
+     - ``make check-port-reset``, scenarios b and c, long and short core
+       resets. The simulator takes an unknown reset condition as false, so
+       the split of case r-2 itself is not reproduced. The bad cases show
+       the port with the core reset merely delayed (a write served after a
+       short reset and failed) and without the fail of a forwarded access
+       (no request served after the reset).

@@ -230,8 +230,11 @@ can be asserted alone in mid-traffic.
      - On the second ``reg_clk`` edge after ``reg_rst_n`` rises.
    * - Other side
      - While the core is in reset, as seen in ``reg_clk``, every request is
-       answered at once with ``reg_err`` = 1 and ``reg_rdata`` = 0 and has no
-       effect.
+       answered at the first ``reg_clk`` edge with ``reg_err`` = 1 and
+       ``reg_rdata`` = 0 and has no effect, and so is an access that the
+       core has not finished when its reset begins. A request after the
+       release waits until the core side is idle and is then served
+       normally.
      - The core finishes an access that it had started without
        acknowledging it. A request after release waits until the core side
        is idle and is then served normally.
@@ -242,7 +245,7 @@ The chip must also keep these rules:
   synchronizer reset synchronously on that clock, and only the handshake
   outputs fall without a clock edge.
 * The register host must expect ``reg_err`` on a request that it raises
-  before the core's release has been seen in ``reg_clk``, which takes two
+  before the core's release has been seen in ``reg_clk``, which takes four
   ``reg_clk`` edges after ``rst_n`` rises.
 * In test mode the synchronizers are bypassed, and the resets reach the
   registers and the handshake outputs straight from the pins. The tester

@@ -50,11 +50,19 @@ Each reset acts on its own domain only.
 * ``reg_rst_n`` low clears only the register port's own state. ``reg_ack``
   is low from the instant ``reg_rst_n`` falls. The engine keeps running with
   its configuration, and the core finishes an access that it had started,
-  without acknowledging it.
-* While the core is in reset (as seen from ``reg_clk``, two edges late at
-  release), every request is answered at once with ``reg_err`` = 1 and
-  ``reg_rdata`` = 0, and has no effect. An access that the core was serving
-  when its reset began is answered the same way.
+  without acknowledging it. An access that the port hands to the core at the
+  edge where ``reg_rst_n`` arrives is carried out whole or not at all.
+* While the core is in reset, as seen from ``reg_clk`` (from the second or
+  third ``reg_clk`` edge after ``rst_n`` falls to the fourth after it
+  rises), a request is answered at the first ``reg_clk`` edge that samples
+  it, with ``reg_err`` = 1 and ``reg_rdata`` = 0, and has no effect.
+* An access that the core has not finished when its reset begins, or that
+  the port hands to the core in the edges before it sees the reset, is
+  answered the same way and has no effect, however short the reset. An
+  access that the core finished by the edge at which its reset arrives is
+  answered normally, with its data. A core reset that arrives at the ``clk``
+  edge of a mask commit's RAM write can fail a commit whose words are
+  written.
 
 Tone input (AXI4-Stream slave)
 ------------------------------
@@ -330,9 +338,10 @@ that symbol ends (see `Mask RAM layout`_), however long the source takes to
 deliver it (3,276 ``clk`` cycles at full rate), and the port serves no other
 access meanwhile.
 
-After ``reg_rst_n`` is released, a request is accepted only once the core
-side is idle (it has finished and withdrawn any access that was cut off by
-the reset). A request raised in the first cycle after release therefore
+After either reset is released, a request is accepted only once the core
+side is idle (it has finished or failed any access that was cut off by the
+reset). A request raised in the first cycle after the release of
+``reg_rst_n``, or once the release of ``rst_n`` has been seen, therefore
 waits, and is then served normally.
 
 An unmapped address gives ``reg_err`` = 1 and ``reg_rdata`` = 0, and a write

@@ -417,10 +417,20 @@ net does not limit the core's timing.
   ``rpt_valid``, ``reg_ack``) therefore comes from a register and is ANDed
   with its domain's asynchronously asserted reset, and no port accepts a
   transfer from the instant its logic enters reset.
-* The core reset is brought into ``reg_clk`` by its own ``reset_sync``. While
-  the core is in reset, the register side answers every request at once with
-  ``reg_err`` and no data, and discards an acknowledge still in flight from
-  the core.
+* The core reset is brought into ``reg_clk`` by its own ``reset_sync`` and
+  two more flops, so that every decision of the port comes from flops of its
+  own clock. While the core is in reset, the register side answers every
+  request at once with ``reg_err`` and no data.
+* The core holds a reset flag from its reset until the port has seen it with
+  no request out, and serves nothing until the port has seen it fall. A
+  request forwarded around a core reset, however short, is therefore failed
+  by the port and never served. The core's acknowledge and read data keep no
+  core reset, so an access that the core finished before its reset is
+  answered with its data, and the port takes an acknowledge ahead of the
+  reset flag that follows it.
+* The access fields load on the forward alone and have no reset, so an access
+  forwarded at the edge where the register reset arrives reaches the core
+  whole.
 * A core-idle signal is synchronized into ``reg_clk``. After a register-domain
   reset, no request is accepted until the core side is idle, and the core
   finishes an access cut off by that reset without acknowledging it. An old
