@@ -123,8 +123,20 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 
 # The routed wires can leave a few endpoints a picosecond short of hold at
-# FF. With the test pins held again, hold is repaired with 5 ps in hand.
+# FF, or a few picoseconds short of setup at SS. With the test pins held
+# again, a setup miss is repaired first by sizes and thresholds alone, with
+# 5 ps in hand, so that the clock tree and the other cells stay where they
+# are. Hold is then repaired with 5 ps in hand.
 read_modes {func capture shift}
+set setup_failing 0
+foreach scene [get_scenes] {
+  incr setup_failing [llength [find_timing_paths -scene [get_name $scene] -path_delay max -slack_max 0 \
+    -group_path_count 1000 -endpoint_path_count 1]]
+}
+if {$setup_failing > 0} {
+  repair_timing -setup -setup_margin 5.0 -sequence {size vt_swap} -skip_last_gasp
+}
+puts "eco setup repair: $setup_failing failing endpoints before it"
 puts "eco hold repair: [mark_new_cells {repair_timing -hold -hold_margin 5.0}] cells added"
 set block [ord::get_db_block]
 set changed {}
