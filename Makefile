@@ -309,10 +309,10 @@ signoff-r8: r8-final
 # POWER BREAKDOWN
 # Each sign-off power run of the handed-off layouts by unit and by kind, written to runs/power_NAME.csv, and the
 # block's power with each macro at the specification's figure alone (1.5 mW at full rate, 0.1 mW in shift).
-E2_RUN ?= sign-off
-D4_RUN ?= sign-off
-POWER_RUNS := e2_func:build/signoff/gorzowa_cli_eco:1.5:$(E2_RUN) e2_shift:build/signoff/eco-shift:0.1:$(E2_RUN) \
-  d4_func:build/signoff/gorzowa_cli_r8:1.5:$(D4_RUN) d4_shift:build/signoff/r8-shift:0.1:$(D4_RUN)
+E3_RUN ?= sign-off
+D5_RUN ?= sign-off
+POWER_RUNS := e3_func:build/signoff/gorzowa_cli_eco:1.5:$(E3_RUN) e3_shift:build/signoff/eco-shift:0.1:$(E3_RUN) \
+  d5_func:build/signoff/gorzowa_cli_r8:1.5:$(D5_RUN) d5_shift:build/signoff/r8-shift:0.1:$(D5_RUN)
 
 .PHONY: power-breakdown check-power-breakdown-bad
 power-breakdown:
@@ -333,18 +333,19 @@ check-power-breakdown-bad:
 # DRC WINDOWS
 # The windows that sign-off DRC runs checked (DRC_RUNS, NAME=FOLDER each) are added to runs/drc_windows_LAYOUT.csv,
 # and the map of the handed-off layout says what each window never checked holds.
-DRC_LAYOUT := $(if $(VARIANT),d4,e2)
+DRC_LAYOUT := $(if $(VARIANT),d5,e3)
 DRC_GRID := $(shell $(PYTHON) -c 'import math; print(math.ceil($(DIE_WIDTH) / 10), math.ceil($(DIE_HEIGHT) / 10))')
 DRC_WINDOW_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 .PHONY: drc-windows drc-map check-drc-map-bad
 drc-windows:
 	$(KLAYOUT_PYTHON) scripts/drc_windows.py --grid $(DRC_GRID) --die $(DIE_WIDTH) $(DIE_HEIGHT) \
-	  --previous runs/drc_windows_$(DRC_LAYOUT).csv $(addprefix --run ,$(DRC_RUNS)) -o runs/drc_windows_$(DRC_LAYOUT).csv
+	  $(if $(wildcard runs/drc_windows_$(DRC_LAYOUT).csv),--previous runs/drc_windows_$(DRC_LAYOUT).csv) \
+	  $(addprefix --run ,$(DRC_RUNS)) -o runs/drc_windows_$(DRC_LAYOUT).csv
 
 drc-map:
 	$(KLAYOUT_PYTHON) scripts/drc_window_map.py --def $(VIEWS_SOURCE)/final.def $(addprefix --lef ,$(DRC_WINDOW_LEFS)) \
-	  --grid $(DRC_GRID) --windows runs/drc_windows_$(DRC_LAYOUT).csv --name $(if $(VARIANT),D4,E2) \
+	  --grid $(DRC_GRID) --windows runs/drc_windows_$(DRC_LAYOUT).csv --name $(if $(VARIANT),D5,E3) \
 	  -o runs/drc_map_$(DRC_LAYOUT).csv --png runs/drc_map_$(DRC_LAYOUT).png
 
 # A window outside the grid must be refused.
@@ -376,7 +377,7 @@ check-shift-window-bad:
 # The digest of each hand-off view and of the DEF that it was written from, compared with the release's manifest in
 # runs/ by make check-manifest. GDS dates are zeroed before hashing.
 MANIFEST_NAME := gorzowa_cli$(if $(VARIANT),_$(VARIANT))
-RELEASE_MANIFEST ?= runs/manifest-2.1.csv
+RELEASE_MANIFEST ?= runs/manifest-2.2.csv
 MANIFEST_VIEWS := def=$(VIEWS_SOURCE)/final.def netlist=$(VIEWS_DIR)/$(DESIGN).v spef=$(VIEWS_DIR)/$(DESIGN).spef \
   gds=$(VIEWS_DIR)/$(DESIGN).gds lef=$(VIEWS_DIR)/$(DESIGN).lef liberty_ss=$(VIEWS_DIR)/$(DESIGN)_SS.lib \
   liberty_ff=$(VIEWS_DIR)/$(DESIGN)_FF.lib chains=$(VIEWS_DIR)/$(DESIGN)_chains.txt sdc_func=$(VIEWS_DIR)/func.sdc \

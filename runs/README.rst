@@ -265,6 +265,34 @@ Runs
      - none
      - 0 (router)
      - 26,657
+   * - R11
+     - mended register port (commit 111dde9), four sets
+     - ECO stage with setup repair, GDS
+     - 0.0 all modes (flow extraction)
+     - 0.0
+     - 0.0
+     - none
+     - 0 (router)
+     - 22,070
+   * - E3
+     - R11, margin ECO (``make eco-final``)
+     - ECO route, fill, GDS; sign-off S18 (recorded)
+     - 0.0 all modes (ECO's extraction); S18 0.0 (a latch's borrowed time)
+     - 0.0
+     - 7.4 ps at FF (S18)
+     - none
+     - 0 (router)
+     - 22,071
+   * - D5
+     - mended register port (commit 111dde9), eight sets
+     - ECO stage with setup repair, GDS; sign-off S19 (recorded)
+     - 0.0 all modes (flow extraction); 2.7 ps short at SS before the ECO's
+       setup step
+     - 0.0
+     - 10.0 ps at FF in shift (S19)
+     - none
+     - 0 (router)
+     - 26,316
 
 Area is the placed design area with the macros (11,387 um2). Timing of the
 placements is at SS with estimated wires and 5% derates; routed timing is the
@@ -288,6 +316,8 @@ runs with further seeds on E2 and D4, the window lists ``drc_windows_*.csv``
 and maps ``drc_map_*``), ``release-2.0.rst`` (the release build of both
 designs, S14 and S15, and the derivative's release run),
 ``power-breakdown.rst`` (power of S16 and S17 by kind and by unit, with
-``power_*.csv``) and ``release-2.1.rst`` (the release build, S16 and S17, and
-the view manifest ``manifest-2.1.csv``). The layout pictures are ``place.png`` (placement of P4),
-``final.png`` (R10), ``eco.png`` (E2) and ``r8.png`` (D4).
+``power_*.csv``), ``release-2.1.rst`` (the release build, S16 and S17, and
+the view manifest ``manifest-2.1.csv``) and ``reset-fix.rst`` (the register
+port's reset fix, R11, E3 and D5, S18 and S19, and ``manifest-2.2.csv``). The
+layout pictures are ``place.png`` (placement of P4), ``final.png`` (R10),
+``eco.png`` (E3) and ``r8.png`` (D5).

@@ -191,3 +191,51 @@ Power comes from one workload each, without glitches, at SS, through the
 kit's typical-only fakeram views, so every figure here is an estimate. No run
 was made with ``power.macro_mw`` set to zero; the derived row replaces that
 run by arithmetic on the named run's figures.
+
+Layouts E3 and D5
+-----------------
+
+The same split of S18 (whole sign-off of E3) and S19 (whole sign-off of D5)
+and their shift variants, after the register port's reset fix
+(``reset-fix.rst``), is in ``power_e3_func.csv``, ``power_e3_shift.csv``,
+``power_d5_func.csv`` and ``power_d5_shift.csv`` (``make power-breakdown
+E3_RUN=S18 D5_RUN=S19``). Each macro draws the same 3.16 mW from Liberty at
+full rate and 0.67 mW in shift as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - E3 full rate (S18)
+     - E3 shift (S18 variant)
+     - D5 full rate (S19)
+     - D5 shift (S19 variant)
+   * - Power judged by sign-off
+     - 89.89
+     - 21.52
+     - 93.07
+     - 24.95
+   * - Logic
+     - 24.64
+     - 10.72
+     - 27.83
+     - 14.16
+   * - of which sequential, combinational, clock tree
+     - 12.00, 7.92, 4.72
+     - 5.16, 4.23, 1.33
+     - 14.22, 7.56, 6.05
+     - 7.29, 4.79, 2.08
+   * - Macros from Liberty and from ``power.macro_mw``
+     - 44.24, 21.00
+     - 9.40, 1.40
+     - 44.24, 21.00
+     - 9.39, 1.40
+   * - Block with each macro at the specification's figure alone (derived)
+     - 45.64
+     - 12.12
+     - 48.83
+     - 15.56
+
+The lanes take 10.08 mW of E3's logic at full rate and 9.15 mW of D5's, the
+accumulator sets 3.18 mW (four) and 4.81 mW (eight), and the register file
+2.06 mW (1,920 flops) and 3.50 mW (3,264 flops), still without a clock gate.
