@@ -9,8 +9,8 @@ sums total and residual energy per resource and antenna, weights each symbol
 over the two FFT windows that an aggressor's uplink symbol straddles, and
 filters the result into 64-bit reports.
 
-The block is one flat level in ASAP7 with four accumulator sets, 57,856 cells
-after synthesis (14 of them SRAM macros) and 14,642 registers. The core clock
+The block is one flat level in ASAP7 with four accumulator sets, 57,099 cells
+after synthesis (14 of them SRAM macros) and 14,651 registers. The core clock
 ``clk`` runs at 1.125 GHz and the register port clock ``reg_clk`` at 250 MHz.
 Behaviour at the ports and registers is specified in ``interface.rst``, which
 is authoritative wherever the two documents meet.
@@ -140,8 +140,8 @@ in its partial sums in the combiner and 1,500 in its schedule entries in the
 register file. We set ``N_ACC`` to 4, the count nearest 50,000 cells. The
 engine then measures up to four resources in any one symbol, and a slot can
 still hold more on different symbols through the schedule table. After the
-later timing, reset and window status changes to the RTL, synthesis of the
-frozen RTL gives 57,856 cells.
+later timing, reset and window status changes to the RTL, synthesis gives
+57,099 cells.
 
 Legal stream
 ~~~~~~~~~~~~
@@ -500,7 +500,9 @@ The line's length is set from a timing run at both corners, and the stagger
 check measures the order and spacing at SS and FF. On the release build R10
 the G1 line measures 1.76 ns at SS and 0.86 ns at FF from root to root, above
 the estimated ceiling of 1.65 ns, and the measured gaps decide: the closest
-are 646.3 ps at SS (G3 to the next G0) and 601.6 ps at FF (G2 to G3).
+are 646.3 ps at SS (G3 to the next G0) and 601.6 ps at FF (G2 to G3). On
+R11, the build of the current RTL, they are 626.4 ps at SS (G3 to the next G0)
+and 628.1 ps at FF (G2 to G3).
 
 The margin ECO of release 1.1 aims at 620 ps for every gap. Its first build,
 E1, kept the lines and left 646.1 ps at SS (G3 to the next G0) and 601.8 ps
@@ -512,10 +514,12 @@ at SS than at FF, and the derates add 10%. In LVT the same cell is 1.77 times
 slower. E2 therefore makes the G3 line LVT and lengthens it with LVT cells
 until G2 to G3 reaches 640 ps at FF in the ECO's timing, six cells on R10.
 The line's slow delay falls while its fast delay rises, and the stagger check
-of E2 gives 670.5 ps at FF (G2 to G3) and 682.0 ps at SS (G3 to the next G0).
-The closest gaps are now 665.2 ps at FF (G0 to G1) and 682.0 ps at SS
-(``runs/eco-margin.rst``). A new layout would build both lines in LVT from
-the start.
+of E2 gives 670.5 ps at FF (G2 to G3) and 682.0 ps at SS (G3 to the next G0)
+(``runs/eco-margin.rst``). On R11 the same rule adds five LVT cells, and E3,
+the handed-off layout, has its closest gaps at 671.6 ps at SS (G1 to G2) and
+652.0 ps at FF (G0 to G1) in the stagger check of S18's build
+(``runs/reset-fix.rst``). A new layout would build both lines in LVT from the
+start.
 
 Hold between groups
 ~~~~~~~~~~~~~~~~~~~
@@ -550,12 +554,12 @@ Mode changes
 ~~~~~~~~~~~~
 
 ``scan_en`` and ``test_mode`` change only while ``clk`` has been stopped low
-for at least 5 ns. The last delayed edge (G3's) lands at most about 4.3 ns
-after the last rising edge of ``clk`` at SS (2.5 ns plus d, the gate and the
-derate), so no delayed edge is still in flight when the select moves, and no
-group sees an extra or a cut edge. This is a rule for the chip's clock
-controller and the tester, stated in the integration notes, and the scan shift
-simulation changes mode in both directions under it.
+for at least 5 ns. The last delayed edge (G3's) lands at most about 4.6 ns
+after the last rising edge of ``clk`` at SS (2.5 ns plus d, the gate, the
+derate and the G3 tree, 4.58 ns on E3), so no delayed edge is still in flight
+when the select moves, and no group sees an extra or a cut edge. This is a
+rule for the chip's clock controller and the tester, stated in the integration
+notes, and the scan shift simulation changes mode in both directions under it.
 
 Scan
 ----
@@ -953,12 +957,14 @@ most of it, and sign-off's current reports of S8 and S9 give the worst stack
      - 2.0 mV
 
 So the worst stack takes twice the 1 mV planned for the stacks, and the even
-sizing rule understates it by a factor of eight. The whole path still passes:
-E2 drops 2.10% on VDD and 2.08% on VSS at full rate (S9) against 2.4%, which
-leaves 0.30 and 0.32 points (1.9 and 2.0 mV at the computed power, 2.4 and
-2.5 mV at 1.25 times). Against the ECO's own 2.2% the margin is 0.10 and
-0.12 points. More stacks near the bumps would lower the worst stack's share,
-but the free M7 sites there are already used, so the grid keeps its count.
+sizing rule understates it by a factor of eight. R11 and E3 have the same
+grid and stacks, and their stack currents were not evaluated again. The whole
+path passes: E3 drops 2.02% on VDD and 2.08% on VSS at full rate (S18)
+against 2.4%, which leaves 0.38 and 0.32 points (2.4 and 2.0 mV at the
+computed power, 3.0 and 2.5 mV at 1.25 times). Against the ECO's own 2.2%
+the margin is 0.18 and 0.12 points. More stacks near the bumps would lower
+the worst stack's share, but the free M7 sites there are already used, so the
+grid keeps its count.
 ``RAIL_CURRENT_MA`` stays at 110 in the frozen flow settings, where it only
 scales the current per cut that the power grid stage prints.
 
@@ -1020,8 +1026,9 @@ Budgets
    * - Latency
      - 10 cycles, limit 12
    * - Cells
-     - 57,856 at ``N_ACC`` = 4 (lanes 16.9k, sets 9.7k, register file
-       9.2k, combiner 6.9k, rest 15.1k), ceiling 100,000
+     - 57,099 at ``N_ACC`` = 4, ceiling 100,000 (57,856 at the RTL freeze:
+       lanes 16.9k, sets 9.7k, register file 9.2k, combiner 6.9k, rest
+       15.1k)
    * - Threshold voltage
      - SLVT at most 28% of cells
    * - Hold buffers
@@ -1058,7 +1065,9 @@ window status waited for the combiner and ``SNAP_LATENCY`` read 255 against
 12 (design review case g). The status now loads when the sums are final, and
 the totals are read from the sums until the combiner takes its copy. The RTL
 is frozen again at commit 630be45, and the outline above is derived from its
-synthesized netlist.
+synthesized netlist. The register port's reset handling was later mended in
+``rtl/cli_regs.sv`` alone (commits f5cf196 and aea7510, design review cases
+r-1 and r-2, ``runs/reset-fix.rst``), and the outline stays as derived.
 
 Measured results
 ----------------
@@ -1074,47 +1083,46 @@ and the README's table holds the targets against the latest results.
      - Value
      - Source
    * - Cells, registers
-     - 57,856 cells (14 macros), 14,642 registers
-     - Synthesis of the RTL frozen at 630be45, the netlist of R9 and R10
+     - 57,099 cells (14 macros), 14,651 registers
+     - Synthesis of the current RTL, the netlist of R11
    * - Cell area
-     - 19,818 um2 with the macros at Liberty area (synthesis estimate);
-       8,669 um2 of standard cells and 11,387 um2 of macros by their LEF;
-       10,612 um2 of standard cells after the ECO
-     - Same synthesis, floorplan of R10; S9
+     - 19,769 um2 with the macros at Liberty area (synthesis estimate);
+       11,387 um2 of macros by their LEF; 10,684 um2 of standard cells
+       after the ECO
+     - Same synthesis; S18 on E3
    * - Threshold voltage share of the cells
-     - SLVT 5.5%, LVT 9.7%, RVT 84.9% (synthesis); SLVT 10.3% after
-       routing
-     - Same synthesis; ``make check-vt-final`` on R10
+     - SLVT 5.4% (synthesis); SLVT 14.8% after routing
+     - Same synthesis; ``make check-vt-final`` on R11 and E3
    * - Cells at other set counts
      - 57,686 (4, first synthesis), 69,221 (6), 80,385 (8), 103,584 (12)
      - Trial synthesis, ``runs/sizing.rst``
    * - Core and die
      - 232.956 x 165.78 um, 235.116 x 167.94 um (fixed)
-     - Floorplan of R10
+     - Floorplan of R11
    * - Utilization
-     - 51.93% at the floorplan, 55.8% after placement
-     - R10
+     - 55.9% after placement and stitching (R11), 57.6% routed (E3)
+     - Floorplan checks of ``make signoff`` (S18)
    * - Placed setup WNS
      - -82.4 ps (flow constraints, SS, estimated wires, ideal clocks), the
        read path into the register port, met after the tree
      - R10
    * - Chains
-     - 905 to 926 flops (2.3%), groups 24.4 to 25.3%
-     - Stitch of R10
+     - 906 to 926 flops (2.2%), groups 24.4 to 25.3%
+     - Stitch of R11
    * - Via stacks
-     - 11,040 cut pairs on each rail, worst stack 0.399 mA at full rate
-     - Power grid of R10, kept by E1 and E2; current reports of S8 and S9
+     - 11,040 cut pairs on each rail; worst stack 0.399 mA at full rate on
+       E2, not evaluated on E3
+     - Power grid of R10 and R11; current reports of S8 and S9
    * - Static IR drop, full-rate workload
-     - VDD 2.10%, VSS 2.08% (limit 2.4%, ECO goal 2.2%), 88.7 mW; R10 had
-       VDD 2.34%
-     - Sign-off S9 on E2; S7 on R10
+     - VDD 2.02%, VSS 2.08% (limit 2.4%, ECO goal 2.2%), 89.9 mW
+     - Sign-off S18 on E3
    * - Static IR drop, shift workload
-     - VDD 0.38%, VSS 0.37%, 21.0 mW (R10: 0.42%, 0.37%)
-     - Shift variant on E2 and on R10
+     - VDD 0.41%, VSS 0.38%, 21.5 mW
+     - Shift variant of S18 on E3
    * - Port skew in func at SS
-     - 28.1 ps (limit 44.4 ps, ECO target 40 ps); R10 had 44.3 ps
-     - S9 on E2; S7 on R10
+     - 36.3 ps (limit 44.4 ps, ECO target 40 ps)
+     - S18 on E3
    * - Stagger, closest gaps
-     - 682.0 ps at SS, 665.2 ps at FF (ECO target 620 ps); E1 had 646.1
-       and 601.8 ps
-     - Stagger check on E2 and on E1
+     - 671.6 ps at SS, 652.0 ps at FF (ECO target 620 ps); R11 had 626.4
+       and 628.1 ps
+     - Stagger check on E3 and on R11 (build of S18)
