@@ -10,6 +10,40 @@ the handed-off layouts, each run with its own output folder, and listed the
 windows that each run checked (``scripts/drc_windows.py``, written to
 ``drc_windows_e2.csv`` and ``drc_windows_d4.csv`` beside this record).
 
+Layouts E3 and D5
+-----------------
+
+The layouts of the register port's reset fix (``reset-fix.rst``) were
+sampled afresh, since their cells and wires moved: the command's own sample
+in S18 and S19 and seeds 2 to 5 on each, every run with its own output
+folder, in the development checkout that built them. ``make drc-windows``
+wrote ``drc_windows_e3.csv`` and ``drc_windows_d5.csv``, and ``make
+drc-map`` the maps ``drc_map_e3`` and ``drc_map_d5``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Runs
+     - Result
+     - Windows checked
+     - Never checked: logic, fill and taps only, wires over a RAM, RAM only
+   * - E3
+     - S18, seeds 2 to 5
+     - PASS, 0 violations in each
+     - 207 of 408
+     - 102, 24, 69, 6
+   * - D5
+     - S19, seeds 2 to 5
+     - PASS, 0 violations in each
+     - 252 of 494
+     - 126, 28, 81, 7
+
+Every seed still added windows when the runs stopped, so no stopping rule
+was met. Detailed routing and the ECO routes of R11, E3 and D5 ended with 0
+violations over the whole die. The sections below record the sampling of the
+earlier layouts E2 and D4.
+
 The router's own check covers the whole die of every layout: detailed routing
 and the ECO route ended with 0 violations on R10 and E2 (route, ECO and margin
 ECO logs) and on D4.
