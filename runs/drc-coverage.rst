@@ -10,6 +10,10 @@ the handed-off layouts, each run with its own output folder, and listed the
 windows that each run checked (``scripts/drc_windows.py``, written to
 ``drc_windows_e2.csv`` and ``drc_windows_d4.csv`` beside this record).
 
+The router's own check covers the whole die of every layout: detailed routing
+and the ECO route ended with 0 violations on R10 and E2 (route, ECO and margin
+ECO logs) and on D4.
+
 Layouts E3 and D5
 -----------------
 
@@ -43,10 +47,6 @@ Every seed still added windows when the runs stopped, so no stopping rule
 was met. Detailed routing and the ECO routes of R11, E3 and D5 ended with 0
 violations over the whole die. The sections below record the sampling of the
 earlier layouts E2 and D4.
-
-The router's own check covers the whole die of every layout: detailed routing
-and the ECO route ended with 0 violations on R10 and E2 (route, ECO and margin
-ECO logs) and on D4.
 
 gorzowa_cli, E2
 ---------------
