@@ -168,6 +168,23 @@ each, 68 reset races, 24 unknowns settled), and its three bad cases fail with
 their expected lines. eqcheck found the synthesized, stitched, R11 and E3
 netlists of gorzowa_cli and the three netlists of D5 equal to the RTL.
 
+Rebuild from a clean checkout
+-----------------------------
+
+A clean clone of commit 0834b43, with an empty ``build/``, ran ``make final
+eco-final`` and ``make r8-final`` side by side, then ``make views`` for both
+designs and ``make check-manifest`` for each. R11's, E3's and D5's DEF,
+netlist and parasitics equalled the development build's byte for byte, and
+every view matched ``manifest-2.2.csv``:
+
+::
+
+  manifest: 11 views of gorzowa_cli equal to runs/manifest-2.2.csv (11 listed)
+  manifest: 11 views of gorzowa_cli_r8 equal to runs/manifest-2.2.csv (11 listed)
+
+The sign-off runs were not repeated on that build, since its layouts are the
+ones that S18 and S19 judged.
+
 What failed or was not checked
 ------------------------------
 
