@@ -19,7 +19,7 @@ Layouts E3 and D5
 
 The layouts of the register port's reset fix (``reset-fix.rst``) were
 sampled afresh, since their cells and wires moved: the command's own sample
-in S18 and S19 and seeds 2 to 5 on each, every run with its own output
+in S18 and S19 and seeds 2 to 8 on each, every run with its own output
 folder, in the development checkout that built them. ``make drc-windows``
 wrote ``drc_windows_e3.csv`` and ``drc_windows_d5.csv``, and ``make
 drc-map`` the maps ``drc_map_e3`` and ``drc_map_d5``.
@@ -33,18 +33,19 @@ drc-map`` the maps ``drc_map_e3`` and ``drc_map_d5``.
      - Windows checked
      - Never checked: logic, fill and taps only, wires over a RAM, RAM only
    * - E3
-     - S18, seeds 2 to 5
+     - S18, seeds 2 to 8
      - PASS, 0 violations in each
-     - 207 of 408
-     - 102, 24, 69, 6
+     - 244 of 408
+     - 67, 23, 68, 6
    * - D5
-     - S19, seeds 2 to 5
+     - S19, seeds 2 to 8
      - PASS, 0 violations in each
-     - 252 of 494
-     - 126, 28, 81, 7
+     - 296 of 494
+     - 85, 28, 78, 7
 
-Every seed still added windows when the runs stopped, so no stopping rule
-was met. Detailed routing and the ECO routes of R11, E3 and D5 ended with 0
+Seeds 2 to 8 added 53, 41, 16, 15, 19, 13 and 5 windows on E3 and 64, 44,
+26, 19, 24, 14 and 6 on D5, so the stopping rule of four runs in a row
+without a new window was not met. Detailed routing and the ECO routes of R11, E3 and D5 ended with 0
 violations over the whole die. The sections below record the sampling of the
 earlier layouts E2 and D4.
 

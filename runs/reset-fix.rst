@@ -196,8 +196,9 @@ What failed or was not checked
   final R11 and E3, which are the layouts above.
 * The gate simulation's ``tool:`` row stays open on both designs, and the
   derivative's shift run from X stays a listed miss.
-* The deck's DRC sample of the new layouts is smaller than that of E2 and
-  D4: see ``drc-coverage.rst``.
+* The deck's DRC sample of the new layouts, 244 of E3's windows and 296 of
+  D5's over eight runs each, is smaller than that of E2 and D4: see
+  ``drc-coverage.rst``.
 * A core reset at the ``clk`` edge of a mask commit's RAM write can fail a
   commit whose words are written, because the mask unit's done flag then
   falls with the reset. The mask unit is outside the register port and was
