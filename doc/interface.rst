@@ -116,7 +116,8 @@ Flow control
 * From the acceptance of tone 0 until the acceptance of tone 3275 (or until
   the symbol is discarded), ``tone_tready`` is high in every cycle.
 * Before tone 0 of a symbol, ``tone_tready`` is low while no tone is
-  offered and while the engine prepares the symbol. Preparation begins when
+  offered, except in the cycle after an offending tone, and while the
+  engine prepares the symbol. Preparation begins when
   tone 0 is offered, or after the previous symbol's last tone if tone 0 is
   offered earlier. From that point tone 0 waits 5 cycles for
   ``tone_tready``. An estimate page completed during the preparation moves
