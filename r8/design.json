@@ -4,6 +4,7 @@
     "build/r8/rtl/cli_pkg.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_copy.sv",
     "rtl/clock_gate.sv",
     "build/r8/rtl/clock_stagger.sv",
     "rtl/sram_256x64.sv",

@@ -271,12 +271,10 @@ module cli_mask
   assign commit_now = mask_commit_req && !mask_commit_done && !reads_page[mask_commit_addr[5]] && !bist_busy && !issue;
   assign commit_wait = mask_commit_req && reads_page[mask_commit_addr[5]];
 
+  // The done flag records the RAM write itself, so it takes no reset: the register core withdraws its request ahead
+  // of any edge at which it is reset, and acknowledges a commit exactly when the word is written.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      mask_commit_done <= 1'b0;
-    end else begin
-      mask_commit_done <= commit_now;
-    end
+    mask_commit_done <= commit_now;
   end
 
   sram_64x256 u_ram (

@@ -94,6 +94,7 @@ module cli_regs #(
   logic seen_sync;
   logic core_down;                                   // core reset not yet seen by the port
   logic core_ack;
+  logic commit_req_q;                                // mask commit requested, before the core's reset gate
   logic ack_set;
   logic commit_hit;
   logic core_idle;
@@ -272,7 +273,7 @@ module cli_regs #(
       access_we <= 1'b0;
       access_addr <= 12'd0;
       access_wdata <= 32'd0;
-      mask_commit_req <= 1'b0;
+      commit_req_q <= 1'b0;
       mask_commit_addr <= 6'd0;
     end else begin
       core_idle <= (core_state == CORE_IDLE) & ~req_sync;
@@ -298,7 +299,7 @@ module cli_regs #(
         end
         CORE_EXEC: begin
           if (commit_hit) begin
-            mask_commit_req <= 1'b1;
+            commit_req_q <= 1'b1;
             mask_commit_addr <= access_wdata[5:0];
             core_state <= CORE_COMMIT;
           end else if (req_sync) begin
@@ -309,7 +310,7 @@ module cli_regs #(
         end
         CORE_COMMIT: begin
           if (mask_commit_done) begin
-            mask_commit_req <= 1'b0;
+            commit_req_q <= 1'b0;
             core_state <= req_sync ? CORE_ACK : CORE_IDLE;
           end
         end
@@ -321,6 +322,14 @@ module cli_regs #(
       endcase
     end
   end
+
+  // MASK COMMIT REQUEST
+  // The mask unit writes the RAM at an edge only while this request is high ahead of it, and the request is high only
+  // while the reset input of this core is high, so that edge leaves the core in CORE_COMMIT. The mask unit's done
+  // flag follows the write with no reset, and the core acknowledges the commit at the next edge, where core_ack takes
+  // no reset. A commit is therefore answered normally exactly when its word is written, whichever edges the reset
+  // copies of the two units take a core reset at.
+  assign mask_commit_req = commit_req_q & core_rst_n;
 
   // CORE ANSWER
   // The acknowledge and its data have no core reset. An access finished at the edge where a core reset arrives, a

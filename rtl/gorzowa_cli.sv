@@ -219,14 +219,16 @@ module gorzowa_cli
   // RESET COPIES
   // Each unit resets from its own registered copy of the core reset, one cycle late, so that the synchronous
   // reset of thousands of registers is no single net. The handshake outputs still take the core reset itself.
-  always_ff @(posedge lane_clk[REGS_GROUP]) regs_rst_n <= core_rst_n;
-  always_ff @(posedge lane_clk[MBIST_GROUP]) mbist_rst_n <= core_rst_n;
-  always_ff @(posedge lane_clk[INGEST_GROUP]) ingest_rst_n <= core_rst_n;
-  always_ff @(posedge lane_clk[GOLD_GROUP]) gold_rst_n <= core_rst_n;
-  always_ff @(posedge lane_clk[ESTIMATE_GROUP]) estimate_rst_n <= core_rst_n;
-  always_ff @(posedge lane_clk[MASK_GROUP]) mask_rst_n <= core_rst_n;
-  always_ff @(posedge lane_clk[COMBINER_GROUP]) combiner_rst_n <= core_rst_n;
-  always_ff @(posedge lane_clk[FILTER_GROUP]) filter_rst_n <= core_rst_n;
+  // The copies may take a fall of the core reset at different edges, so no decision that two units share may hang
+  // on both of them: a mask commit's RAM write is decided by the register core's copy alone (see cli_regs).
+  reset_copy u_regs_reset (.clk(lane_clk[REGS_GROUP]), .rst_n_in(core_rst_n), .rst_n_out(regs_rst_n));
+  reset_copy u_mbist_reset (.clk(lane_clk[MBIST_GROUP]), .rst_n_in(core_rst_n), .rst_n_out(mbist_rst_n));
+  reset_copy u_ingest_reset (.clk(lane_clk[INGEST_GROUP]), .rst_n_in(core_rst_n), .rst_n_out(ingest_rst_n));
+  reset_copy u_gold_reset (.clk(lane_clk[GOLD_GROUP]), .rst_n_in(core_rst_n), .rst_n_out(gold_rst_n));
+  reset_copy u_estimate_reset (.clk(lane_clk[ESTIMATE_GROUP]), .rst_n_in(core_rst_n), .rst_n_out(estimate_rst_n));
+  reset_copy u_mask_reset (.clk(lane_clk[MASK_GROUP]), .rst_n_in(core_rst_n), .rst_n_out(mask_rst_n));
+  reset_copy u_combiner_reset (.clk(lane_clk[COMBINER_GROUP]), .rst_n_in(core_rst_n), .rst_n_out(combiner_rst_n));
+  reset_copy u_filter_reset (.clk(lane_clk[FILTER_GROUP]), .rst_n_in(core_rst_n), .rst_n_out(filter_rst_n));
 
   assign scan_out = 16'b0;
 
