@@ -53,6 +53,39 @@ module sync_2ff (
 
 endmodule
 
+// An unknown input settles to a random 0 or 1 for each instance, so that two copies that take the same reset
+// race can resolve apart. The last settled value stays readable for a testbench.
+module reset_copy (
+  input  logic clk,
+  input  logic rst_n_in,
+  output logic rst_n_out
+);
+
+  int unsigned stream;
+  int settled = 0;
+  logic settled_value = 1'bx;
+
+  initial begin
+    stream = port_reset_model_pkg::stream_seed($sformatf("%m"));
+  end
+
+  always @(posedge clk) begin
+    if (rst_n_in === 1'b0 || rst_n_in === 1'b1) begin
+      rst_n_out <= rst_n_in;
+    end else begin
+      stream = stream * 32'd1664525 + 32'd1013904223;
+      rst_n_out <= stream[31];
+      settled++;
+      settled_value = stream[31];
+      port_reset_model_pkg::resolutions++;
+      if ($test$plusargs("trace")) begin
+        $display("%0.3f ns: %m settles %b to %b", $realtime, rst_n_in, stream[31]);
+      end
+    end
+  end
+
+endmodule
+
 // A fall of rst_n_in within RACE_WINDOW ahead of the next clk edge leaves the output unknown until RACE_HOLD after
 // that edge, so that every flop that takes the reset as data at that edge becomes unknown. The next edge is
 // predicted from the last two, since the runs keep each clock periodic. Note that an if statement takes an unknown
