@@ -238,7 +238,8 @@ early: $(FLOW_DIR)/stitch.odb
 # CI
 # The chain check on both stitched designs, and the derivative's lock, design and bench at eight sets.
 ci: flow-place check-floorplan-bad check-floorplan-chains check-stagger check-stagger-bad early flow-equivalence \
-  check-power-breakdown-bad check-shift-window-bad check-port-reset check-port-reset-bad
+  check-power-breakdown-bad check-shift-window-bad check-port-reset check-port-reset-bad check-commit-reset \
+  check-commit-reset-bad
 	$(SIGNOFF) run signoff/gorzowa_cli.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(SIGNOFF) run signoff/gorzowa_cli_eco.toml --only lock,design --out build/signoff/ci-eco
 	$(MAKE) r8-rtl
