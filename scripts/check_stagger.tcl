@@ -63,6 +63,48 @@ if {[llength $stagger_cells] == 0} {
 foreach cell $stagger_cells {
   set in_stagger([get_full_name $cell]) 1
 }
+
+# Buffers that the placer's repair puts on the stagger's own nets (its mode
+# select, for one) carry names of their own. A cell whose every load is in
+# the stagger belongs to it, so that only the group roots leave it.
+set grown 1
+while {$grown} {
+  set grown 0
+  foreach cell $stagger_cells {
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      set net [get_nets -quiet -of_objects $input]
+      if {$net eq ""} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set candidate [get_cells -of_objects $driver]
+        if {[info exists in_stagger([get_full_name $candidate])]} {
+          continue
+        }
+        set inside 1
+        set loads 0
+        foreach output [get_pins -of_objects $candidate -filter "direction == output"] {
+          set driven [get_nets -quiet -of_objects $output]
+          if {$driven eq ""} {
+            continue
+          }
+          foreach load [get_pins -quiet -of_objects $driven -filter "direction == input"] {
+            incr loads
+            if {![info exists in_stagger([get_full_name [get_cells -of_objects $load]])]} {
+              set inside 0
+            }
+          }
+        }
+        if {$inside && $loads > 0} {
+          set in_stagger([get_full_name $candidate]) 1
+          lappend stagger_cells $candidate
+          set grown 1
+        }
+      }
+    }
+  }
+}
+
 set roots {}
 foreach cell $stagger_cells {
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
