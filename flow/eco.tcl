@@ -128,6 +128,94 @@ repair_design -slew_margin 10 -cap_margin 10
 # 5 ps in hand, so that the clock tree and the other cells stay where they
 # are. Hold is then repaired with 5 ps in hand.
 read_modes {func capture shift}
+
+# STAGGER FROM G2 TO G3
+# At FF in shift the earliest G3 flops, near the root of their tree, can come
+# closer than 600 ps after the latest G2 flops, which sit behind clock gates
+# at the far end of theirs. The line's smallest delay cells then go at its
+# end until the gap is 605 ps, 5 ps in hand for the final extraction. Each
+# delays G3 about twice as much at SS, so the gap from G3 to the next G0
+# must stay at least 620 ps there, and shift setup from G3 is repaired after
+# it. A cell of the line's own kind would take 91 ps from that gap, and a
+# buffer would hide the line from the margin ECO, which walks its cells.
+proc shift_rise {pin scene clock which} {
+  with_output_to_variable text [list report_arrival -scene $scene $pin]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.]+):(\[-0-9.]+)" $text -> early late]} {
+    return ""
+  }
+  return [expr {$which eq "early" ? $early : $late}]
+}
+proc group_clock_pins {group} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set property [odb::dbStringProperty_find $inst scan_group]
+    if {$property ne "NULL" && [$property getValue] eq "G$group" && [$inst findITerm CLK] ne "NULL"} {
+      lappend pins [get_pins [get_full_name [get_cells [$inst getName]]]/CLK]
+    }
+  }
+  return $pins
+}
+proc extreme_rise {pins scene clock which} {
+  set best ""
+  set best_pin ""
+  foreach pin $pins {
+    set arrival [shift_rise $pin $scene $clock $which]
+    if {$arrival ne "" && ($best eq "" || ($which eq "early" ? $arrival < $best : $arrival > $best))} {
+      set best $arrival
+      set best_pin $pin
+    }
+  }
+  return [list $best $best_pin]
+}
+set shift_sdc [open constraints/shift.sdc]
+if {![regexp {create_clock -name clk -period ([0-9.]+)} [read $shift_sdc] -> shift_period]} {
+  error "no clk period in constraints/shift.sdc"
+}
+close $shift_sdc
+set g3_pins [group_clock_pins 3]
+lassign [extreme_rise [group_clock_pins 2] shift_FF clk_g2 late] g2_latest
+lassign [extreme_rise [group_clock_pins 0] shift_SS clk early] g0_earliest_ss
+lassign [extreme_rise $g3_pins shift_FF clk_g3 early] g3_earliest g3_early_pin
+lassign [extreme_rise $g3_pins shift_SS clk_g3 late] g3_latest_ss g3_late_pin
+if {$g2_latest eq "" || $g0_earliest_ss eq "" || $g3_earliest eq "" || $g3_latest_ss eq ""} {
+  error "no shift arrivals at the flops of G0, G2 or G3"
+}
+set gap_ff [expr {$g3_earliest - $g2_latest}]
+set gap_ss [expr {$g0_earliest_ss + $shift_period - $g3_latest_ss}]
+puts [format "eco stagger: G2 to G3 %.1f ps at FF, G3 to the next G0 %.1f ps at SS" $gap_ff $gap_ss]
+set g3_mux [get_cells -quiet *.u_g3_mux]
+if {[llength $g3_mux] != 1} {
+  error "found [llength $g3_mux] roots of group G3"
+}
+set line_end [get_pins [get_full_name $g3_mux]/B1]
+set block [ord::get_db_block]
+set stagger_group [$block findGroup clock_stagger]
+lassign [[$block findInst [get_full_name $g3_mux]] getLocation] mux_x mux_y
+set line_added 0
+while {$gap_ff < 605.0} {
+  if {$line_added == 4} {
+    error [format "G2 to G3 is still %.1f ps at FF after 4 cells" $gap_ff]
+  }
+  unset_dont_touch [list $g3_mux [get_nets -of_objects $line_end]]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $line_end -buffer_name u_clock_stagger.g3_extend \
+    -net_name g3_line -location [list [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}]]]
+  set inst [$block findInst [get_full_name $buffer]]
+  if {$stagger_group ne "NULL"} {
+    $stagger_group addInst $inst
+  }
+  set_dont_touch [list $g3_mux $buffer [get_nets -of_objects $line_end]]
+  incr line_added
+  set gap_ff [expr {[shift_rise $g3_early_pin shift_FF clk_g3 early] - $g2_latest}]
+  set gap_ss [expr {$g0_earliest_ss + $shift_period - [shift_rise $g3_late_pin shift_SS clk_g3 late]}]
+}
+puts [format "eco stagger: %d line cells added, G2 to G3 %.1f ps at FF, G3 to the next G0 %.1f ps at SS" \
+  $line_added $gap_ff $gap_ss]
+if {$gap_ss < 620.0} {
+  error [format "G3 to the next G0 is %.1f ps at SS, under 620" $gap_ss]
+}
+
+# SETUP AND HOLD
 set setup_failing 0
 foreach scene [get_scenes] {
   incr setup_failing [llength [find_timing_paths -scene [get_name $scene] -path_delay max -slack_max 0 \
@@ -139,6 +227,7 @@ if {$setup_failing > 0} {
 puts "eco setup repair: $setup_failing failing endpoints before it"
 puts "eco hold repair: [mark_new_cells {repair_timing -hold -hold_margin 5.0}] cells added"
 set block [ord::get_db_block]
+
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
