@@ -336,8 +336,9 @@ Resets at a clock edge
 
 Both resets may fall at any instant, so a reset synchronizer's output can
 change inside the setup and hold window of an edge. A reading of the register
-port found two faults of this kind, which a zero-delay simulation resolves
-for every flop alike and cannot show.
+port found two faults of this kind (r-1, r-2), and a reading of the mask
+commit a third (r-3). A zero-delay simulation resolves every flop alike and
+cannot show them.
 
 .. list-table::
    :header-rows: 1
@@ -377,3 +378,19 @@ for every flop alike and cannot show.
        the port with the core reset merely delayed (a write served after a
        short reset and failed) and without the fail of a forwarded access
        (no request served after the reset).
+   * - r-3
+     - ``rst_n`` falls so that the reset copies of the register core or the
+       mask unit take it at the ``clk`` edge of a commit's RAM write. The
+       RAM has no reset and writes the word, while the done flag is held
+       by the mask unit's reset or the core has already left its commit
+       state, so the commit is answered with ``reg_err``. The two copies can
+       take the reset one edge apart, so gating the write with the mask
+       unit's own copy still fails when the core's copy falls first.
+     - High
+     - The core's commit request is ANDed with the core's own reset copy,
+       and the done flag follows the write with no reset. The write, the
+       done flag and the acknowledge then follow from one decision.
+     - ``make check-commit-reset``: 8 seeds, ``rst_n`` in the race window of
+       each ``clk`` edge of a commit, each reset copy resolved on its own.
+       ``check-commit-reset-bad`` fails on the block from before the fix
+       and on the write gated by the mask unit's copy.

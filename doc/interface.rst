@@ -60,9 +60,7 @@ Each reset acts on its own domain only.
   the port hands to the core in the edges before it sees the reset, is
   answered the same way and has no effect, however short the reset. An
   access that the core finished by the edge at which its reset arrives is
-  answered normally, with its data. A core reset that arrives at the ``clk``
-  edge of a mask commit's RAM write can fail a commit whose words are
-  written.
+  answered normally, with its data.
 
 Tone input (AXI4-Stream slave)
 ------------------------------

@@ -410,7 +410,9 @@ Each domain has its own ``reset_sync`` (asynchronous assertion, release after
 two edges, bypassed to the port in test mode). Registers behind it use a
 synchronous reset because no ASAP7 scan flop has an asynchronous one. Each
 unit resets from its own registered copy of the core reset, so that the reset
-net does not limit the core's timing.
+net does not limit the core's timing. The core reset falls asynchronously, so
+two copies can take it one edge apart, and no decision that two units share
+may hang on both.
 
 * A synchronously reset ready would still be high at the first edge after the
   reset falls. Every handshake output (``tone_tready``, ``est_ready``,
@@ -431,6 +433,12 @@ net does not limit the core's timing.
 * The access fields load on the forward alone and have no reset, so an access
   forwarded at the edge where the register reset arrives reaches the core
   whole.
+* A mask commit's RAM write is decided by the register core's reset copy
+  alone. The core's commit request is ANDed with that copy, so the RAM is
+  written at an edge only when the core is still in its commit state after
+  it. The mask unit's done flag follows the write with no reset, and the core
+  acknowledges at the next edge. A commit is answered normally exactly when
+  its word is written, and with ``reg_err`` when it is not.
 * A core-idle signal is synchronized into ``reg_clk``. After a register-domain
   reset, no request is accepted until the core side is idle, and the core
   finishes an access cut off by that reset without acknowledging it. An old
@@ -1067,7 +1075,10 @@ the totals are read from the sums until the combiner takes its copy. The RTL
 is frozen again at commit 630be45, and the outline above is derived from its
 synthesized netlist. The register port's reset handling was later mended in
 ``rtl/cli_regs.sv`` alone (commits f5cf196 and aea7510, design review cases
-r-1 and r-2, ``runs/reset-fix.rst``), and the outline stays as derived.
+r-1 and r-2, ``runs/reset-fix.rst``), and a mask commit cut by a core reset
+in ``rtl/cli_regs.sv``, ``rtl/cli_mask.sv`` and ``rtl/gorzowa_cli.sv``
+(commit 2dc3a76, case r-3, ``runs/commit-reset-fix.rst``). The outline stays
+as derived.
 
 Measured results
 ----------------
