@@ -14,6 +14,7 @@ include tools/eco.mk
 include tools/probe.mk
 include tools/r8_bench.mk
 include tools/port_reset.mk
+include tools/capture_clocks.mk
 
 .DEFAULT_GOAL := flow-place
 .DELETE_ON_ERROR:
@@ -239,7 +240,7 @@ early: $(FLOW_DIR)/stitch.odb
 # The chain check on both stitched designs, and the derivative's lock, design and bench at eight sets.
 ci: flow-place check-floorplan-bad check-floorplan-chains check-stagger check-stagger-bad early flow-equivalence \
   check-power-breakdown-bad check-shift-window-bad check-port-reset check-port-reset-bad check-commit-reset \
-  check-commit-reset-bad
+  check-commit-reset-bad check-capture-clocks check-capture-clocks-bad
 	$(SIGNOFF) run signoff/gorzowa_cli.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(SIGNOFF) run signoff/gorzowa_cli_eco.toml --only lock,design --out build/signoff/ci-eco
 	$(MAKE) r8-rtl
@@ -310,10 +311,10 @@ signoff-r8: r8-final
 # POWER BREAKDOWN
 # Each sign-off power run of the handed-off layouts by unit and by kind, written to runs/power_NAME.csv, and the
 # block's power with each macro at the specification's figure alone (1.5 mW at full rate, 0.1 mW in shift).
-E3_RUN ?= sign-off
-D5_RUN ?= sign-off
-POWER_RUNS := e3_func:build/signoff/gorzowa_cli_eco:1.5:$(E3_RUN) e3_shift:build/signoff/eco-shift:0.1:$(E3_RUN) \
-  d5_func:build/signoff/gorzowa_cli_r8:1.5:$(D5_RUN) d5_shift:build/signoff/r8-shift:0.1:$(D5_RUN)
+E4_RUN ?= sign-off
+D6_RUN ?= sign-off
+POWER_RUNS := e4_func:build/signoff/gorzowa_cli_eco:1.5:$(E4_RUN) e4_shift:build/signoff/eco-shift:0.1:$(E4_RUN) \
+  d6_func:build/signoff/gorzowa_cli_r8:1.5:$(D6_RUN) d6_shift:build/signoff/r8-shift:0.1:$(D6_RUN)
 
 .PHONY: power-breakdown check-power-breakdown-bad
 power-breakdown:
@@ -334,7 +335,7 @@ check-power-breakdown-bad:
 # DRC WINDOWS
 # The windows that sign-off DRC runs checked (DRC_RUNS, NAME=FOLDER each) are added to runs/drc_windows_LAYOUT.csv,
 # and the map of the handed-off layout says what each window never checked holds.
-DRC_LAYOUT := $(if $(VARIANT),d5,e3)
+DRC_LAYOUT := $(if $(VARIANT),d6,e4)
 DRC_GRID := $(shell $(PYTHON) -c 'import math; print(math.ceil($(DIE_WIDTH) / 10), math.ceil($(DIE_HEIGHT) / 10))')
 DRC_WINDOW_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
@@ -346,7 +347,7 @@ drc-windows:
 
 drc-map:
 	$(KLAYOUT_PYTHON) scripts/drc_window_map.py --def $(VIEWS_SOURCE)/final.def $(addprefix --lef ,$(DRC_WINDOW_LEFS)) \
-	  --grid $(DRC_GRID) --windows runs/drc_windows_$(DRC_LAYOUT).csv --name $(if $(VARIANT),D5,E3) \
+	  --grid $(DRC_GRID) --windows runs/drc_windows_$(DRC_LAYOUT).csv --name $(if $(VARIANT),D6,E4) \
 	  -o runs/drc_map_$(DRC_LAYOUT).csv --png runs/drc_map_$(DRC_LAYOUT).png
 
 # A window outside the grid must be refused.
@@ -378,7 +379,7 @@ check-shift-window-bad:
 # The digest of each hand-off view and of the DEF that it was written from, compared with the release's manifest in
 # runs/ by make check-manifest. GDS dates are zeroed before hashing.
 MANIFEST_NAME := gorzowa_cli$(if $(VARIANT),_$(VARIANT))
-RELEASE_MANIFEST ?= runs/manifest-2.2.csv
+RELEASE_MANIFEST ?= runs/manifest-2.3.csv
 MANIFEST_VIEWS := def=$(VIEWS_SOURCE)/final.def netlist=$(VIEWS_DIR)/$(DESIGN).v spef=$(VIEWS_DIR)/$(DESIGN).spef \
   gds=$(VIEWS_DIR)/$(DESIGN).gds lef=$(VIEWS_DIR)/$(DESIGN).lef liberty_ss=$(VIEWS_DIR)/$(DESIGN)_SS.lib \
   liberty_ff=$(VIEWS_DIR)/$(DESIGN)_FF.lib chains=$(VIEWS_DIR)/$(DESIGN)_chains.txt sdc_func=$(VIEWS_DIR)/func.sdc \
