@@ -294,6 +294,34 @@ Runs
      - 0 (router)
      - 26,316
 
+   * - R12
+     - mended mask commit (code of commit 4c39636), four sets
+     - ECO stage with the G3 line cell and setup repair, GDS
+     - 0.0 all modes (flow extraction)
+     - 0.0
+     - 0.0
+     - none
+     - 0 (router)
+     - 22,113
+   * - E4
+     - R12, margin ECO (``make eco-final``)
+     - ECO route, fill, GDS; sign-off S20 (recorded)
+     - 0.0 all modes (ECO's extraction); S20 0.0 (a latch's borrowed time)
+     - 0.0
+     - 10.1 ps at FF in shift (S20)
+     - none
+     - 0 (router)
+     - 22,115
+   * - D6
+     - mended mask commit (code of commit 4c39636), eight sets
+     - ECO stage with setup repair, GDS; sign-off S21 (recorded)
+     - 0.0 all modes (flow extraction)
+     - 0.0
+     - 4.2 ps at SS in func (S21)
+     - none
+     - 0 (router)
+     - 26,632
+
 Area is the placed design area with the macros (11,387 um2). Timing of the
 placements is at SS with estimated wires and 5% derates; routed timing is the
 flow's own extraction in all three modes at SS and FF, before sign-off.
@@ -318,6 +346,8 @@ designs, S14 and S15, and the derivative's release run),
 ``power-breakdown.rst`` (power of S16 and S17 by kind and by unit, with
 ``power_*.csv``), ``release-2.1.rst`` (the release build, S16 and S17, and
 the view manifest ``manifest-2.1.csv``) and ``reset-fix.rst`` (the register
-port's reset fix, R11, E3 and D5, S18 and S19, and ``manifest-2.2.csv``). The
-layout pictures are ``place.png`` (placement of P4), ``final.png`` (R10),
-``eco.png`` (E3) and ``r8.png`` (D5).
+port's reset fix, R11, E3 and D5, S18 and S19, and ``manifest-2.2.csv``) and
+``commit-reset-fix.rst`` (the mask commit's reset fix, R12, E4 and D6, S20
+and S21, and ``manifest-2.3.csv``). The layout pictures are ``place.png``
+(placement of P4), ``final.png`` (R10), ``eco.png`` (E4) and ``r8.png``
+(D6).

@@ -199,7 +199,7 @@ What failed or was not checked
 * The deck's DRC sample of the new layouts, 244 of E3's windows and 296 of
   D5's over eight runs each, is smaller than that of E2 and D4: see
   ``drc-coverage.rst``.
-* A core reset at the ``clk`` edge of a mask commit's RAM write can fail a
-  commit whose words are written, because the mask unit's done flag then
-  falls with the reset. The mask unit is outside the register port and was
-  not changed.
+* A core reset at the ``clk`` edge of a mask commit's RAM write could fail a
+  commit whose words were written, because the mask unit's done flag then
+  fell with the reset. The mask unit was outside the register port and was
+  not changed here. It is mended in ``commit-reset-fix.rst``.

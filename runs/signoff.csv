@@ -20,33 +20,33 @@ gorzowa_cli_eco,bench_shift_end_ns,10258
 gorzowa_cli_eco,bench_shift_filled_ns,5258
 gorzowa_cli_eco,bench_symbol_cycles,3276
 gorzowa_cli_eco,bench_totals_latency_cycles,10
-gorzowa_cli_eco,cell_area_um2,10683.7
+gorzowa_cli_eco,cell_area_um2,10570.1
 gorzowa_cli_eco,core_area_um2,38619.4
 gorzowa_cli_eco,die_area_um2,39485.4
 gorzowa_cli_eco,excepted_endpoints,1908
 gorzowa_cli_eco,exceptions,24
-gorzowa_cli_eco,hold_slack_ns,0.007394
+gorzowa_cli_eco,hold_slack_ns,0.010059
 gorzowa_cli_eco,max_delays_ns,9.8888
 gorzowa_cli_eco,period_ns,0.8888
-gorzowa_cli_eco,power_mw,89.8858
+gorzowa_cli_eco,power_mw,89.496
 gorzowa_cli_eco,setup_slack_ns,0
-gorzowa_cli_eco,synth_cells,57085
-gorzowa_cli_eco,timed_endpoints,48076
-gorzowa_cli_eco,wire_length_um,521423
+gorzowa_cli_eco,synth_cells,57038
+gorzowa_cli_eco,timed_endpoints,47761
+gorzowa_cli_eco,wire_length_um,489758
 gorzowa_cli_r8,bench_shift_end_ns,10258
 gorzowa_cli_r8,bench_shift_filled_ns,5258
 gorzowa_cli_r8,bench_symbol_cycles,3276
 gorzowa_cli_r8,bench_totals_latency_cycles,10
-gorzowa_cli_r8,cell_area_um2,14928.5
+gorzowa_cli_r8,cell_area_um2,15068.7
 gorzowa_cli_r8,core_area_um2,45424.7
 gorzowa_cli_r8,die_area_um2,46363.4
 gorzowa_cli_r8,excepted_endpoints,1908
 gorzowa_cli_r8,exceptions,24
-gorzowa_cli_r8,hold_slack_ns,0.010032
+gorzowa_cli_r8,hold_slack_ns,0.004207
 gorzowa_cli_r8,max_delays_ns,9.8888
 gorzowa_cli_r8,period_ns,0.8888
-gorzowa_cli_r8,power_mw,93.0699
+gorzowa_cli_r8,power_mw,93.5515
 gorzowa_cli_r8,setup_slack_ns,0
-gorzowa_cli_r8,synth_cells,79045
-gorzowa_cli_r8,timed_endpoints,67420
-gorzowa_cli_r8,wire_length_um,679956
+gorzowa_cli_r8,synth_cells,79791
+gorzowa_cli_r8,timed_endpoints,67672
+gorzowa_cli_r8,wire_length_um,681562
