@@ -138,8 +138,8 @@ flops by unit in the first eight-set netlist.
      - 25.1%
 
 Lane 0, sets 0 and 1 and the register file alone hold 26.6%, so no constant
-brings G0 lower. The stitch of D5 reads G0 26.2%, G1 24.0%, G2 24.2%,
-G3 25.1% and the ``reg_clk`` flops 0.5%, in 16 chains of 1,305 to 1,314
+brings G0 lower. The stitch of D6 reads G0 26.2%, G1 24.0%, G2 24.2%,
+G3 25.1% and the ``reg_clk`` flops 0.5%, in 16 chains of 1,306 to 1,314
 flops.
 
 Floorplan
@@ -224,7 +224,7 @@ Stagger
 
 Both delay lines are 25 LVT HB4xp67 cells and an LVT trim cell from the first
 build (patch 03). The routed stagger check gives these gaps on the handed-off
-layout D5 (``make VARIANT=r8 check-stagger-final``, build of S19):
+layout D6 (``make VARIANT=r8 check-stagger-final``, build of S21):
 
 .. list-table::
    :header-rows: 1
@@ -233,19 +233,19 @@ layout D5 (``make VARIANT=r8 check-stagger-final``, build of S19):
      - SS (ps)
      - FF (ps)
    * - G0 to G1
-     - 1,309.0
-     - 720.8
+     - 1,274.6
+     - 702.1
    * - G1 to G2
-     - 725.2
-     - 1,533.9
+     - 710.4
+     - 1,522.3
    * - G2 to G3
-     - 1,261.2
-     - 699.9
+     - 1,220.5
+     - 674.9
    * - G3 to the next G0
-     - 671.0
-     - 1,512.6
+     - 691.9
+     - 1,529.5
 
-The closest are 671.0 ps at SS and 699.9 ps at FF, above the 620 ps goal at
+The closest are 691.9 ps at SS and 674.9 ps at FF, above the 620 ps goal at
 both corners.
 
 Bench at eight sets
@@ -303,8 +303,8 @@ is counted from cycle 1,400 (7,258 ns) to the end. The longest chain is full
 at cycle 1,314 (6,828 ns), so the window holds the same 1,000 full-chain
 cycles as gorzowa_cli's. ``make check-shift-window`` reads the bench's shift
 figures and the run's window and fails on gorzowa_cli's window with chains of
-1,314 flops (``check-shift-window-bad``). On D5 this variant gives 24.95 mW and
-a drop of 0.25% on VDD and 0.31% on VSS (S19).
+1,314 flops (``check-shift-window-bad``). On D6 this variant gives 25.07 mW and
+a drop of 0.25% on VDD and 0.31% on VSS (S21).
 
 Size and power against the plan
 -------------------------------
@@ -318,42 +318,43 @@ Size and power against the plan
      - Run
    * - Cells after synthesis
      - 80,000
-     - 79,045, 21,028 registers
-     - S19
+     - 79,791, 21,028 registers
+     - S21
    * - Standard cell area
      - 12,100 um2 synthesized
-     - 12,155 um2 synthesized before the register port fix, 14,929 um2
+     - 12,155 um2 synthesized before the register port fix, 15,069 um2
        routed
-     - ``runs/r8-trial.rst``, S19
+     - ``runs/r8-trial.rst``, S21
    * - Placed cells, taps and fill left out
      - about 95,000
-     - 94,455
-     - S19
+     - 95,790
+     - S21
    * - Die
      - 254.8 x 182.0 um, 46,363 um2
      - 254.772 x 181.98 um, 46,363 um2
      - ``r8/config.mk``
    * - Power at SS, full rate
      - 110 to 120 mW
-     - 93.1 mW as judged, 48.8 mW with each macro at 1.5 mW alone
-     - S19
+     - 93.6 mW as judged, 49.3 mW with each macro at 1.5 mW alone
+     - S21
    * - Static drop at full rate
      - 2.6 to 3.2% with gorzowa_cli's grid
-     - 2.58% and 2.23% with gorzowa_cli's grid (D1, S10); 1.42% and 1.50%
-       with straps every 3.6 um (D5)
-     - S10, S19
+     - 2.58% and 2.23% with gorzowa_cli's grid (D1, S10); 1.40% and 1.54%
+       with straps every 3.6 um (D6)
+     - S10, S21
    * - Port skew, func at SS
      - at most 40 ps
-     - 27.5 ps (16.5 ps at FF)
-     - S19
+     - 41.0 ps (24.3 ps at FF), which misses the 40 ps goal by 1.0 ps and
+       meets the specification's 44.4 ps
+     - S21
 
 The plan scaled all of R10's power by the register count, the macros' share
 with the rest. The 14 macros are the same in both designs and draw the same
 65.24 mW as judged (44.24 mW from the kit's Liberty, nearly all of it their
 clock pins, and 21.0 mW added at 1.5 mW each), so only the logic grew. It rose
-from 24.64 mW on E3 to 27.83 mW on D5 (S18 and S19, ``power_e3_func.csv`` and
-``power_d5_func.csv`` in ``runs/``). The four extra sets add 1.63 mW, and all
-eight take 4.81 mW, 17.3% of the logic, at 0.60 mW a set. The register file,
-whose flops have no clock gate, adds 1.45 mW, the clock tree and other logic
-at the top 0.78 mW and the combiner 0.07 mW, while the lanes draw 0.93 mW
+from 24.26 mW on E4 to 28.32 mW on D6 (S20 and S21, ``power_e4_func.csv`` and
+``power_d6_func.csv`` in ``runs/``). The four extra sets add 1.63 mW, and all
+eight take 4.68 mW, 16.5% of the logic, at 0.58 mW a set. The register file,
+whose flops have no clock gate, adds 1.47 mW, the clock tree and other logic
+at the top 1.63 mW and the combiner 0.09 mW, while the lanes draw 0.91 mW
 less. Power in the shift workload is given in the integration notes.

@@ -12,14 +12,14 @@ Behaviour at the ports and registers is specified in the interface
 specification (``interface.rst``). These notes give what the chip must provide
 and what it receives.
 
-The handed-off layout is E3: the margin ECO (``eco/margin.tcl``,
-``runs/eco-margin.rst``) on the routed layout R11 that ``make final`` builds,
-with the same outline, pins, netlist logic and power grid. On R11 the ECO
-removed one clock buffer, sized six clock gates, made the 20 cells of the G3
-delay line LVT and added five LVT delay cells at its end, and moved 16 cells,
-and its sign-off S18 passed the frozen check on ports, pins, pin order,
-outline and logic (``runs/reset-fix.rst``). Figures below are from E3 and S18
-unless they name another run.
+The handed-off layout is E4: the margin ECO (``eco/margin.tcl``,
+``runs/eco-margin.rst``) on the routed layout R12 that ``make final`` builds,
+with the same outline, pins, netlist logic and power grid. On R12 the ECO
+sized ten clock gates, made the 21 cells of the G3 delay line LVT and added
+six LVT delay cells at its end, and moved 20 cells, and its sign-off S20
+passed the frozen check on ports, pins, pin order, outline and logic
+(``runs/commit-reset-fix.rst``). Figures below are from E4 and S20 unless they
+name another run.
 
 Outline and pins
 ----------------
@@ -137,9 +137,9 @@ clocks, so that the package and the tester see four smaller current pulses
 instead of one. G0 takes ``clk``, G1 takes ``clk`` through a delay line, G2
 takes the falling edge of ``clk`` and G3 takes G2 through a second delay line.
 The rising edges at the registers come in the order G0 to G3, at least 0.6 ns
-apart at SS and FF. On E3 the closest gaps are 671.6 ps at SS (G1 to G2) and
-652.0 ps at FF (G0 to G1), as ``make check-stagger-final`` measured them on
-the build of S18.
+apart at SS and FF. On E4 the closest gaps are 687.7 ps at SS (G3 to the
+next G0) and 674.1 ps at FF (G2 to G3), as ``make check-stagger-final``
+measured them on the build of S20.
 
 * ``clk`` and ``reg_clk`` are both driven by the tester with a period of
   5.0 ns, rising together.
@@ -163,33 +163,33 @@ the build of S18.
      - Gap it shortens
      - Margin at SS
      - Margin at FF
-   * - E3, build of S18
+   * - E4, build of S20
      - Longer
      - G3 to the next G0
-     - 135.6 ps
-     - 951.6 ps
-   * - E3, build of S18
+     - 87.7 ps
+     - 922.0 ps
+   * - E4, build of S20
      - Shorter
      - G1 to G2
-     - 71.6 ps
-     - 1,006.8 ps
-   * - D5 of gorzowa_cli_r8, build of S19
+     - 96.9 ps
+     - 1,007.6 ps
+   * - D6 of gorzowa_cli_r8, build of S21
      - Longer
      - G3 to the next G0
-     - 71.0 ps
-     - 912.6 ps
-   * - D5 of gorzowa_cli_r8, build of S19
+     - 91.9 ps
+     - 929.5 ps
+   * - D6 of gorzowa_cli_r8, build of S21
      - Shorter
      - G1 to G2
-     - 125.2 ps
-     - 933.9 ps
+     - 110.4 ps
+     - 922.3 ps
 
 Mode changes
 ~~~~~~~~~~~~
 
 The last group's edge lands up to 2.5 ns plus the delay-line length and its
-tree after a rising edge of ``clk``, at most 4.6 ns at SS on E3 and 4.7 ns on
-D5. A mode change while such an edge is in flight would give a group an extra
+tree after a rising edge of ``clk``, at most 4.6 ns at SS on E4 and 4.7 ns on
+D6. A mode change while such an edge is in flight would give a group an extra
 or a cut edge.
 
 * ``scan_en`` and ``test_mode`` must change only while ``clk`` has been
@@ -326,10 +326,10 @@ time after it.
 In func and capture the delays count from the mean clock arrival at the
 block's registers on that clock, so the chip's edge is taken to reach the
 block's registers at their mean latency. The chip balances its tree to that
-latency, which the Liberty views give as their clock-tree arcs. On E3 every
-port register on ``clk`` lies within 36.3 ps of that mean at SS (S18, against
-the specification's 44.4 ps), and the ``reg_clk`` port registers within
-1.0 ps.
+latency, which the Liberty views give as their clock-tree arcs. On E4 every
+port register on ``clk`` lies within 32.0 ps of that mean at SS and 35.1 ps at
+FF (S20, against the specification's 44.4 ps), and the ``reg_clk`` port
+registers within 3.4 ps at SS.
 
 In shift every port counts from its clock pin, because the stagger spreads the
 arrivals by design and no mean arrival stands for the chip's edge. The tester
@@ -348,8 +348,8 @@ feedthroughs between the FFT and the decoder. M7 runs north to south on the
 kit's track grid, at x = 0.016 + 0.064 k um from the die origin, and the free
 tracks are those with k a multiple of three, one every 192 nm. Over the die
 width of 235.116 um that is 1,225 free tracks of 3,674, one in three rounded
-up. The floorplan of R11 reserved 1,225, and the LEF written by ``make views``
-from E3 leaves the same 1,225 open.
+up. The floorplan of R12 reserved 1,225, and the LEF written by ``make views``
+from E4 leaves the same 1,225 open.
 
 The block puts no shape on these tracks, power included. The M6 to M8 via
 stacks stand on the other two tracks of each three. The LEF view's M7
@@ -455,22 +455,22 @@ macro at the specification's figure alone, derived from the same run
      - Block drop, VDD and VSS
      - Left for the chip, VDD and VSS
    * - Full rate
-     - Sign-off S18 on E3
-     - 89.9 mW
-     - 45.6 mW
-     - 143 mA, about 14 mA a bump
+     - Sign-off S20 on E4
+     - 89.5 mW
+     - 45.3 mW
+     - 142 mA, about 14 mA a bump
      - 2.02%, 2.08%
      - 0.38%, 0.32%
    * - Shift
-     - Shift variant on E3 (S18)
-     - 21.5 mW
-     - 12.1 mW
+     - Shift variant on E4 (S20)
+     - 21.2 mW
+     - 11.8 mW
      - 34 mA
-     - 0.41%, 0.38%
-     - 1.99%, 2.02%
+     - 0.41%, 0.40%
+     - 1.99%, 2.00%
 
-Of the judged 89.9 mW, the logic draws 24.6 mW (sequential 12.0, combinational
-7.9, clock tree 4.7) and the 14 macros 65.2 mW (44.2 mW from Liberty, 21.0 mW
+Of the judged 89.5 mW, the logic draws 24.3 mW (sequential 12.0, combinational
+7.5, clock tree 4.8) and the 14 macros 65.2 mW (44.2 mW from Liberty, 21.0 mW
 added). The largest idle consumers are these:
 
 * The RAM clocks, which run every cycle. In the kit's model each clock edge
@@ -479,11 +479,11 @@ added). The largest idle consumers are these:
   real.
 * The register file, whose 1,920 flops have no clock gate and draw 1.95 mW
   at full rate although they change only on a register write.
-* The hold buffers, 0.76 mW.
+* The hold buffers, 0.85 mW.
 
 At the computed power the full-rate workload leaves the chip about 2.4 mV on
 VDD and 2.0 mV on VSS above the pads, so the chip's drop must be budgeted
-against the full-rate figure. The block's worst VDD node is a hold buffer at
+against the full-rate figure. The block's worst VDD node is a clock buffer at
 the north end of the channel between the two middle estimate RAM columns,
 under a VSS bump. The IR maps of both rails and both workloads are in
 ``runs/``.
@@ -492,7 +492,7 @@ Scan
 ----
 
 * 16 chains, ``scan_in[c]`` to ``scan_out[c]``, with lengths within 5% of each
-  other. On R11 and E3 they hold 906 to 926 flops.
+  other. On R12 and E4 they hold 905 to 926 flops.
 * Every scan port meets a register of the undelayed group, clocked like
   ``clk``, so the port timing does not depend on the stagger.
 * Each ``scan_out`` is the AND of its chain's last flop and ``test_mode``, so
@@ -519,7 +519,7 @@ order from ``scan_in`` to ``scan_out``, and a line ``end``:
 ::
 
    chain 8 group G2 scan_in scan_in[8] scan_out scan_out[8] flops 908 depth 907 inverts 0
-     shared G0 906 0 - g_accum[0].u_accum.low_sum[77]$_DFF_P_
+     shared G0 906 0 - g_accum[0].u_accum.low_sum[12]$_DFF_P_
      flop G2 906 1 1 g_accum[2].u_accum.low_sum[35]$_DFF_P_
 
 .. list-table:: Header line
@@ -579,7 +579,8 @@ Shift current
 The stagger spreads the shift clock over four edges in each 5 ns cycle, so the
 package and the tester see four smaller current pulses instead of one. We
 measured the charge of each pulse with ``make shift-charge`` on R10, the
-routed layout of release 1.0, and have not measured it again on R11 or E3:
+routed layout of release 1.0, and have not measured it again on a later
+layout:
 
 * The scan shift testbench runs on the routed netlist with random data in all
   16 chains. Registers have 30 ps from clock to output and delay-line cells
@@ -629,7 +630,7 @@ The chip should budget a peak shift current of 140 mA from the block's VDD
 bumps, in pulses of about 150 ps at each of the four edges, against 400 mA
 that one unstaggered edge would draw. The switching alone draws 10.8 mA on
 average in shift. With leakage and the macros, sign-off puts the block at
-21.5 mW in shift, 34 mA a rail (see Power and IR drop). These figures have the
+21.2 mW in shift, 34 mA a rail (see Power and IR drop). These figures have the
 following limits:
 
 * The logic switches at zero delay, so the width of a pulse is assumed, not
@@ -679,9 +680,9 @@ times the block flat must keep that derate on the macros.
 Hand-off views
 --------------
 
-The views come from the handed-off database, E3 in ``build/eco``. ``make
+The views come from the handed-off database, E4 in ``build/eco``. ``make
 views`` writes them into ``build/views``, and ``make views
-VIEWS_SOURCE=build/flow`` writes those of R11.
+VIEWS_SOURCE=build/flow`` writes those of R12.
 
 .. list-table::
    :header-rows: 1
@@ -723,7 +724,7 @@ VIEWS_SOURCE=build/flow`` writes those of R11.
      - Written by ``make views``
 
 The routed DEF stays in ``build/eco/final.def``, and the IR maps of both
-rails and workloads are pictures in ``runs/`` (``ir_eco_*.png`` for E3),
+rails and workloads are pictures in ``runs/`` (``ir_eco_*.png`` for E4),
 drawn by ``make signoff``.
 
 Derivative gorzowa_cli_r8
@@ -734,7 +735,7 @@ gorzowa_cli_r8 is the same engine with eight accumulator sets
 to eight resources in one symbol. Its ports, clocks, modes, mode-change rule,
 resets, port budgets, scan ports and chain format are those of gorzowa_cli
 above. What differs is listed here, and the figures come from its handed-off
-layout D5 and sign-off S19 (``runs/reset-fix.rst``).
+layout D6 and sign-off S21 (``runs/commit-reset-fix.rst``).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -801,7 +802,7 @@ Shift clocking
 ~~~~~~~~~~~~~~
 
 Both delay lines are 25 LVT HB4xp67 cells and an LVT trim cell. The rules on
-the tester's clocks and on mode changes are gorzowa_cli's, and D5's
+the tester's clocks and on mode changes are gorzowa_cli's, and D6's
 duty-cycle margins are in the table under Shift clocking above.
 
 Power and IR drop
@@ -824,34 +825,34 @@ gorzowa_cli's window (``signoff/power_shift_r8.toml``).
      - Block drop, VDD and VSS
      - Left for the chip, VDD and VSS
    * - Full rate
-     - Sign-off S19 on D5
-     - 93.1 mW
-     - 48.8 mW
+     - Sign-off S21 on D6
+     - 93.6 mW
+     - 49.3 mW
      - 148 mA, about 15 mA a bump
-     - 1.42%, 1.50%
-     - 0.98%, 0.90%
+     - 1.40%, 1.54%
+     - 1.00%, 0.86%
    * - Shift
-     - Shift variant on D5 (S19)
-     - 25.0 mW
-     - 15.6 mW
+     - Shift variant on D6 (S21)
+     - 25.1 mW
+     - 15.7 mW
      - 40 mA
      - 0.25%, 0.31%
      - 2.15%, 2.09%
 
-At the computed power the derivative leaves the chip about 6.2 mV on VDD and
-5.7 mV on VSS above the pads at full rate, 2.6 and 2.8 times what gorzowa_cli
-leaves. Its worst VDD node is in the top row of the middle RAM channel, under
-the VSS pad of row 3, and its worst VSS node at a clock buffer on the west
-edge of the core at the north end of the tone pins. The IR maps are
-``runs/ir_r8_*.png``. Its logic draws 27.8 mW at full rate, of which the eight
-accumulator sets take 4.8 mW and the register file, with 3,264 flops and no
+At the computed power the derivative leaves the chip about 6.3 mV on VDD and
+5.4 mV on VSS above the pads at full rate, 2.6 and 2.7 times what gorzowa_cli
+leaves. Its worst VDD node is in the top row of the middle RAM channel, just
+north of the VSS pad of row 3, and its worst VSS node at a clock buffer on the
+west edge of the core at the north end of the tone pins. The IR maps are
+``runs/ir_r8_*.png``. Its logic draws 28.3 mW at full rate, of which the eight
+accumulator sets take 4.7 mW and the register file, with 3,264 flops and no
 clock gate, 3.5 mW.
 
 Hand-off views
 ~~~~~~~~~~~~~~
 
 ``make VARIANT=r8 views`` writes the same set of views as gorzowa_cli's into
-``build/r8/views``, from D5 in ``build/r8/flow``: the abstract LEF with 1,327
+``build/r8/views``, from D6 in ``build/r8/flow``: the abstract LEF with 1,327
 M7 bars beside the free tracks, Liberty at SS and FF, each written in a
 session of its own, the chain definitions traced through the routed netlist
 (16 chains, 20,945 flops, 12 lockup latches), and copies of the netlist,

@@ -9,7 +9,7 @@ sums total and residual energy per resource and antenna, weights each symbol
 over the two FFT windows that an aggressor's uplink symbol straddles, and
 filters the result into 64-bit reports.
 
-The block is one flat level in ASAP7 with four accumulator sets, 57,099 cells
+The block is one flat level in ASAP7 with four accumulator sets, 57,052 cells
 after synthesis (14 of them SRAM macros) and 14,651 registers. The core clock
 ``clk`` runs at 1.125 GHz and the register port clock ``reg_clk`` at 250 MHz.
 Behaviour at the ports and registers is specified in ``interface.rst``, which
@@ -141,7 +141,7 @@ register file. We set ``N_ACC`` to 4, the count nearest 50,000 cells. The
 engine then measures up to four resources in any one symbol, and a slot can
 still hold more on different symbols through the schedule table. After the
 later timing, reset and window status changes to the RTL, synthesis gives
-57,099 cells.
+57,052 cells.
 
 Legal stream
 ~~~~~~~~~~~~
@@ -508,9 +508,12 @@ The line's length is set from a timing run at both corners, and the stagger
 check measures the order and spacing at SS and FF. On the release build R10
 the G1 line measures 1.76 ns at SS and 0.86 ns at FF from root to root, above
 the estimated ceiling of 1.65 ns, and the measured gaps decide: the closest
-are 646.3 ps at SS (G3 to the next G0) and 601.6 ps at FF (G2 to G3). On
-R11, the build of the current RTL, they are 626.4 ps at SS (G3 to the next G0)
-and 628.1 ps at FF (G2 to G3).
+are 646.3 ps at SS (G3 to the next G0) and 601.6 ps at FF (G2 to G3). R12,
+the build of the current RTL, came out of routing with G2 to G3 at 597.2 ps at
+FF, so the post-route ECO stage now puts the line's smallest delay cell at the
+end of the G3 line until its own timing reads 605 ps, with G3 held 620 ps
+ahead of the next G0 at SS. One cell brings R12 to 632.6 ps at SS (G3 to the
+next G0) and 609.0 ps at FF (G2 to G3).
 
 The margin ECO of release 1.1 aims at 620 ps for every gap. Its first build,
 E1, kept the lines and left 646.1 ps at SS (G3 to the next G0) and 601.8 ps
@@ -523,11 +526,11 @@ slower. E2 therefore makes the G3 line LVT and lengthens it with LVT cells
 until G2 to G3 reaches 640 ps at FF in the ECO's timing, six cells on R10.
 The line's slow delay falls while its fast delay rises, and the stagger check
 of E2 gives 670.5 ps at FF (G2 to G3) and 682.0 ps at SS (G3 to the next G0)
-(``runs/eco-margin.rst``). On R11 the same rule adds five LVT cells, and E3,
-the handed-off layout, has its closest gaps at 671.6 ps at SS (G1 to G2) and
-652.0 ps at FF (G0 to G1) in the stagger check of S18's build
-(``runs/reset-fix.rst``). A new layout would build both lines in LVT from the
-start.
+(``runs/eco-margin.rst``). On R12 the same rule adds six LVT cells, and E4,
+the handed-off layout, has its closest gaps at 687.7 ps at SS (G3 to the next
+G0) and 674.1 ps at FF (G2 to G3) in the stagger check of S20's build
+(``runs/commit-reset-fix.rst``). A new layout would build both lines in LVT
+from the start.
 
 Hold between groups
 ~~~~~~~~~~~~~~~~~~~
@@ -564,7 +567,7 @@ Mode changes
 ``scan_en`` and ``test_mode`` change only while ``clk`` has been stopped low
 for at least 5 ns. The last delayed edge (G3's) lands at most about 4.6 ns
 after the last rising edge of ``clk`` at SS (2.5 ns plus d, the gate, the
-derate and the G3 tree, 4.58 ns on E3), so no delayed edge is still in flight
+derate and the G3 tree, 4.62 ns on E4), so no delayed edge is still in flight
 when the select moves, and no group sees an extra or a cut edge. This is a
 rule for the chip's clock controller and the tester, stated in the integration
 notes, and the scan shift simulation changes mode in both directions under it.
@@ -965,9 +968,9 @@ most of it, and sign-off's current reports of S8 and S9 give the worst stack
      - 2.0 mV
 
 So the worst stack takes twice the 1 mV planned for the stacks, and the even
-sizing rule understates it by a factor of eight. R11 and E3 have the same
+sizing rule understates it by a factor of eight. R12 and E4 have the same
 grid and stacks, and their stack currents were not evaluated again. The whole
-path passes: E3 drops 2.02% on VDD and 2.08% on VSS at full rate (S18)
+path passes: E4 drops 2.02% on VDD and 2.08% on VSS at full rate (S20)
 against 2.4%, which leaves 0.38 and 0.32 points (2.4 and 2.0 mV at the
 computed power, 3.0 and 2.5 mV at 1.25 times). Against the ECO's own 2.2%
 the margin is 0.18 and 0.12 points. More stacks near the bumps would lower
@@ -1034,7 +1037,7 @@ Budgets
    * - Latency
      - 10 cycles, limit 12
    * - Cells
-     - 57,099 at ``N_ACC`` = 4, ceiling 100,000 (57,856 at the RTL freeze:
+     - 57,052 at ``N_ACC`` = 4, ceiling 100,000 (57,856 at the RTL freeze:
        lanes 16.9k, sets 9.7k, register file 9.2k, combiner 6.9k, rest
        15.1k)
    * - Threshold voltage
@@ -1094,46 +1097,46 @@ and the README's table holds the targets against the latest results.
      - Value
      - Source
    * - Cells, registers
-     - 57,099 cells (14 macros), 14,651 registers
-     - Synthesis of the current RTL, the netlist of R11
+     - 57,052 cells (14 macros), 14,651 registers
+     - Synthesis of the current RTL, the netlist of R12
    * - Cell area
-     - 19,769 um2 with the macros at Liberty area (synthesis estimate);
-       11,387 um2 of macros by their LEF; 10,684 um2 of standard cells
+     - 19,764 um2 with the macros at Liberty area (synthesis estimate);
+       11,387 um2 of macros by their LEF; 10,570 um2 of standard cells
        after the ECO
-     - Same synthesis; S18 on E3
+     - Same synthesis; S20 on E4
    * - Threshold voltage share of the cells
-     - SLVT 5.4% (synthesis); SLVT 14.8% after routing
-     - Same synthesis; ``make check-vt-final`` on R11 and E3
+     - SLVT 5.2% (synthesis); SLVT 13.7% after routing
+     - Same synthesis; ``make check-vt-final`` on R12 and E4
    * - Cells at other set counts
      - 57,686 (4, first synthesis), 69,221 (6), 80,385 (8), 103,584 (12)
      - Trial synthesis, ``runs/sizing.rst``
    * - Core and die
      - 232.956 x 165.78 um, 235.116 x 167.94 um (fixed)
-     - Floorplan of R11
+     - Floorplan of R12
    * - Utilization
-     - 55.9% after placement and stitching (R11), 57.6% routed (E3)
-     - Floorplan checks of ``make signoff`` (S18)
+     - 55.8% after placement and stitching (R12), 57.3% routed (E4)
+     - Floorplan checks of ``make signoff`` (S20)
    * - Placed setup WNS
      - -82.4 ps (flow constraints, SS, estimated wires, ideal clocks), the
        read path into the register port, met after the tree
      - R10
    * - Chains
-     - 906 to 926 flops (2.2%), groups 24.4 to 25.3%
-     - Stitch of R11
+     - 905 to 926 flops (2.3%), groups 24.4 to 25.3%
+     - Stitch of R12
    * - Via stacks
      - 11,040 cut pairs on each rail; worst stack 0.399 mA at full rate on
-       E2, not evaluated on E3
-     - Power grid of R10 and R11; current reports of S8 and S9
+       E2, not evaluated on E4
+     - Power grid of R10 and R12; current reports of S8 and S9
    * - Static IR drop, full-rate workload
-     - VDD 2.02%, VSS 2.08% (limit 2.4%, ECO goal 2.2%), 89.9 mW
-     - Sign-off S18 on E3
+     - VDD 2.02%, VSS 2.08% (limit 2.4%, ECO goal 2.2%), 89.5 mW
+     - Sign-off S20 on E4
    * - Static IR drop, shift workload
-     - VDD 0.41%, VSS 0.38%, 21.5 mW
-     - Shift variant of S18 on E3
+     - VDD 0.41%, VSS 0.40%, 21.2 mW
+     - Shift variant of S20 on E4
    * - Port skew in func at SS
-     - 36.3 ps (limit 44.4 ps, ECO target 40 ps)
-     - S18 on E3
+     - 32.0 ps (limit 44.4 ps, ECO target 40 ps)
+     - S20 on E4
    * - Stagger, closest gaps
-     - 671.6 ps at SS, 652.0 ps at FF (ECO target 620 ps); R11 had 626.4
-       and 628.1 ps
-     - Stagger check on E3 and on R11 (build of S18)
+     - 687.7 ps at SS, 674.1 ps at FF (ECO target 620 ps); R12 had 632.6
+       and 609.0 ps
+     - Stagger check on E4 and on R12 (build of S20)

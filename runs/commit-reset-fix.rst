@@ -178,8 +178,11 @@ changed. The new survivor in both designs is the stagger's ``scan_en`` stuck
 at 1, caught by ``make check-capture-clocks``. eqcheck found the synthesized,
 stitched, R12 and E4 netlists of gorzowa_cli and the three netlists of D6
 equal to the RTL. ``make check-port-reset`` still passes on the mended RTL
-(6 seeds of 90 cases). The views sessions' own timing of E4 and D6 at SS and
-FF shows no failing setup or hold.
+(6 seeds of 90 cases). The views sessions' own timing, read from the
+constraints without the input driving cell, shows no failing setup or hold
+on E4 (E3 had shown hold 0.8 ps short at FF), and hold 2.5 ps short at one
+endpoint of D6 at SS, where S21 passes every hold check. That endpoint was
+not examined.
 
 Rebuild at a different thread count
 -----------------------------------

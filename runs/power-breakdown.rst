@@ -239,3 +239,54 @@ full rate and 0.67 mW in shift as before.
 The lanes take 10.08 mW of E3's logic at full rate and 9.15 mW of D5's, the
 accumulator sets 3.18 mW (four) and 4.81 mW (eight), and the register file
 2.06 mW (1,920 flops) and 3.50 mW (3,264 flops), still without a clock gate.
+
+Layouts E4 and D6
+-----------------
+
+The same split of S20 (whole sign-off of E4) and S21 (whole sign-off of D6)
+and their shift variants, after the mask commit reset fix
+(``commit-reset-fix.rst``), is in ``power_e4_func.csv``,
+``power_e4_shift.csv``, ``power_d6_func.csv`` and ``power_d6_shift.csv``
+(``make power-breakdown E4_RUN=S20 D6_RUN=S21``). Each macro draws the same
+3.16 mW from Liberty at full rate and 0.67 mW in shift as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - E4 full rate (S20)
+     - E4 shift (S20 variant)
+     - D6 full rate (S21)
+     - D6 shift (S21 variant)
+   * - Power judged by sign-off
+     - 89.50
+     - 21.19
+     - 93.55
+     - 25.07
+   * - Logic
+     - 24.26
+     - 10.40
+     - 28.32
+     - 14.27
+   * - of which sequential, combinational, clock tree
+     - 11.97, 7.48, 4.81
+     - 5.13, 3.95, 1.32
+     - 14.18, 7.71, 6.43
+     - 7.25, 4.84, 2.18
+   * - Macros from Liberty and from ``power.macro_mw``
+     - 44.24, 21.00
+     - 9.39, 1.40
+     - 44.24, 21.00
+     - 9.40, 1.40
+   * - Block with each macro at the specification's figure alone (derived)
+     - 45.26
+     - 11.80
+     - 49.32
+     - 15.67
+
+The lanes take 10.13 mW of E4's logic at full rate and 9.23 mW of D6's, the
+accumulator sets 3.05 mW (four) and 4.68 mW (eight), and the register file
+2.02 mW (1,920 flops) and 3.49 mW (3,264 flops), still without a clock gate.
+The eight reset copies, instances of their own since the fix
+(``u_regs_reset`` and the others), are separate rows and draw 0.01 mW
+together.
