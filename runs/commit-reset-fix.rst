@@ -93,6 +93,10 @@ G3 line cell on R12 and none on D6, whose gap was 669.2 ps at FF.
   SIGNOFF OPEN gorzowa_cli_r8 (not signed off): 27 passed; open: gatesim; not
   applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The deck's DRC sample ran on S20 and S21 and with seeds 2 to 6 on each
+layout, every run passing with 0 violations: 228 of E4's 408 windows and 254
+of D6's 494, D6's seed 6 left out of the count (``drc-coverage.rst``).
+
 The gate simulation failed on its ``tool:`` row as before (``scan_out is
 4218 in functional mode`` on E4, ``da78`` on D6). ``make signoff-r8`` ended
 with exit 2 on its listed miss, the bench's shift run from X on D6's netlist,
@@ -207,5 +211,7 @@ What failed or was not checked
   its output setup in shift, 15.3 ps, are thin.
 * The commit test does not simulate a commit held by a symbol or BIST when
   the reset arrives, and the reset copies' settling time has no MTBF figure.
-* No clean-checkout rebuild of this release was made. CI runs on the landed
-  commit.
+* The layouts were not rebuilt from a clean checkout. ``.ci/run`` on a clean
+  clone of a561ba1, with an empty ``HOME`` and only ``PATH`` and
+  ``PYTHON_EXE`` set, passed in 815 s, the commit reset and capture clocks
+  tests and their bad cases included.

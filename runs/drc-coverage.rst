@@ -14,6 +14,44 @@ The router's own check covers the whole die of every layout: detailed routing
 and the ECO route ended with 0 violations on R10 and E2 (route, ECO and margin
 ECO logs) and on D4.
 
+Layouts E4 and D6
+-----------------
+
+The layouts of the mask commit's reset fix (``commit-reset-fix.rst``) were
+sampled afresh: the command's own sample in S20 and S21 and seeds 2 to 6 on
+each, every run with its own output folder, in the development checkout that
+built them. ``make drc-windows`` wrote ``drc_windows_e4.csv`` and
+``drc_windows_d6.csv``, and ``make drc-map`` the maps ``drc_map_e4`` and
+``drc_map_d6``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Runs
+     - Result
+     - Windows checked
+     - Never checked: logic, fill and taps only, wires over a RAM, RAM only
+   * - E4
+     - S20, seeds 2 to 6
+     - PASS, 0 violations in each
+     - 228 of 408
+     - 82, 23, 65, 10
+   * - D6
+     - S21, seeds 2 to 6 (seed 6 not counted)
+     - PASS, 0 violations in each
+     - 254 of 494
+     - 127, 24, 81, 8
+
+Seeds 2 to 6 added 52, 40, 21, 13 and 20 windows on E4, and seeds 2 to 5 added
+63, 45, 27 and 20 on D6, so the stopping rule of four runs in a row without a
+new window was not met. D6's seed 6 passed with 0 violations, but
+``scripts/drc_windows.py`` refused its window layouts (``99 layouts map to 98
+windows``): the script places a window by the extent of its shapes, and two
+of that run's layouts fell in one window. Its windows are therefore not in the
+list or the map. Detailed routing and the ECO routes of R12, E4 and D6 ended
+with 0 violations over the whole die.
+
 Layouts E3 and D5
 -----------------
 
@@ -46,8 +84,7 @@ drc-map`` the maps ``drc_map_e3`` and ``drc_map_d5``.
 Seeds 2 to 8 added 53, 41, 16, 15, 19, 13 and 5 windows on E3 and 64, 44,
 26, 19, 24, 14 and 6 on D5, so the stopping rule of four runs in a row
 without a new window was not met. Detailed routing and the ECO routes of R11, E3 and D5 ended with 0
-violations over the whole die. The sections below record the sampling of the
-earlier layouts E2 and D4.
+violations over the whole die.
 
 gorzowa_cli, E2
 ---------------
